@@ -147,7 +147,8 @@ signoff-early: | $(RESULTS)/3_3_place_gp.odb
 check-floorplan: | $(RESULTS)/3_3_place_gp.odb
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb $(RESULTS)/1_synth.odb flow/config.mk
 
-# D0 moved 30 um east narrows its channels: the check must fail, and say why
+# D0 moved 30 um east narrows its channels, and a die 2.76 um wider is not the fixed outline: the check
+# must fail on each, and say why
 check-floorplan-bad: | $(RESULTS)/3_3_place_gp.odb
 	BAD_SHIFT=30 BAD_IN=$(RESULTS)/3_3_place_gp.odb BAD_OUT=$(WORK_HOME)/bad_floorplan.odb $(OPENROAD) scripts/bad_floorplan.tcl
 	if openroad -python -exit scripts/check_floorplan.py $(WORK_HOME)/bad_floorplan.odb \
@@ -155,7 +156,13 @@ check-floorplan-bad: | $(RESULTS)/3_3_place_gp.odb
 	  cat $(WORK_HOME)/bad_floorplan.log; echo "check-floorplan-bad: the check passed a moved macro"; exit 1; \
 	fi
 	grep "FAIL: channel between D0 and D1" $(WORK_HOME)/bad_floorplan.log
-	@echo "check-floorplan-bad: the check failed the moved macro, as it must"
+	BAD_SHIFT=0 BAD_DIE_GROW=2.76 BAD_IN=$(RESULTS)/3_3_place_gp.odb BAD_OUT=$(WORK_HOME)/bad_outline.odb $(OPENROAD) scripts/bad_floorplan.tcl
+	if openroad -python -exit scripts/check_floorplan.py $(WORK_HOME)/bad_outline.odb \
+	    $(RESULTS)/1_synth.odb flow/config.mk > $(WORK_HOME)/bad_outline.log 2>&1; then \
+	  cat $(WORK_HOME)/bad_outline.log; echo "check-floorplan-bad: the check passed a wider die"; exit 1; \
+	fi
+	grep "FAIL: die area is" $(WORK_HOME)/bad_outline.log
+	@echo "check-floorplan-bad: the check failed the moved macro and the wider die, as it must"
 
 # the flow checks on bad input: an SDC query that matches nothing, and D0 moved onto D1 off the grid
 ci-checks-bad: | $(RESULTS)/3_3_place_gp.odb

@@ -56,9 +56,10 @@ sign-off configuration with that reason. Scan stitching and the AND of each
 change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, named in its commit and in the run record that follows it.
 
-The outline is computed from the frozen synthesized netlist: standard-cell
-area plus macro area at 46% utilization, 3:2. Run 2 gives a core of
-2,576.0 x 1,716.3 um and a die of 2,596.24 x 1,738.08 um.
+The outline was derived from the frozen synthesized netlist (standard-cell
+area plus macro area at 46% utilization, 3:2) and is a constant of the flow
+since then: a core of 2,576.0 x 1,716.3 um and a die of 2,596.24 x
+1,738.08 um (Floorplan).
 
 Data flow
 ---------
@@ -474,9 +475,27 @@ and the placed figure is reported beside it. The plan's estimate, 38,000
 cells of about 11.5 um\ :sup:`2` and nine macros of 0.191 mm\ :sup:`2`, gave
 a core of about 4.7 mm\ :sup:`2`. With three taps the synthesized netlist
 has 0.509 mm\ :sup:`2` of cells and 1.526 mm\ :sup:`2` of macros (eight), so
-46% gives 4.42 mm\ :sup:`2`, 2,576.0 x 1,716.3 um at 3:2 (run 1). The flow
-computes the core from the current netlist at every run, and the outline is
-fixed from the measured area at RTL freeze.
+46% gives 4.42 mm\ :sup:`2`, 2,576.0 x 1,716.3 um at 3:2 (run 1).
+
+Synthesis is not exactly repeatable (two identical runs gave core widths
+1 um apart), so the outline is not recomputed. It was fixed at RTL freeze
+from run 2's netlist and is set in the flow configuration:
+
+=========  ===============================  ======================================
+Outline    Lower left, upper right (um)     Derivation
+=========  ===============================  ======================================
+core       10.12 10.88 2,586.12 1,727.20    5,600 sites of 0.46 um by 631 rows of
+                                            2.72 um, nearest to
+                                            sqrt(2,035,144 / 0.46 x 1.5) by 1/1.5
+                                            of it
+die        0 0 2,596.24 1,738.08            the core and a margin of at least 10 um,
+                                            rounded up to whole sites and rows
+=========  ===============================  ======================================
+
+The cell area of the netlist at freeze was 509,444 um\ :sup:`2` and the macro
+area 1,525,700 um\ :sup:`2`, so the core is 46.03% used as synthesized and
+the die is 4,512,494 um\ :sup:`2`. The floorplan check fails when the placed
+outline differs from this table by more than 0.005 um.
 
 ::
 

@@ -37,7 +37,9 @@ export ABC_AREA = 1
 export ADDER_MAP_FILE =
 
 # floorplan
-export PRE_FLOORPLAN_TCL = flow/core_size.tcl
+# outline fixed at RTL freeze (derivation in the specification, Floorplan): 5,600 sites by 631 rows
+export DIE_AREA = 0 0 2596.24 1738.08
+export CORE_AREA = 10.12 10.88 2586.12 1727.20
 export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
 export MACRO_PLACE_HALO = 10 10

@@ -1,5 +1,13 @@
 # A copy of a placed database with D0 moved east by BAD_SHIFT um, for a check to fail on
 read_db $::env(BAD_IN)
+
+# with BAD_DIE_GROW, the die is also wider by that many um
+if {[info exists ::env(BAD_DIE_GROW)]} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set grow [expr {round($::env(BAD_DIE_GROW) * [$block getDbUnitsPerMicron])}]
+  $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $grow}] [$die yMax]]
+}
 set shift [expr {round($::env(BAD_SHIFT) * [[ord::get_db_block] getDbUnitsPerMicron])}]
 set moved 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -14,6 +14,9 @@ NORTH_ROW = ["D0", "D1", "D2", "F0", "F1"]
 SOUTH_ROW = ["C0", "C1", "S0", "H0"]
 ROTATED = {"R90", "R270", "MXR90", "MYR90"}
 CORNER = 150.0
+DIE = (0.0, 0.0, 2596.24, 1738.08)
+CORE = (10.12, 10.88, 2586.12, 1727.20)
+OUTLINE_TOLERANCE = 0.005
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 
 failures = []
@@ -65,6 +68,12 @@ with open(sys.argv[3]) as handle:
 core = microns(placed, placed.getCoreArea())
 die = microns(placed, placed.getDieArea())
 core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+# outline, fixed at RTL freeze
+print(f"outline: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
+for name, found, expected in (("die", die, DIE), ("core", core, CORE)):
+    check(all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(found, expected)),
+          f"{name} area is {' '.join(f'{v:.3f}' for v in found)}, not {' '.join(f'{v:.3f}' for v in expected)}")
 
 # utilisation
 synth_area = sum(master_area(synth, inst.getMaster()) for inst in synth.getInsts())
