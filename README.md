@@ -24,8 +24,13 @@ Figures come from the run named beside each. Run 3 took run 2's placement
 global routing as at b5ec045, detailed routing and the GDS as at 8ffbe56.
 Its detailed routing is the second of two passes (`build/run3b`, with the
 SRAM pin obstructions). Nothing is
-signed off: the whole `signoff` run on run 3 ends SIGNOFF_VERDICT, and every
-item that failed is listed in `signoff/pending` with its figure and cause.
+signed off. The whole `signoff` run on run 3 (the run record gives its lines) printed
+SIGNOFF FAIL, because eight checks that passed still had rows from run 2 in
+`signoff/pending` with nothing left to excuse. Those rows were removed at
+commit e4a508b and the same checks, DRC aside, were run again on the same
+database with `--only`, which printed SIGNOFF PARTIAL with antenna, electrical
+and clocks open. Every item that failed is listed in `signoff/pending` with
+its figure and cause.
 The clock construction changed after run 3 (own leaf trees, port clock
 buffers) and has not been routed yet.
 
