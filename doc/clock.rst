@@ -1,9 +1,9 @@
 Honeyguide-RCH clock distribution
 =================================
 
-``clk_dsp`` is distributed by a hand-placed trunk that ends at a tap in the
-logic band, four regional clock gates at the tap, and a leaf tree below each
-gate and below the root buffer. ``hclk`` and ``clk_xport`` have ordinary
+``clk_dsp`` is distributed by a hand-placed trunk of inverters that ends at a
+tap in the logic band, four regional clock gates at the tap, and a leaf tree
+below each gate and below the root buffer. ``hclk`` and ``clk_xport`` have ordinary
 trees of their own. The trunk and the ``clk_dsp`` leaf trees are built by
 the flow before clock tree synthesis, and the tree builder then builds only
 the trees of ``hclk`` and ``clk_xport``.
@@ -12,15 +12,20 @@ Trunk
 -----
 
 ``clk_dsp`` enters at the southwest corner. A chain of
-``sky130_fd_sc_hd__clkbuf_16`` cells (``clk_dsp_trunk_buf_0`` to
+``sky130_fd_sc_hd__clkinv_16`` cells (``clk_dsp_trunk_buf_0`` to
 ``clk_dsp_trunk_buf_N``, driving the nets ``clk_dsp_trunk_0`` to
 ``clk_dsp_trunk_N``) runs north from the pin to the centre line of the logic
-band and then east along it. The buffers are spaced evenly, at the whole
-number of 1,000 um segments nearest to the route length, and the last of them
-drives the final segment to the tap itself. The tap's x position is the mean
-x of every ``clk_dsp`` sink, so N follows the placement. The trunk nets carry a
-non-default rule of double width and double spacing on met3 and met4, and
-timing repair leaves the trunk buffers and nets alone.
+band and then east along it. The cells are spaced evenly, at the even number
+of 1,000 um segments nearest to the route length, so that the trunk does not
+invert the clock, and the last of them drives the final segment to the tap
+itself. The tap's x position is the mean x of every ``clk_dsp`` sink, so the
+segment count follows the placement (two on run 4's placement). The trunk
+nets carry a non-default rule of double width and double spacing on met3
+and met4, and timing repair leaves the trunk cells and nets alone.
+
+The trunk uses inverters because a long wire is a load of about 0.2 pF a
+millimetre, and at the slow corner ``clkinv_16`` drives it in about 0.35 ns
+where ``clkbuf_16`` needs 0.6 ns (Stage budget).
 
 The tap net has five loads: the CLK pins of the four regional gates and the
 input of ``clk_dsp_root_buf``, a ``clkbuf_16`` that drives the root tree on
@@ -58,30 +63,85 @@ Leaf trees
 ``flow/clock_leaves.tcl`` builds the leaf tree of each output net in the
 table above from the placement. The sinks are halved at the median of the
 longer side of their bounding box until every group holds at most 30 sinks
-within a half-perimeter of 200 um, and each group gets a leaf buffer at its
-centre. The leaf buffers are then halved the same way into a balanced tree.
-Every cell of the tree is a ``clkbuf_16``, and none is placed within 15 um
-of a macro. In the names below, ``<net>`` is the output net.
+within a half-perimeter of 200 um, and each group gets a leaf cell at its
+centre. The leaf cells are then halved the same way into a balanced tree.
+No cell of the tree is placed within 15 um of a macro. In the names below,
+``<net>`` is the output net.
 
-===========  ==========================  =================================  ===========================
-Level        Instances                   Placed at                          Loads
-===========  ==========================  =================================  ===========================
-driver       ``<net>_drive_<n>``         beside the gate or root buffer     one first-level buffer
-first        ``<net>_buf_1_<n>``         centre of its sinks                about four second-level
-second       ``<net>_buf_2_<n>``         centre of its sinks                about eight leaf buffers
-leaf         ``<net>_buf_3_<n>``         centre of its sinks                at most 30 sinks
-===========  ==========================  =================================  ===========================
+===========  ==========================  ===============  ==============================  ===========================
+Level        Instances                   Cell             Placed at                       Loads
+===========  ==========================  ===============  ==============================  ===========================
+driver       ``<net>_drive_<n>``         ``clkbuf_16``    beside the gate or root buffer  one first-level cell
+first        ``<net>_buf_1_<n>``         ``clkinv_16``    centre of its sinks             about four second-level
+second       ``<net>_buf_2_<n>``         ``clkinv_16``    centre of its sinks             about eight leaf cells
+leaf         ``<net>_buf_3_<n>``         ``clkbuf_16``    centre of its sinks             at most 30 sinks
+===========  ==========================  ===============  ==============================  ===========================
 
 The second level lies on the bisection depth that leaves about eight leaf
-buffers to each node, and the first level two depths above it, but never
-above depth two. Each first-level buffer has a driver of its own beside the
+cells to each node, and the first level two depths above it, but never
+above depth two. Each first-level cell has a driver of its own beside the
 gate, so that every long wire out of the tap has one driver and one load.
 
+Every path from the port passes two trunk inverters, a gate or the root
+buffer and one cell of each level, so it holds four inverters and the
+sinks are clocked on the rising edge of ``clk_dsp``. The two inverting
+levels are those whose load is mostly wire. The driver is a buffer because
+the gate drives up to eight of them and a ``clkinv_16`` input (38 fF)
+would slow the gate by about 0.4 ns; the leaf is a buffer because its
+load is light and the parity must stay even.
+
 The trees are then balanced on placement estimates with propagated clocks.
-A second-level node whose latest sink is more than 0.2 ns earlier than the
-latest ``clk_dsp`` sink gets a ``clkbuf_4`` ahead of it (``_pad_<pass>``),
-one per pass and for at most eight passes. The root tree has no gate, so its
-nodes take the most padding.
+A second-level node whose latest sink is more than 0.25 ns earlier than
+the latest ``clk_dsp`` sink gets a ``clkbuf_4`` ahead of it
+(``_pad_<pass>``), one per pass and for at most eight passes. A pad costs
+0.2 to 0.35 ns, so a smaller threshold overshoots: at 0.2 ns the passes
+raised the latest sink from 3.50 to 3.75 ns on the trial of run 5. The
+late side cannot be trimmed instead, because its cells are already the
+strongest of the library.
+
+Stage budget
+------------
+
+The budget below comes from the worst ``clk_dsp`` path of the tree trial
+on run 4's placement (runs/run5.rst), with placement estimates at the slow
+corner. Load is pin and wire capacitance, length the half-perimeter of the
+net, and the wire of every clock net is estimated on met3 (0.157 ohm and
+0.215 fF per um).
+
+============  ===============  ======  =========  ==========  ========  ==========
+Stage         Cell             Fanout  Length um  Input slew  Delay ns  Arrival ns
+============  ===============  ======  =========  ==========  ========  ==========
+port          ``buf_4`` (SDC)  1       -          -           0.163     0.163
+trunk 0       ``clkinv_16``    1       1,021      0.208       0.320     0.483
+trunk 1       ``clkinv_16``    5       1,095      0.281       0.345     0.857
+gate          ``sdlclkp_4``    8       60         0.276       0.649     1.536
+driver        ``clkbuf_16``    1       1,108      0.372       0.654     2.192
+first level   ``clkinv_16``    4       750        0.436       0.485     2.711
+second level  ``clkinv_16``    6       797        0.360       0.361     3.081
+leaf          ``clkbuf_16``    29      159        0.252       0.413     3.500
+============  ===============  ======  =========  ==========  ========  ==========
+
+The plan's split of 1.4 ns for the pin and trunk, 0.45 ns for the gate and
+1.6 ns for the leaf tree becomes 0.86, 0.65 and 1.97 ns. The trunk is
+faster than planned and the tree below the gate slower, because every
+region's tree starts at the tap and its first wire crosses up to 1.1 mm of
+the band. The gate meets 0.45 ns only with one or two loads (0.43 ns at
+30 fF against 0.65 ns at eight buffer inputs); fewer drivers put eight
+second-level nodes on each first-level cell, and that trial was 0.2 ns
+later at the latest sink.
+
+Library figures at the slow corner for the cells of the tree, with 0.2 ns
+of input slew (delay in ns, the mean of rise and fall):
+
+==============  ============  ==========  ==========  ==========
+Cell            Input fF      at 30 fF    at 100 fF   at 200 fF
+==============  ============  ==========  ==========  ==========
+``clkinv_16``   38.3          0.133       0.192       0.266
+``clkinv_8``    20.4          0.151       0.241       0.363
+``clkbuf_16``   7.5           0.314       0.385       0.478
+``clkbuf_8``    3.9           0.329       0.442       0.596
+``sdlclkp_4``   4.0           0.429       0.606       0.838
+==============  ============  ==========  ==========  ==========
 
 Targets
 -------
@@ -100,8 +160,9 @@ Share of ``clk_dsp`` flip-flops behind a gate      at least 85%
 Clock gates on ``clk_dsp``                         at most 4
 =================================================  ===============
 
-The insertion delay is planned as 1.4 ns for the pin and trunk, 0.45 ns for
-the gate and 1.6 ns for the leaf tree.
+The insertion delay was planned as 1.4 ns for the pin and trunk, 0.45 ns
+for the gate and 1.6 ns for the leaf tree, and is measured in the stage
+budget above.
 
 Trunk report
 ------------

@@ -1,8 +1,13 @@
-set ::leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+# cells by level: inverters where the load is a long wire, buffers where it is light, with an even
+# number of inverters on every path
+set ::leaf_masters {}
+foreach {level cell} {drive clkbuf_16 1 clkinv_16 2 clkinv_16 3 clkbuf_16} {
+  dict set ::leaf_masters $level [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+}
 set ::leaf_size 30
 set ::leaf_span [expr {200 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set ::leaf_micron [[ord::get_db_block] getDbUnitsPerMicron]
-set ::leaf_step 0.2
+set ::leaf_step 0.25
 
 # macros with a margin for their halo, which no tree buffer may enter
 set ::leaf_keepouts {}
@@ -45,9 +50,9 @@ proc leaf_split {items} {
   list [lrange $items 0 $half-1] [lrange $items $half end]
 }
 
-proc leaf_buffer {name x y net} {
+proc leaf_buffer {name x y net level} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $::leaf_master $name]
+  set buffer [odb::dbInst_create $block [dict get $::leaf_masters $level] $name]
   set row [lindex [$block getRows] 0]
   set site [[$row getSite] getWidth]
   set height [[$row getSite] getHeight]
@@ -63,7 +68,7 @@ proc leaf_buffer {name x y net} {
   }
   set net [odb::dbNet_create $block "${name}_clk"]
   $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
+  [clock_output $buffer] connect $net
   return $buffer
 }
 
@@ -88,11 +93,11 @@ proc leaf_build {items depth net} {
     if {$level == 1} {
       lassign $::leaf_source x y
       set step [expr {8 * $index * $::leaf_micron}]
-      set buffer [leaf_buffer "${::leaf_tree}_drive_$index" [expr {$x + $step}] [expr {$y + 3 * $::leaf_micron}] $net]
-      set net [[$buffer findITerm X] getNet]
+      set buffer [leaf_buffer "${::leaf_tree}_drive_$index" [expr {$x + $step}] [expr {$y + 3 * $::leaf_micron}] $net drive]
+      set net [[clock_output $buffer] getNet]
     }
     lassign [leaf_centre $items] x y
-    set net [[[leaf_buffer "${::leaf_tree}_buf_${level}_$index" $x $y $net] findITerm X] getNet]
+    set net [[clock_output [leaf_buffer "${::leaf_tree}_buf_${level}_$index" $x $y $net $level]] getNet]
   }
   if {$depth == $::leaf_depth} {
     foreach item $items {
@@ -127,9 +132,9 @@ proc leaf_tree {net} {
   set leaves {}
   foreach cluster [leaf_clusters $items] {
     lassign [leaf_centre $cluster] x y
-    set buffer [leaf_buffer "${::leaf_tree}_buf_3_[expr {[llength $leaves] + 1}]" $x $y ""]
+    set buffer [leaf_buffer "${::leaf_tree}_buf_3_[expr {[llength $leaves] + 1}]" $x $y "" 3]
     foreach item $cluster {
-      [lindex $item 2] connect [[$buffer findITerm X] getNet]
+      [lindex $item 2] connect [[clock_output $buffer] getNet]
     }
     lassign [$buffer getLocation] x y
     lappend leaves [list $x $y [$buffer findITerm A]]
@@ -158,11 +163,11 @@ proc leaf_balance {} {
         continue
       }
       set node_latest 0.0
-      foreach leaf [[[$inst findITerm X] getNet] getITerms] {
+      foreach leaf [[[clock_output $inst] getNet] getITerms] {
         if {![$leaf isInputSignal]} {
           continue
         }
-        foreach sink [[[[$leaf getInst] findITerm X] getNet] getITerms] {
+        foreach sink [[[clock_output [$leaf getInst]] getNet] getITerms] {
           if {[$sink isInputSignal]} {
             set node_latest [expr {max($node_latest, [get_property [sta::find_pin [$sink getName]] arrival_max_rise])}]
           }
@@ -189,7 +194,7 @@ proc leaf_balance {} {
       [$pad findITerm A] connect $net
       set net [odb::dbNet_create $block "[$inst getName]_pad_${pass}_clk"]
       $net setSigType CLOCK
-      [$pad findITerm X] connect $net
+      [clock_output $pad] connect $net
       $input connect $net
       incr added
     }

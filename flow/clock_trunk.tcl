@@ -4,7 +4,7 @@ source flow/conb_padding.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set trunk_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
 set trunk_pitch [expr {1000 * $dbu}]
 set ::trunk_placed {}
 source flow/port_clock_buffers.tcl
@@ -23,6 +23,16 @@ proc trunk_place {inst x y} {
   $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
   $inst setPlacementStatus PLACED
   lappend ::trunk_placed $inst
+}
+
+# output pin of a trunk or tree cell, an inverter (Y) or a buffer (X)
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
 }
 
 proc trunk_driver {net} {
@@ -87,7 +97,7 @@ set start_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 # trunk buffers at even spacing near the pitch, the last one driving the tap net itself.
 # A buffer at the tap cost a whole stage (0.3 ns at the slow corner) for 40 um of wire.
 set route_length [expr {($band_middle - $start_y) + ($tap_x - $start_x)}]
-set stages [expr {max(1, int(round(double($route_length) / $trunk_pitch)))}]
+set stages [expr {2 * max(1, int(round(double($route_length) / (2 * $trunk_pitch))))}]
 set trunk_nets [list $clock_net]
 set trunk_insts {}
 set net $clock_net
@@ -105,7 +115,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   [$buffer findITerm A] connect $net
   set net [odb::dbNet_create $block "clk_dsp_trunk_$stage"]
   $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
+  [clock_output $buffer] connect $net
   lappend trunk_insts $buffer
   lappend trunk_nets $net
 }
@@ -116,12 +126,12 @@ set tap_y $band_middle
 foreach iterm $root_sinks {
   $iterm disconnect
 }
-set root_buffer [odb::dbInst_create $block $trunk_master clk_dsp_root_buf]
+set root_buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] clk_dsp_root_buf]
 trunk_place $root_buffer $tap_x [expr {$tap_y - 12 * $dbu}]
 [$root_buffer findITerm A] connect $tap_net
 set root_net [odb::dbNet_create $block clk_dsp_root]
 $root_net setSigType CLOCK
-[$root_buffer findITerm X] connect $root_net
+[clock_output $root_buffer] connect $root_net
 foreach iterm $root_sinks {
   $iterm connect $root_net
 }

@@ -332,6 +332,7 @@ proc main {} {
   # trunk stages up to the tap, the first net with more than one load; diodes are not loads
   set net $clock_net
   set stages {}
+  set trunk_parity 0
   while {1} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -343,21 +344,24 @@ proc main {} {
       break
     }
     set inst [[lindex $loads 0] getInst]
-    if {![[liberty_cell [[$inst getMaster] getName]] is_buffer]} {
+    set cell [liberty_cell [[$inst getMaster] getName]]
+    if {![$cell is_buffer] && ![$cell is_inverter]} {
       break
     }
     set net [output_net $inst]
     if {$net eq "NULL"} {
       fail_run "trunk buffer [$inst getName] drives nothing"
     }
-    lappend stages $inst
+    set trunk_parity [expr {$trunk_parity ^ [$cell is_inverter]}]
+    lappend stages [list $inst $trunk_parity]
   }
   set tap_net $net
   set tap_driver [net_driver $tap_net]
   set root_inputs {}
   foreach iterm $loads {
     set inst [$iterm getInst]
-    if {[[liberty_cell [[$inst getMaster] getName]] is_buffer] && [output_net $inst] ne "NULL"} {
+    set cell [liberty_cell [[$inst getMaster] getName]]
+    if {([$cell is_buffer] || [$cell is_inverter]) && [output_net $inst] ne "NULL"} {
       lassign [trace_clock [output_net $inst]] branch_sinks branch_gates
       if {[llength $branch_sinks] && ![llength $branch_gates]} {
         lappend root_inputs $iterm
@@ -453,8 +457,12 @@ proc main {} {
   out ""
 
   # trunk
-  out "trunk from port clk_dsp, arrival at each buffer's output (ns):"
-  set listing [lmap inst $stages {expr {"[$inst getName] [ns [arrival [$inst findITerm X] 0]]"}}]
+  out "trunk from port clk_dsp, arrival at each buffer or inverter output, its own edge (ns):"
+  set listing [lmap stage $stages {
+    lassign $stage inst parity
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    expr {"[$inst getName] [ns [arrival $output $parity]]"}
+  }]
   foreach {first second} $listing {
     out [format "  %-32s %-32s" $first $second]
   }
