@@ -64,7 +64,10 @@ Leaf trees
 table above from the placement. The sinks are halved at the median of the
 longer side of their bounding box until every group holds at most 30 sinks
 within a half-perimeter of 200 um, and each group gets a leaf cell at its
-centre. The leaf cells are then halved the same way into a balanced tree.
+centre. Each SRAM clock pin is a leaf of its own, with its leaf cell 15 um
+outside the macro, so that the long wires of the tree end on a cell input
+and not on the pin's small gate area (run 3's shared leaf of the C0 and C1
+clock pins carried 64 antenna diodes). The leaf cells are then halved the same way into a balanced tree.
 No cell of the tree is placed within 15 um of a macro. In the names below,
 ``<net>`` is the output net.
 

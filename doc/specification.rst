@@ -508,11 +508,15 @@ outline differs from this table by more than 0.005 um.
 
 The macros are turned by 90 degrees so that the data pins of both ports
 face channels of at least 60 um. Five unturned macros with channels would
-not fit in one row of 2,660 um. A few control pins lie on the short edges,
-so each macro stands at least 15 um from the core edge, and D0 has a 60 um
-channel on its west side. The logic band between the rows is about 780 um
-high (1,716 um less two turned macros of 479.78 um and the margins of
-about 30 um at each edge).
+not fit in one row of 2,660 um. Address and control pins lie on the short
+edges, so each macro stands at least 15 um from the core edge and at least
+35 um from the core's north or south edge, where rows between macro and
+edge take the buffers and antenna diodes of those pins (run 3 had none
+there, and the diodes of one address pin sat up to 200 um away at the
+macro's corner). D0 has a 60 um channel on its west side. The logic band
+between the rows is about 680 um high (1,716 um less two turned macros of
+479.78 um, 41.8 um of margin in the south and 35.6 um in the north, each
+rounded to the 6.9 um steps of the macro edges).
 
 Signals route on met1 to met4. The grid has met4 straps (vertical) and met5
 straps (horizontal, power only). A turned macro's met4 supply bars run east

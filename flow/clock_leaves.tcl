@@ -129,8 +129,20 @@ proc leaf_tree {net} {
     [lindex $item 2] disconnect
   }
   set ::leaf_tree [$net getName]
+  # Each SRAM clock pin gets a leaf of its own beside the macro. A leaf shared with flops ran up to
+  # 950 um of met3 into pins of 0.06 um2 gate area, and the antenna repair hung 64 diodes on it.
+  set flops {}
+  set clusters {}
+  foreach item $items {
+    if {[[[[lindex $item 2] getInst] getMaster] isBlock]} {
+      lappend clusters [list $item]
+    } else {
+      lappend flops $item
+    }
+  }
+  lappend clusters {*}[leaf_clusters $flops]
   set leaves {}
-  foreach cluster [leaf_clusters $items] {
+  foreach cluster $clusters {
     lassign [leaf_centre $cluster] x y
     set buffer [leaf_buffer "${::leaf_tree}_buf_3_[expr {[llength $leaves] + 1}]" $x $y "" 3]
     foreach item $cluster {

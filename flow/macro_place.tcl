@@ -1,6 +1,9 @@
 # SRAM rows, each macro rotated so that both data ports face a channel
 set ::sram_master sky130_sram_1kbyte_1rw1r_32x256_8
-set edge_margin 15
+# The short edges of a turned macro hold address and control pins. Facing the core's north or
+# south edge, they need rows between macro and edge for their buffers and diodes: with 15 um there
+# was none, and each such pin's driver and diodes sat at the macro's corner, up to 200 um away.
+set edge_margin 35
 set channel 60
 set mouth 30
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y

@@ -10,6 +10,7 @@ UTILISATION = 46.0
 UTILISATION_TOLERANCE = 1.0
 CHANNEL = 60.0
 EDGE_MARGIN = 15.0
+ROW_EDGE_MARGIN = 35.0
 NORTH_ROW = ["D0", "D1", "D2", "F0", "F1"]
 SOUTH_ROW = ["C0", "C1", "S0", "H0"]
 ROTATED = {"R90", "R270", "MXR90", "MYR90"}
@@ -100,6 +101,8 @@ for label, inst in sorted(macros.items()):
     x1, y1, x2, y2 = boxes[label]
     margin = min(x1 - core[0], y1 - core[1], core[2] - x2, core[3] - y2)
     check(margin >= EDGE_MARGIN, f"{label} stands {margin:.2f} um from the core edge, under {EDGE_MARGIN}")
+    outer = core[3] - y2 if label in NORTH_ROW else y1 - core[1]
+    check(outer >= ROW_EDGE_MARGIN, f"{label} stands {outer:.2f} um from the core's outer edge, under {ROW_EDGE_MARGIN}")
     orient = inst.getOrient()
     check(orient in ROTATED, f"{label} is placed {orient}, not rotated by 90 degrees")
     check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"{label} is not fixed")
