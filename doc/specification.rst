@@ -370,7 +370,10 @@ trailer of the open packet at all times:
 
 So every packet that starts also ends, and with ``pkt_ready`` held high no
 frame is dropped or truncated: a packet has at most 82 words, and the stream
-carries 97.6 words in one frame time.
+carries 97.6 words in one frame time. This holds while 82 ``clk_xport``
+periods fit in 128 ``clk_dsp`` periods. With ``clk_dsp`` at 10 ns and
+``clk_xport`` at 16 ns the stream carries 80 words a frame, the FIFO gains
+two words with every full packet, and records are then discarded as above.
 
 Run control and regions
 -----------------------
@@ -465,6 +468,57 @@ used without a synchroniser, so a transfer in the first cycle after it rises
 is taken. In test mode every reset synchroniser passes its port reset
 straight through, so shifting never resets the chains. What a reset of one
 domain alone does is given in the interface specification (Resets).
+
+Clock ratios
+~~~~~~~~~~~~
+
+The crossings hold for any ratio of the clocks, except for three reset paths
+that rely on the ratio of the periods instead of a handshake. With
+``T_dsp``, ``T_h`` and ``T_x`` the periods of ``clk_dsp``, ``hclk`` and
+``clk_xport``, they need:
+
+================================  =====================  ============================
+Path                              Condition              At the specified periods
+================================  =====================  ============================
+bridge after ``hresetn`` alone    2 T_dsp < 3 T_h        24.4 ns against 60 ns
+stream after ``rst_xport_n``      6 T_dsp < 14 T_x       73.2 ns against 224 ns
+FIFO clear after ``rst_xport_n``  T_dsp < T_x            12.207 ns against 16 ns
+================================  =====================  ============================
+
+Each condition also has to leave room for a flip-flop's clock-to-output and
+setup time, which is small against the margins above.
+
+After ``hresetn`` alone, the request flop of the bridge clears at the
+assertion. A request launched just before it may still be in the ``clk_dsp``
+synchroniser, whose first flop took it at the last edge before the assertion
+at the latest. The ``clk_dsp`` side then leaves idle at the second edge after
+that, so the idle level falls at most 2 T_dsp after the assertion. The
+``hclk`` side is released synchronously, takes its first idle sample at the
+edge after the release and accepts a request only after three successive
+samples of idle, so the last of them comes at least 3 T_h after the
+assertion. When the idle level falls before that sample, one of the three
+samples sees it low, or the old access has already ended and its
+acknowledge has dropped. A new request is then never answered by the
+acknowledge of the old one.
+
+After ``rst_xport_n``, the write pointer is cleared through the ``clk_dsp``
+side. The reset reaches ``clk_dsp`` through a two-flop synchroniser (at most
+3 T_dsp after the assertion, a missed first sample included), the clear
+request is registered (one cycle), the packet region's enable follows it
+(one cycle) and the framer clears its pointer at the next edge of the
+regional clock, at most 6 T_dsp after the assertion. The stream side leaves
+reset at the second ``clk_xport`` edge after the release and counts 16
+cycles before it reads. Its first read uses the write pointer that the
+four-flop synchroniser took at its 13th cycle, which is more than 14 T_x
+after the assertion. So the stream never reads a pointer from before the
+clear.
+
+The clear request itself is taken by a two-flop synchroniser in ``clk_dsp``
+without a pulse catcher. The stream side's reset lasts at least one
+``clk_xport`` period after the shortest assertion of ``rst_xport_n``, so
+every reset is seen while T_dsp < T_x. A ``clk_dsp`` slower than
+``clk_xport`` also needs ``rst_xport_n`` held for at least one ``clk_dsp``
+period.
 
 Floorplan
 ---------

@@ -14,9 +14,20 @@ Testbench
 ---------
 
 The files are ``tb/honeyguide_rch_tb_pkg.sv`` (constants and pure functions)
-and ``tb/honeyguide_rch_tb.sv`` (the top module). ``clk_dsp`` takes its
-period from ``+period_ns`` (12.207 ns by default), ``hclk`` runs at 20 ns and
-``clk_xport`` at 16 ns, with unrelated phases. Inputs change at the falling
+and ``tb/honeyguide_rch_tb.sv`` (the top module). The clocks run at
+12.207 ns (``clk_dsp``), 20 ns (``hclk``) and 16 ns (``clk_xport``), starting
+at 1.3 ns, 3.1 ns and 5.7 ns. ``+dsp_period_ns``, ``+hclk_period_ns`` and
+``+xport_period_ns`` set other periods, and ``+dsp_phase_ns``,
+``+hclk_phase_ns`` and ``+xport_phase_ns`` other starts. ``+period_ns`` also
+sets the ``clk_dsp`` period, but ``+dsp_period_ns`` takes precedence, because
+sign-off appends ``+period_ns=12.207`` to every run.
+
+When 82 ``clk_xport`` periods exceed 128 ``clk_dsp`` periods, the port cannot
+carry a full packet in each frame (Honeyguide-RCH specification, Framer and
+packet FIFO). A run at such a ratio prints a note, accepts truncated packets
+and dropped frames as if ``pkt_ready`` had been held low, and expects
+``COUNTS`` and the dropped and truncated bits of ``IRQ_STATUS`` to match
+what it received. Inputs change at the falling
 edge of their clock and outputs are sampled there, so every sample is the
 value that the next rising edge takes. The clocks run for four ``clk_dsp``
 cycles with the resets released before all three resets are asserted, so
@@ -164,6 +175,34 @@ mapping         mapping     one channel register swapped between its two setting
                             every packet one written map; frames to 27, zero packets past the case's end
 ==============  ==========  ===============================================================================
 
+Clock ratio runs
+~~~~~~~~~~~~~~~~
+
+Six more runs repeat the reset runs at other clock periods and phases. They
+stand in the sign-off configuration as an extra bench of the same top, since
+the twelve runs above are the most that the bench check takes. The coverage
+and mutants checks run them, and the mutants check fails when one of them
+fails without a mutant. The bench check does not run them, and a release does
+not count them.
+
+===============================================================================  ===========================================================================
+Plusargs                                                                         Purpose
+===============================================================================  ===========================================================================
+``+test=reset_dsp +dsp_period_ns=10``                                            port slower than the packets, the bridge's release in fewer ``hclk`` cycles
+``+test=reset_dsp +dsp_period_ns=15``                                            the bridge's release outlasting a bridged write
+``+test=reset_dsp +hclk_phase_ns=12.9 +xport_phase_ns=13.3``                     the reset run at other phases
+``+test=reset_ahb +dsp_period_ns=15 +hclk_phase_ns=12.9``                        ``hresetn`` alone with a slower ``clk_dsp``
+``+test=reset_xport +dsp_period_ns=15 +xport_phase_ns=13.3``                     ``rst_xport_n`` alone with T_dsp close to T_x
+``+test=reset_xport +xport_period_ns=13 +hclk_period_ns=25 +hclk_phase_ns=0.2``  a faster port and a slower bus
+===============================================================================  ===========================================================================
+
+The ratios that the reset paths rely on are derived in the specification
+(Honeyguide-RCH specification, Clocks, resets and crossings). The runs stay
+inside them, and the closest to the limits are 2 T_dsp = 30 ns against 3 T_h = 60 ns, 6 T_dsp =
+90 ns against 14 T_x = 224 ns, and T_dsp = 15 ns against T_x = 16 ns. None
+of the runs shortens ``rst_xport_n`` to less than one ``clk_dsp`` period, so
+the last condition is argued and not simulated.
+
 Review findings
 ---------------
 
@@ -300,10 +339,30 @@ while ``rst_dsp_n`` is asserted, so the flops behind them see their reset on
 a running clock; the bench has not been run again with the resets asserted
 from time zero to show that this alone is enough.
 
-The reset_dsp run fails when ``clk_dsp`` is given a period of 10 ns or
-15 ns in place of 12.207 ns (a truncated packet, and a read ending with
-ERROR). The cause has not been analysed. Sign-off runs the bench at the
-specified period only, where every run passes.
+The reset_dsp run failed when ``clk_dsp`` was given a period of 10 ns or
+15 ns in place of 12.207 ns. Both failures were faults of the testbench, not
+of the RTL, and the RTL is unchanged:
+
+- At 15 ns the write in the first ``hclk`` cycle after the release ended with
+  ERROR, and the testbench read ``IRQ_ENABLE`` back at once, expecting OKAY.
+  ``STATUS.dsp_reset`` stays set for the two stages of the reset
+  synchroniser, the eight settling cycles, one more ``clk_dsp`` cycle and two
+  ``hclk`` cycles, which is 11 x 15 ns + 40 ns after the release. The probe of
+  ``u_bridge`` showed ``dsp_in_reset`` falling at the ``hclk`` edge at
+  195,873.1 ns, one cycle after the bridge had aborted the read (``pending``
+  and ``dsp_in_reset`` both high at 195,853.1 ns). At 12.207 ns the same wait
+  is 31 ns shorter, so the read arrived just after the release. The read-back
+  now follows the ``STATUS`` poll that shows the reset over.
+- At 10 ns the stream carries 80 words in a frame time against packets of up
+  to 82 words, so the FIFO gained two words a frame with ``pkt_ready`` high.
+  The framer's used count reached 28 at the first record of frame 12
+  (215,296.3 ns), above the 26 that a record needs, and the packet was
+  truncated as the specification requires. The testbench now derives from
+  the periods whether the port keeps up (Testbench, above).
+
+The probe was a copy of the testbench with hierarchical displays, built in
+the build folder only. It is not committed, because the testbench reaches
+nothing inside ``dut``.
 
 The benches catch 27 of the 30 mutants drawn over all modules and all 20
 drawn in control logic (26 and 14 are required), also after commit 2064dc2

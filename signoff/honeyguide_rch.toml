@@ -81,3 +81,17 @@ scheme = "qualified"
 from = ["u_bridge.error_q", "u_regs.access_rdata"]
 to = ["u_ahb.state_q", "u_ahb.hrdata"]
 reason = "answer and error are held on the clk_dsp side until the request drops; hclk takes them on the synchronised acknowledge"
+
+# the bench at other clock ratios and phases; design.json already holds the twelve runs that the
+# bench check takes, so these are run by the coverage and mutants checks only
+[[extra_bench]]
+top = "honeyguide_rch_tb"
+files = ["tb/honeyguide_rch_tb_pkg.sv", "tb/honeyguide_rch_tb.sv"]
+plusargs = [
+  "+test=reset_dsp +dsp_period_ns=10",
+  "+test=reset_dsp +dsp_period_ns=15",
+  "+test=reset_dsp +hclk_phase_ns=12.9 +xport_phase_ns=13.3",
+  "+test=reset_ahb +dsp_period_ns=15 +hclk_phase_ns=12.9",
+  "+test=reset_xport +dsp_period_ns=15 +xport_phase_ns=13.3",
+  "+test=reset_xport +xport_period_ns=13 +hclk_period_ns=25 +hclk_phase_ns=0.2",
+]

@@ -131,18 +131,24 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
   `u_clock_regions.detector_enable_q` (every register behind that gate has
   its own reset), and `framer_busy` stuck at 0 in the packet busy term (the
   compressor's busy flag covers every cycle of an open packet).
-- The `reset_dsp` bench run fails when `clk_dsp` is run at 10 ns or 15 ns
-  instead of 12.207 ns (a truncated packet, a read ending with ERROR). The
-  cause is not analyzed; sign-off runs the bench at 12.207 ns only.
+- The `reset_dsp` failures at `clk_dsp` 10 ns and 15 ns were faults of the
+  bench (a read-back issued while the bridge was still in reset, and a port
+  that carries 80 words a frame against packets of 82); the RTL is unchanged
+  (verification plan, Status). The six clock-ratio runs stand as an extra
+  bench in the sign-off configuration, because `design.json` already has the
+  twelve runs that the bench check takes. Only the coverage and mutants checks
+  run them, and a release does not count them.
 - The sign-off command's mutant simulation read a variable indexed part-select
   with a multiplied base (`mask[32*index +: 32]`) of the register file wrongly,
   so every bench run failed on the unmutated RTL. The register file now
   decodes each word with constant selects, which Yosys and Verilator read
   alike; the behaviour is unchanged.
-- After `hresetn` alone the bridge waits for the `clk_dsp` side to read idle in
-  three successive `hclk` samples. The argument that this is enough rests on
-  the clock periods, not on a handshake.
-- The stream side waits 16 `clk_xport` cycles after its own reset before it
-  reads the FIFO, a timing assumption rather than a handshake.
+- Three reset paths rely on clock ratios rather than a handshake, derived in
+  the specification (Clocks, resets and crossings): the bridge after `hresetn`
+  alone (2 T_dsp < 3 T_h), the stream's 16-cycle wait after `rst_xport_n`
+  (6 T_dsp < 14 T_x) and the FIFO clear after a short `rst_xport_n`
+  (T_dsp < T_x). The clock-ratio runs stay inside them and pass; no run
+  shortens `rst_xport_n` below one `clk_dsp` period, so the last one is
+  argued only.
 - SRAM timing rests on the macros' typical Liberty, derated by 10%: slow-corner
   figures for paths through the SRAMs are estimates.
