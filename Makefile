@@ -52,9 +52,10 @@ help:
 	@echo "  make images         layout pictures of the floorplan and the placement"
 	@echo "gate-level checks, on NETLIST (default the routed netlist) and CHAINS (the chain report):"
 	@echo "  make scan-shift     shift simulation of every scan chain against the chain report"
-	@echo "  make xcheck         four-state reset check of the control outputs"
+	@echo "  make xcheck         four-state reset check of the control outputs, regional clocks in reset"
 	@echo "  make xcheck-synth   the same on the synthesized netlist"
-	@echo "  make scan-shift-bad, xcheck-bad   the checks on bad copies, which must fail"
+	@echo "  make scan-shift-bad, xcheck-bad, xcheck-gate-bad   the checks on bad copies, which must fail"
+	@echo "  make prove-mutants  the F0 read-enable mutant proved equal, two real changes proved different"
 
 	@echo "hand-off views, from FINAL_ODB (default $(RESULTS)/6_final.odb) into $(HANDOFF):"
 	@echo "  make view-gds       the flow's GDS with its sha256"
@@ -194,7 +195,7 @@ NETLIST ?= $(WORK_HOME)/final.v
 CHAINS ?= $(RESULTS)/scan_chains.txt
 GATESIM = $(WORK_HOME)/gatesim
 
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-synth xcheck-bad
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-synth xcheck-bad xcheck-gate-bad
 
 $(WORK_HOME)/final.v: | $(RESULTS)/6_final.odb
 	FINAL_ODB=$(RESULTS)/6_final.odb FINAL_VERILOG=$@ $(OPENROAD) scripts/write_final.tcl
@@ -236,6 +237,31 @@ xcheck-bad: | $(NETLIST)
 	  echo "xcheck-bad: more than pkt_valid failed"; exit 1; \
 	fi
 	@echo "xcheck-bad: the check failed pkt_valid, as it must"
+
+# the detector's enable flop without its set, as the lost-reset mutant of detector_enable_q:
+# the check must fail on clk_detector and nothing else
+xcheck-gate-bad: | $(NETLIST)
+	$(PYTHON) scripts/break_netlist.py reset --output '\u_clock_regions.detector_enable_q' \
+	  --netlist $(NETLIST) --out $(GATESIM)/bad_gate.v
+	if $(PYTHON) scripts/xcheck.py --netlist $(GATESIM)/bad_gate.v --work $(GATESIM)/xcheck_gate_bad \
+	    > $(GATESIM)/xcheck_gate_bad.log 2>&1; then \
+	  cat $(GATESIM)/xcheck_gate_bad.log; echo "xcheck-gate-bad: the check passed a closed gate in reset"; exit 1; \
+	fi
+	cat $(GATESIM)/xcheck_gate_bad.log
+	grep -q "^FAIL clk_detector " $(GATESIM)/xcheck_gate_bad.log
+	if grep "^FAIL" $(GATESIM)/xcheck_gate_bad.log | grep -v "^FAIL clk_detector "; then \
+	  echo "xcheck-gate-bad: more than clk_detector failed"; exit 1; \
+	fi
+	@echo "xcheck-gate-bad: the check failed clk_detector, as it must"
+
+# mutants that no bench run can see, proved equal; the other two changes must differ
+PROOFS = $(WORK_HOME)/proofs
+
+.PHONY: prove-mutants
+prove-mutants:
+	$(PYTHON) scripts/prove_mutant.py f0_read --work $(PROOFS)/f0_read
+	$(PYTHON) scripts/prove_mutant.py f0_read_free --work $(PROOFS)/f0_read_free
+	$(PYTHON) scripts/prove_mutant.py f0_read_bad --work $(PROOFS)/f0_read_bad
 
 # sign-off: the flow to the GDS from whatever is missing, the sign-off command, then the project's
 # own checks on the routed design; every part runs even if one before it fails

@@ -45,7 +45,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--chain", type=int, default=3)
     parser.add_argument("--source", default="scan_in[5]", help="net that the broken SCD is moved to")
-    parser.add_argument("--output", default="pkt_valid", help="port whose flop loses its reset")
+    parser.add_argument("--output", default="pkt_valid", help="port or escaped net whose flop loses its reset")
     args = parser.parse_args()
 
     try:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset check: no X or Z on a control output while in reset or after the release."""
+"""Four-state reset check: no X or Z on a control output in reset or after the release, and open regional clock gates in reset."""
 
 import argparse
 import re
@@ -25,11 +25,27 @@ CLOCK_OFFSET = {"clk_dsp": 0.0, "hclk": 3.0, "clk_xport": 5.0}
 RESET_OF = {"clk_dsp": "rst_dsp_n", "hclk": "hresetn", "clk_xport": "rst_xport_n"}
 FIXED_INPUTS = {"hready": 1, "pkt_ready": 1}
 PHASES = ("reset", "release")
+REGIONS = ("filter", "fft", "detector", "packet")
+GATE = re.compile(r"^\s*sky130_fd_sc_hd__s?dlclkp_\w+\s+\\(u_clock_regions\.u_gate_(\w+)\.cell)\s", re.M)
+GATE_SAMPLE_NS = 3.0
 UNKNOWN = re.compile(r"^X (\w+) (reset|release) ([\d.]+) (\S+)$")
 TOTAL = re.compile(r"^N (\w+) (reset|release) (\d+) (\d+)$")
+GATED = re.compile(r"^G (\w+) (\d+) (\d+)$")
 
 
-def write_testbench(path, netlist, cycles):
+def find_gates(text):
+    gates = {}
+    for match in GATE.finditer(text):
+        if match.group(2) in gates:
+            raise gatesim.NetlistError(f"two clock gates for region {match.group(2)}")
+        gates[match.group(2)] = match.group(1)
+    missing = [region for region in REGIONS if region not in gates]
+    if missing:
+        raise gatesim.NetlistError(f"no clock gate found for {' '.join(missing)}")
+    return {region: gates[region] for region in REGIONS}
+
+
+def write_testbench(path, netlist, cycles, gates):
     lines = ["`timescale 1ns/1ps", "", "module xcheck_tb;", ""]
     connections = []
     for name, (direction, width) in netlist.ports.items():
@@ -50,6 +66,8 @@ def write_testbench(path, netlist, cycles):
         for phase in PHASES:
             lines.append(f"  integer samples_{phase}_{name} = 0, unknown_{phase}_{name} = 0;")
             lines.append(f"  real first_{phase}_{name} = -1.0;")
+    for region in gates:
+        lines.append(f"  integer gate_samples_{region} = 0, gate_open_{region} = 0;")
     lines += ["", "  honeyguide_rch dut (", "    " + ",\n    ".join(connections), "  );", ""]
 
     lines.append("  // clocks at their functional periods, unrelated phases")
@@ -92,6 +110,16 @@ def write_testbench(path, netlist, cycles):
         lines.append("  end")
         lines.append("")
 
+    # the regions' clocks must run while rst_dsp_n is asserted, so that every gated flop also
+    # takes its reset on a clock edge; each gate output is read a moment after the root edge
+    lines.append("  // regional clocks in reset")
+    lines.append("  always @(posedge clk_dsp) if (phase_clk_dsp == 2'd1) begin")
+    lines.append(f"    #{GATE_SAMPLE_NS};")
+    for region, instance in gates.items():
+        lines.append(f"    gate_samples_{region} = gate_samples_{region} + 1;")
+        lines.append(f"    if (dut.\\{instance} .GCLK === 1'b1) gate_open_{region} = gate_open_{region} + 1;")
+    lines += ["  end", ""]
+
     lines += [
         "  initial begin",
         "    wait (released == 3);",
@@ -102,6 +130,8 @@ def write_testbench(path, netlist, cycles):
         for phase in PHASES:
             lines.append(f'    $display("N {name} {phase} %0d %0d", samples_{phase}_{name}, '
                          f"unknown_{phase}_{name});")
+    for region in gates:
+        lines.append(f'    $display("G {region} %0d %0d", gate_samples_{region}, gate_open_{region});')
     lines += ['    $display("END");', "    $finish(0);", "  end", "", "endmodule", ""]
     Path(path).write_text("\n".join(lines))
 
@@ -118,6 +148,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     try:
         netlist = gatesim.Netlist(args.netlist, instances=False)
+        gates = find_gates(netlist.text)
         models = gatesim.kit_models()
     except gatesim.NetlistError as error:
         print(f"FAIL netlist: {error}")
@@ -132,13 +163,18 @@ def main():
     print(f"netlist {args.netlist}; models {' '.join(models)}")
 
     testbench = work / "xcheck_tb.v"
-    write_testbench(testbench, netlist, args.cycles)
+    write_testbench(testbench, netlist, args.cycles, gates)
     problems, output, seconds = gatesim.run_icarus(testbench, args.netlist, work, args.timeout, "xcheck_tb")
 
     first_unknown = {}
     totals = {}
+    gated = {}
     ended = False
     for line in output:
+        match = GATED.match(line)
+        if match:
+            gated[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+            continue
         match = UNKNOWN.match(line)
         if match:
             first_unknown[match.group(1, 2)] = f"{float(match.group(3)):.3f} ns ({match.group(4)})"
@@ -183,15 +219,29 @@ def main():
         else:
             print(f"PASS {label}: " + "; ".join(parts))
 
+    for region, instance in gates.items():
+        label = f"clk_{region} ({instance} GCLK, in rst_dsp_n)"
+        if region not in gated:
+            if not problems:
+                print(f"FAIL {label}: no sample count from the simulation")
+                failed += 1
+            continue
+        samples, opened = gated[region]
+        if samples == 0 or opened != samples:
+            print(f"FAIL {label}: high {GATE_SAMPLE_NS} ns after {opened} of {samples} clk_dsp edges")
+            failed += 1
+        else:
+            print(f"PASS {label}: high {GATE_SAMPLE_NS} ns after all {samples} clk_dsp edges")
+
     for problem in problems[:10]:
         print(f"FAIL {problem}")
     if len(problems) > 10:
         print(f"FAIL {len(problems) - 10} more simulator problems in {work / 'vvp.log'}")
     print(f"simulation: {args.cycles} clk_dsp cycles after the release, {seconds:.0f} s wall, work {work}")
     if failed or problems:
-        print(f"xcheck FAIL: {failed} outputs failed, {len(problems)} other failures")
+        print(f"xcheck FAIL: {failed} outputs or regional clocks failed, {len(problems)} other failures")
         return 1
-    print("xcheck PASS: no X or Z on a control output in reset or after the release")
+    print("xcheck PASS: no X or Z on a control output in reset or after the release, every regional clock runs in reset")
     return 0
 
 

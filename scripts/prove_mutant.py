@@ -1,0 +1,163 @@
+#!/usr/bin/env python3
+"""Proves a module equal to its mutant at every output in every cycle from a start of zeros (Yosys miter, ABC pdr)."""
+
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+# a stuck register is replaced where it is read; the bad change must give a counterexample
+CHANGES = {
+    "f0_read": {
+        "what": "u_fft.F0.port1_read_q stuck at 1",
+        "file": "rtl/sram_256x32.sv",
+        "module": "sram_256x32",
+        "text": "if (port1_read_q) begin",
+        "mutant": "if (1'b1) begin",
+        "ties": {"port0_enable": "1'b1", "port0_write": "1'b1", "port1_enable": "1'b1"},
+        "expect": "equal",
+    },
+    "f0_read_free": {
+        "what": "port1_read_q stuck at 1 with port1_enable free",
+        "file": "rtl/sram_256x32.sv",
+        "module": "sram_256x32",
+        "text": "if (port1_read_q) begin",
+        "mutant": "if (1'b1) begin",
+        "ties": {"port0_enable": "1'b1", "port0_write": "1'b1"},
+        "expect": "different",
+    },
+    "f0_read_bad": {
+        "what": "u_fft.F0.port1_read_q stuck at 0",
+        "file": "rtl/sram_256x32.sv",
+        "module": "sram_256x32",
+        "text": "if (port1_read_q) begin",
+        "mutant": "if (1'b0) begin",
+        "ties": {"port0_enable": "1'b1", "port0_write": "1'b1", "port1_enable": "1'b1"},
+        "expect": "different",
+    },
+}
+MODELS = ["scripts/sram_proof_model.v"]
+PORT = re.compile(r"^\s*(input|output)\s+logic\s*(\[[^\]]+\])?\s*(\w+)\s*,?\s*$")
+
+
+def ports_of(text, module):
+    header = re.search(r"module\s+" + module + r"\s*\((.*?)\);", text, re.S)
+    if not header:
+        raise ValueError(f"module {module} not found")
+    ports = []
+    for line in header.group(1).splitlines():
+        if not line.strip():
+            continue
+        match = PORT.match(line)
+        if not match:
+            raise ValueError(f"port line not understood: {line.strip()}")
+        ports.append((match.group(1), match.group(2) or "", match.group(3)))
+    return ports
+
+
+def write_miter(path, module, ports, ties):
+    inputs = [(width, name) for direction, width, name in ports if direction == "input" and name not in ties]
+    outputs = [(width, name) for direction, width, name in ports if direction == "output"]
+    lines = ["module miter ("]
+    lines += [f"  input {width} {name}," for width, name in inputs]
+    lines += ["  output bad", ");", ""]
+    for width, name in outputs:
+        lines.append(f"  wire {width} gold_{name}, gate_{name};")
+    for copy in ("gold", "gate"):
+        pins = [f".{name}({ties[name]})" for _, _, name in ports if name in ties]
+        pins += [f".{name}({name})" for _, name in inputs]
+        pins += [f".{name}({copy}_{name})" for _, name in outputs]
+        lines += ["", f"  {module}_{copy} {copy} (", "    " + ",\n    ".join(pins), "  );"]
+    lines += ["", "  assign bad = " + " | ".join(f"(gold_{name} != gate_{name})" for _, name in outputs) + ";",
+              "", "endmodule", ""]
+    Path(path).write_text("\n".join(lines))
+
+
+def run(command, log, timeout):
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout, check=False)
+    return result.returncode, Path(log).read_text()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("change", choices=sorted(CHANGES))
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--timeout", type=int, default=600)
+    args = parser.parse_args()
+    change = CHANGES[args.change]
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    source = Path(change["file"]).read_text()
+    if source.count(change["text"]) != 1:
+        print(f"FAIL {args.change}: '{change['text']}' found {source.count(change['text'])} times in {change['file']}")
+        return 1
+    try:
+        ports = ports_of(source, change["module"])
+    except ValueError as error:
+        print(f"FAIL {args.change}: {error}")
+        return 1
+    unknown = [name for name in change["ties"] if name not in [port[2] for port in ports]]
+    if unknown:
+        print(f"FAIL {args.change}: tied ports {' '.join(unknown)} not in {change['module']}")
+        return 1
+
+    # two renamed copies, one with the mutant
+    module = change["module"]
+    gold = work / "gold.sv"
+    gate = work / "gate.sv"
+    gold.write_text(re.sub(r"\bmodule\s+" + module + r"\b", f"module {module}_gold", source, count=1))
+    gate.write_text(re.sub(r"\bmodule\s+" + module + r"\b", f"module {module}_gate", source, count=1)
+                    .replace(change["text"], change["mutant"]))
+    miter = work / "miter.v"
+    write_miter(miter, module, ports, change["ties"])
+
+    aiger = work / "miter.aig"
+    script = work / "miter.ys"
+    script.write_text("\n".join([
+        f"read_verilog -sv {' '.join(MODELS)} {gold} {gate} {miter}",
+        "hierarchy -check -top miter",
+        "proc",
+        "flatten",
+        "setundef -zero -init",
+        "opt_clean",
+        "select -assert-none t:$mem* t:$memrd* t:$memwr* t:$dlatch* t:$adff* t:$aldff*",
+        "techmap",
+        "opt -fast",
+        "dffunmap",
+        "aigmap",
+        "stat",
+        f"write_aiger -zinit {aiger}",
+        "",
+    ]))
+    code, text = run(["yosys", "-q", "-l", str(work / "yosys.log"), "-s", str(script)], work / "yosys.out", args.timeout)
+    if code != 0 or not aiger.exists():
+        print(f"FAIL {args.change}: yosys ended with {code}, see {work / 'yosys.log'}")
+        return 1
+
+    try:
+        code, text = run(["yosys-abc", "-c", f"read_aiger {aiger}; strash; pdr -T {args.timeout}"], work / "abc.log",
+                         args.timeout + 60)
+    except subprocess.TimeoutExpired:
+        print(f"FAIL {args.change}: pdr timed out after {args.timeout} s")
+        return 1
+    proved = re.search(r"^Property proved", text, re.M)
+    asserted = re.search(r"^Output 0 of miter \S+ was asserted in frame (\d+)", text, re.M)
+    if code != 0 or bool(proved) == bool(asserted):
+        print(f"FAIL {args.change}: pdr undecided (exit {code}), see {work / 'abc.log'}")
+        return 1
+    result = "equal" if proved else "different"
+    detail = "no output differs in any cycle" if proved else f"an output differs in frame {asserted.group(1)}"
+    print(f"{change['what']} ({change['file']}, ties {', '.join(f'{k}={v}' for k, v in change['ties'].items())}): "
+          f"{detail}")
+    if result != change["expect"]:
+        print(f"FAIL {args.change}: {result}, {change['expect']} expected")
+        return 1
+    print(f"PASS {args.change}: {result}, as expected")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
