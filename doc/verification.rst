@@ -364,27 +364,52 @@ The probe was a copy of the testbench with hierarchical displays, built in
 the build folder only. It is not committed, because the testbench reaches
 nothing inside ``dut``.
 
-The benches catch 27 of the 30 mutants drawn over all modules and all 20
-drawn in control logic (26 and 14 are required), also after commit 2064dc2
-(``signoff run signoff/honeyguide_rch.toml --only mutants -j 6``, 275 s). Two more were replaced as
-proved equivalent. Three survive, and no test at the ports is known for
-them.
+The benches catch 27 of the 30 mutants drawn over all modules and
+20 of the 20 drawn in control logic (26 and 14 are required), with
+the clock-ratio runs included (``signoff run signoff/honeyguide_rch.toml
+--only lock,design,bench,coverage,mutants -j 3 --out build/signoff/function``,
+755 s for the mutants check). Two more were replaced as proved
+equivalent. The design's own twelve runs catch 27 of 30 and 19 of 20. The
+control mutant that only the clock-ratio runs catch (``reset_ahb`` at
+``clk_dsp`` 15 ns) inverts bit 3 of the sequencer's next frame number
+(``u_sequencer.end_number_q``) in every cycle, so whether a packet shows a
+wrong frame number depends on the parity of the cycles between a start and
+the first frame end. The reset_dsp run caught it before its read-back moved,
+and the move shifted the restart that exposed it, so that catch was timing
+luck and no run of the twelve aims at it. Three mutants survive the bench.
+Two of them now have a test outside the bench, and one has none.
 
-=========================================================  ===================================================
-Survivor                                                   Reason
-=========================================================  ===================================================
-``u_fft.F0.port1_read_q`` stuck at 1                       F0 is read on every cycle in which its data is
-                                                           used, so a read that never stops changes no output
-``u_clock_regions.detector_enable_q`` not reset            the enable is loaded on the root clock from inputs
-                                                           that are themselves in reset, and every flip-flop
-                                                           behind the gate has its own asynchronous reset
-``framer_busy`` stuck at 0 in the packet region's busy     the framer is open only while the compressor,
-term                                                       whose busy term includes the framer's head entry,
-                                                           still holds that packet's entries, because the
-                                                           trailer slot is kept free and a record without room
-                                                           is discarded rather than held; ``pkt_ready`` can
-                                                           therefore never keep the framer open longer
-=========================================================  ===================================================
+==================================================  ==============================================================
+Survivor                                            Test and result
+==================================================  ==============================================================
+``u_fft.F0.port1_read_q`` stuck at 1                proved equal by ``make prove-mutants``. F0 ties
+                                                    ``port1_enable`` to 1, so ``port1_read_q`` is 1 from the first
+                                                    edge on and the mutant differs only in the first cycle
+                                                    after power-up. The proof builds a Yosys miter of
+                                                    ``sram_256x32`` with F0's ties against the same module with
+                                                    the register's use replaced by 1, and ABC's ``pdr`` proves
+                                                    both read ports equal in every cycle from a start of zeros.
+                                                    The macro is a cycle model (``scripts/sram_proof_model.v``)
+                                                    whose output is not held between reads. The same mutant
+                                                    with ``port1_enable`` free, and the register stuck at 0,
+                                                    each give a counterexample (frames 2 and 0), so the proof
+                                                    can fail
+``u_clock_regions.detector_enable_q`` not reset     caught by the regional clock check of ``make xcheck``
+                                                    (Gate-level checks) on the netlist with that flop's set
+                                                    removed (``make xcheck-gate-bad``, ``clk_detector`` high after
+                                                    0 of 17 edges in reset); not seen by the bench, so the mutants
+                                                    check still counts it as a survivor
+``framer_busy`` stuck at 0 in the packet region's   no test. A probe of the twelve runs at the specified clocks
+busy term                                           and of four runs at ``clk_dsp`` 10 ns found no cycle in which
+                                                    ``framer_busy`` is high while ``compressor_busy`` is low, so
+                                                    no ``STATUS`` read can see the mutant. The argument is that
+                                                    the framer is open only while the compressor, whose busy
+                                                    term includes the framer's head entry, still holds that
+                                                    packet's entries. It is not proved: a proof on the packet
+                                                    region needs the frame protocol of the bin stream as an
+                                                    assumption, and the whole block did not decide within the
+                                                    mutants check's limit
+==================================================  ==============================================================
 
 The late ``rst_xport_n`` clear (a reset synchroniser whose second flop lost
 its reset) and a shortened ``clk_dsp`` settling wait in the bridge are
@@ -411,16 +436,18 @@ its messages index the memory before it is declared. The stand-in
 outputs go X one unit after every rising edge and take read data three
 units after the falling edge.
 
-=======================  ====================================================================
-Target                   What it runs
-=======================  ====================================================================
-``make scan-shift``      shift simulation of ``NETLIST`` against the chain report ``CHAINS``
-``make xcheck``          four-state reset check of ``NETLIST``
-``make xcheck-synth``    the same check on the synthesized netlist (``1_2_yosys.v``)
-``make scan-shift-bad``  the scan check on a copy with chain 3 broken, which must fail
-``make xcheck-bad``      the reset check on a copy whose ``pkt_valid`` flop has no reset,
-                         which must fail
-=======================  ====================================================================
+========================  ====================================================================
+Target                    What it runs
+========================  ====================================================================
+``make scan-shift``       shift simulation of ``NETLIST`` against the chain report ``CHAINS``
+``make xcheck``           four-state reset check of ``NETLIST``
+``make xcheck-synth``     the same check on the synthesized netlist (``1_2_yosys.v``)
+``make scan-shift-bad``   the scan check on a copy with chain 3 broken, which must fail
+``make xcheck-bad``       the reset check on a copy whose ``pkt_valid`` flop has no reset,
+                          which must fail
+``make xcheck-gate-bad``  the reset check on a copy whose ``detector_enable_q`` flop has no
+                          set, which must fail on ``clk_detector`` alone
+========================  ====================================================================
 
 ``NETLIST`` defaults to ``final.v`` in the flow's work folder, which
 ``scripts/write_final.tcl`` writes from ``6_final.odb`` when it is missing.
@@ -496,6 +523,16 @@ passed both bad copies that were tried (``pkt_valid`` and ``hreadyout``
 without their resets), and each fails on the first edge after the
 assertion.
 
+The check also reads the output (``GCLK``) of each of the four regional clock
+gates, found by their instance names ``u_clock_regions.u_gate_REGION.cell``,
+3 ns after every rising edge of ``clk_dsp`` while ``rst_dsp_n`` is asserted.
+Each must read exactly 1 in every such sample, because the specification
+keeps the gates open in reset so that every gated flop takes its reset on a
+running clock. A missing gate fails the check. This is the test for the
+lost-reset mutant of ``u_clock_regions.detector_enable_q``. At the ports
+that mutant shows nothing in the bench, since every gated flop there also
+takes its reset from the falling edge of the synchronised reset.
+
 Bad inputs
 ~~~~~~~~~~
 
@@ -506,6 +543,10 @@ target passes only if chain 3 fails with its ``scan_out`` differing from
 ``scan_in[3]`` and no other line fails. For ``xcheck-bad`` it traces
 ``pkt_valid`` back through buffers to its flop and ties the flop's
 ``RESET_B`` to ``1'b1``. The target passes only if ``pkt_valid`` fails and
+no other line does.
+For ``xcheck-gate-bad`` it ties the ``SET_B`` pin of the flop that drives
+``u_clock_regions.detector_enable_q`` to ``1'b1``, which is the lost-reset
+mutant in the netlist. The target passes only if ``clk_detector`` fails and
 no other line does.
 
 Results
@@ -555,6 +596,13 @@ release. ``hrdata`` is X in every sample of both netlists, since it is loaded
 only in a read data phase and has no reset. ``pkt_data`` is known
 throughout. ``scan_out`` is partly X on the placed netlist and 0 on the
 synthesized one, where it is still tied low.
+
+With the regional clock check added, ``xcheck`` passes on the synthesized
+netlist of the flow folder (14 s) and on run 3's routed netlist (44 s): each
+of the four gate outputs reads 1 after all 17 ``clk_dsp`` edges in reset.
+The copy of the synthesized netlist without the set of
+``detector_enable_q`` fails on ``clk_detector`` alone (1 of 17 edges would
+already fail it, and it read 1 after none), and the other three gates pass.
 
 The bad copies fail as required. In the broken chain 3, flop 744 of 1,487
 was moved, and ``scan_out[3]`` differed in 719 of 1,553 bits and followed

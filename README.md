@@ -48,6 +48,7 @@ buffers) and has not been routed yet.
 | Clock gates on `clk_dsp` | at most 4 | 4, enable flops with no cell between flop and gate | run 3, `make trunk-report` |
 | Scan chains | 8, each shifts | 8 chains, 9,119 flops, every chain shifts on the final netlist | run 3, `make scan-shift` |
 | Control outputs after reset | never X | none X or Z (final netlist) | run 3, `make xcheck` |
+| Regional clocks in `rst_dsp_n` | gates open | all four open in every sample (synthesized netlist of `build/flow` and run 3's final netlist) | `make xcheck` |
 | Static IR drop | 3% per rail | 0.010% on VDD (0.177 mV), 0.009% on VSS, ideal supplies at the met5 pins | run 3 sign-off, workload |
 | Power | reported | 120.4 mW at the typical corner, 75.6 mW of it in the SRAMs | run 3 sign-off, workload |
 | Routing, DRC, LVS | clean | clean: 0 router markers, 0 DRC markers (236 rules), LVS 10 of 10 | run 3 sign-off |
@@ -75,7 +76,8 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow` |
 | `make flow` | every missing stage up to the GDS |
 | `make signoff` | `make flow`, then the whole `signoff run`, `scan-shift`, `xcheck`, `trunk-report` and `check-floorplan` on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make scan-shift`, `xcheck` | the scan shift simulation of every chain and the four-state reset check on the final netlist (Icarus), with `scan-shift-bad` and `xcheck-bad` |
+| `make scan-shift`, `xcheck` | the scan shift simulation of every chain and the four-state reset check on the final netlist (Icarus), with `scan-shift-bad`, `xcheck-bad` and `xcheck-gate-bad` |
+| `make prove-mutants` | the F0 read-enable mutant proved equal to the RTL, and two real changes proved different (Yosys, ABC) |
 | `make trunk-report` | `clk_dsp` trunk, region and gate figures at three corners, judged at the slow corner against the clock targets (`doc/clock.rst`); `TRUNK_PARASITICS=estimate TRUNK_ODB=...` for a database without SPEF |
 | `make trunk-report-bad` | the trunk report on three faulty copies and a one-net SPEF, each of which must fail |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
@@ -124,13 +126,16 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 - The synthesized netlist has 63,200 cells against the planned 39,000. The
   26 pipelined multipliers, the FFT's flip-flop delays and the compressor are
   larger than the plan's estimates (run record 0).
-- Mutants: 27 of 30 caught over all modules and 20 of 20 in control logic.
-  Three survivors have no test at the ports, for reasons argued but not
-  proved: `u_fft.F0` port-1 read enable stuck at 1 (F0 is read in every
-  cycle whose data is used), a lost reset of
-  `u_clock_regions.detector_enable_q` (every register behind that gate has
-  its own reset), and `framer_busy` stuck at 0 in the packet busy term (the
-  compressor's busy flag covers every cycle of an open packet).
+- Mutants: 27 of 30 caught over all modules and 20 of 20 in
+  control logic with the clock-ratio runs, 19 of 20 by the twelve runs of
+  `design.json` alone (bit 3 of `u_sequencer.end_number_q` inverted is
+  caught only at `clk_dsp` 15 ns, a parity-dependent catch; verification
+  plan, Status). Three survive the bench. `u_fft.F0` port-1 read enable
+  stuck at 1 is proved equal (`make prove-mutants`), and the lost reset of
+  `u_clock_regions.detector_enable_q` is caught by the regional clock check
+  of `make xcheck` (`make xcheck-gate-bad`), not by the bench.
+  `framer_busy` stuck at 0 in the packet busy term has no test and no proof:
+  no run shows a cycle in which the framer alone is busy.
 - The `reset_dsp` failures at `clk_dsp` 10 ns and 15 ns were faults of the
   bench (a read-back issued while the bridge was still in reset, and a port
   that carries 80 words a frame against packets of 82); the RTL is unchanged
