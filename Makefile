@@ -21,7 +21,7 @@ CHECK_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/sky130_sram_
 	trunk-report trunk-report-bad
 
 # the test command of CI: model self-test, bench and mutants, then the flow to global placement
-ci: model-test function
+ci: model-test function prove-mutants
 	$(MAKE) --no-print-directory ci-flow
 
 model-test:
