@@ -14,9 +14,20 @@ Testbench
 ---------
 
 The files are ``tb/honeyguide_rch_tb_pkg.sv`` (constants and pure functions)
-and ``tb/honeyguide_rch_tb.sv`` (the top module). ``clk_dsp`` takes its
-period from ``+period_ns`` (12.207 ns by default), ``hclk`` runs at 20 ns and
-``clk_xport`` at 16 ns, with unrelated phases. Inputs change at the falling
+and ``tb/honeyguide_rch_tb.sv`` (the top module). The clocks run at
+12.207 ns (``clk_dsp``), 20 ns (``hclk``) and 16 ns (``clk_xport``), starting
+at 1.3 ns, 3.1 ns and 5.7 ns. ``+dsp_period_ns``, ``+hclk_period_ns`` and
+``+xport_period_ns`` set other periods, and ``+dsp_phase_ns``,
+``+hclk_phase_ns`` and ``+xport_phase_ns`` other starts. ``+period_ns`` also
+sets the ``clk_dsp`` period, but ``+dsp_period_ns`` takes precedence, because
+sign-off appends ``+period_ns=12.207`` to every run.
+
+When 82 ``clk_xport`` periods exceed 128 ``clk_dsp`` periods, the port cannot
+carry a full packet in each frame (Honeyguide-RCH specification, Framer and
+packet FIFO). A run at such a ratio prints a note, accepts truncated packets
+and dropped frames as if ``pkt_ready`` had been held low, and expects
+``COUNTS`` and the dropped and truncated bits of ``IRQ_STATUS`` to match
+what it received. Inputs change at the falling
 edge of their clock and outputs are sampled there, so every sample is the
 value that the next rising edge takes. The clocks run for four ``clk_dsp``
 cycles with the resets released before all three resets are asserted, so
@@ -164,6 +175,34 @@ mapping         mapping     one channel register swapped between its two setting
                             every packet one written map; frames to 27, zero packets past the case's end
 ==============  ==========  ===============================================================================
 
+Clock ratio runs
+~~~~~~~~~~~~~~~~
+
+Six more runs repeat the reset runs at other clock periods and phases. They
+stand in the sign-off configuration as an extra bench of the same top, since
+the twelve runs above are the most that the bench check takes. The coverage
+and mutants checks run them, and the mutants check fails when one of them
+fails without a mutant. The bench check does not run them, and a release does
+not count them.
+
+===============================================================================  ===========================================================================
+Plusargs                                                                         Purpose
+===============================================================================  ===========================================================================
+``+test=reset_dsp +dsp_period_ns=10``                                            port slower than the packets, the bridge's release in fewer ``hclk`` cycles
+``+test=reset_dsp +dsp_period_ns=15``                                            the bridge's release outlasting a bridged write
+``+test=reset_dsp +hclk_phase_ns=12.9 +xport_phase_ns=13.3``                     the reset run at other phases
+``+test=reset_ahb +dsp_period_ns=15 +hclk_phase_ns=12.9``                        ``hresetn`` alone with a slower ``clk_dsp``
+``+test=reset_xport +dsp_period_ns=15 +xport_phase_ns=13.3``                     ``rst_xport_n`` alone with T_dsp close to T_x
+``+test=reset_xport +xport_period_ns=13 +hclk_period_ns=25 +hclk_phase_ns=0.2``  a faster port and a slower bus
+===============================================================================  ===========================================================================
+
+The ratios that the reset paths rely on are derived in the specification
+(Honeyguide-RCH specification, Clocks, resets and crossings). The runs stay
+inside them, and the closest to the limits are 2 T_dsp = 30 ns against 3 T_h = 60 ns, 6 T_dsp =
+90 ns against 14 T_x = 224 ns, and T_dsp = 15 ns against T_x = 16 ns. None
+of the runs shortens ``rst_xport_n`` to less than one ``clk_dsp`` period, so
+the last condition is argued and not simulated.
+
 Review findings
 ---------------
 
@@ -300,32 +339,77 @@ while ``rst_dsp_n`` is asserted, so the flops behind them see their reset on
 a running clock; the bench has not been run again with the resets asserted
 from time zero to show that this alone is enough.
 
-The reset_dsp run fails when ``clk_dsp`` is given a period of 10 ns or
-15 ns in place of 12.207 ns (a truncated packet, and a read ending with
-ERROR). The cause has not been analysed. Sign-off runs the bench at the
-specified period only, where every run passes.
+The reset_dsp run failed when ``clk_dsp`` was given a period of 10 ns or
+15 ns in place of 12.207 ns. Both failures were faults of the testbench, not
+of the RTL, and the RTL is unchanged:
 
-The benches catch 27 of the 30 mutants drawn over all modules and all 20
-drawn in control logic (26 and 14 are required), also after commit 2064dc2
-(``signoff run signoff/honeyguide_rch.toml --only mutants -j 6``, 275 s). Two more were replaced as
-proved equivalent. Three survive, and no test at the ports is known for
-them.
+- At 15 ns the write in the first ``hclk`` cycle after the release ended with
+  ERROR, and the testbench read ``IRQ_ENABLE`` back at once, expecting OKAY.
+  ``STATUS.dsp_reset`` stays set for the two stages of the reset
+  synchroniser, the eight settling cycles, one more ``clk_dsp`` cycle and two
+  ``hclk`` cycles, which is 11 x 15 ns + 40 ns after the release. The probe of
+  ``u_bridge`` showed ``dsp_in_reset`` falling at the ``hclk`` edge at
+  195,873.1 ns, one cycle after the bridge had aborted the read (``pending``
+  and ``dsp_in_reset`` both high at 195,853.1 ns). At 12.207 ns the same wait
+  is 31 ns shorter, so the read arrived just after the release. The read-back
+  now follows the ``STATUS`` poll that shows the reset over.
+- At 10 ns the stream carries 80 words in a frame time against packets of up
+  to 82 words, so the FIFO gained two words a frame with ``pkt_ready`` high.
+  The framer's used count reached 28 at the first record of frame 12
+  (215,296.3 ns), above the 26 that a record needs, and the packet was
+  truncated as the specification requires. The testbench now derives from
+  the periods whether the port keeps up (Testbench, above).
 
-=========================================================  ===================================================
-Survivor                                                   Reason
-=========================================================  ===================================================
-``u_fft.F0.port1_read_q`` stuck at 1                       F0 is read on every cycle in which its data is
-                                                           used, so a read that never stops changes no output
-``u_clock_regions.detector_enable_q`` not reset            the enable is loaded on the root clock from inputs
-                                                           that are themselves in reset, and every flip-flop
-                                                           behind the gate has its own asynchronous reset
-``framer_busy`` stuck at 0 in the packet region's busy     the framer is open only while the compressor,
-term                                                       whose busy term includes the framer's head entry,
-                                                           still holds that packet's entries, because the
-                                                           trailer slot is kept free and a record without room
-                                                           is discarded rather than held; ``pkt_ready`` can
-                                                           therefore never keep the framer open longer
-=========================================================  ===================================================
+The probe was a copy of the testbench with hierarchical displays, built in
+the build folder only. It is not committed, because the testbench reaches
+nothing inside ``dut``.
+
+The benches catch 27 of the 30 mutants drawn over all modules and
+20 of the 20 drawn in control logic (26 and 14 are required), with
+the clock-ratio runs included (``signoff run signoff/honeyguide_rch.toml
+--only lock,design,bench,coverage,mutants -j 3 --out build/signoff/function``,
+755 s for the mutants check). Two more were replaced as proved
+equivalent. The design's own twelve runs catch 27 of 30 and 19 of 20. The
+control mutant that only the clock-ratio runs catch (``reset_ahb`` at
+``clk_dsp`` 15 ns) inverts bit 3 of the sequencer's next frame number
+(``u_sequencer.end_number_q``) in every cycle, so whether a packet shows a
+wrong frame number depends on the parity of the cycles between a start and
+the first frame end. The reset_dsp run caught it before its read-back moved,
+and the move shifted the restart that exposed it, so that catch was timing
+luck and no run of the twelve aims at it. Three mutants survive the bench.
+Two of them now have a test outside the bench, and one has none.
+
+==================================================  ==============================================================
+Survivor                                            Test and result
+==================================================  ==============================================================
+``u_fft.F0.port1_read_q`` stuck at 1                proved equal by ``make prove-mutants``. F0 ties
+                                                    ``port1_enable`` to 1, so ``port1_read_q`` is 1 from the first
+                                                    edge on and the mutant differs only in the first cycle
+                                                    after power-up. The proof builds a Yosys miter of
+                                                    ``sram_256x32`` with F0's ties against the same module with
+                                                    the register's use replaced by 1, and ABC's ``pdr`` proves
+                                                    both read ports equal in every cycle from a start of zeros.
+                                                    The macro is a cycle model (``scripts/sram_proof_model.v``)
+                                                    whose output is not held between reads. The same mutant
+                                                    with ``port1_enable`` free, and the register stuck at 0,
+                                                    each give a counterexample (frames 2 and 0), so the proof
+                                                    can fail
+``u_clock_regions.detector_enable_q`` not reset     caught by the regional clock check of ``make xcheck``
+                                                    (Gate-level checks) on the netlist with that flop's set
+                                                    removed (``make xcheck-gate-bad``, ``clk_detector`` high after
+                                                    0 of 17 edges in reset); not seen by the bench, so the mutants
+                                                    check still counts it as a survivor
+``framer_busy`` stuck at 0 in the packet region's   no test. A probe of the twelve runs at the specified clocks
+busy term                                           and of four runs at ``clk_dsp`` 10 ns found no cycle in which
+                                                    ``framer_busy`` is high while ``compressor_busy`` is low, so
+                                                    no ``STATUS`` read can see the mutant. The argument is that
+                                                    the framer is open only while the compressor, whose busy
+                                                    term includes the framer's head entry, still holds that
+                                                    packet's entries. It is not proved: a proof on the packet
+                                                    region needs the frame protocol of the bin stream as an
+                                                    assumption, and the whole block did not decide within the
+                                                    mutants check's limit
+==================================================  ==============================================================
 
 The late ``rst_xport_n`` clear (a reset synchroniser whose second flop lost
 its reset) and a shortened ``clk_dsp`` settling wait in the bridge are
@@ -352,16 +436,18 @@ its messages index the memory before it is declared. The stand-in
 outputs go X one unit after every rising edge and take read data three
 units after the falling edge.
 
-=======================  ====================================================================
-Target                   What it runs
-=======================  ====================================================================
-``make scan-shift``      shift simulation of ``NETLIST`` against the chain report ``CHAINS``
-``make xcheck``          four-state reset check of ``NETLIST``
-``make xcheck-synth``    the same check on the synthesized netlist (``1_2_yosys.v``)
-``make scan-shift-bad``  the scan check on a copy with chain 3 broken, which must fail
-``make xcheck-bad``      the reset check on a copy whose ``pkt_valid`` flop has no reset,
-                         which must fail
-=======================  ====================================================================
+========================  ====================================================================
+Target                    What it runs
+========================  ====================================================================
+``make scan-shift``       shift simulation of ``NETLIST`` against the chain report ``CHAINS``
+``make xcheck``           four-state reset check of ``NETLIST``
+``make xcheck-synth``     the same check on the synthesized netlist (``1_2_yosys.v``)
+``make scan-shift-bad``   the scan check on a copy with chain 3 broken, which must fail
+``make xcheck-bad``       the reset check on a copy whose ``pkt_valid`` flop has no reset,
+                          which must fail
+``make xcheck-gate-bad``  the reset check on a copy whose ``detector_enable_q`` flop has no
+                          set, which must fail on ``clk_detector`` alone
+========================  ====================================================================
 
 ``NETLIST`` defaults to ``final.v`` in the flow's work folder, which
 ``scripts/write_final.tcl`` writes from ``6_final.odb`` when it is missing.
@@ -437,6 +523,16 @@ passed both bad copies that were tried (``pkt_valid`` and ``hreadyout``
 without their resets), and each fails on the first edge after the
 assertion.
 
+The check also reads the output (``GCLK``) of each of the four regional clock
+gates, found by their instance names ``u_clock_regions.u_gate_REGION.cell``,
+3 ns after every rising edge of ``clk_dsp`` while ``rst_dsp_n`` is asserted.
+Each must read exactly 1 in every such sample, because the specification
+keeps the gates open in reset so that every gated flop takes its reset on a
+running clock. A missing gate fails the check. This is the test for the
+lost-reset mutant of ``u_clock_regions.detector_enable_q``. At the ports
+that mutant shows nothing in the bench, since every gated flop there also
+takes its reset from the falling edge of the synchronised reset.
+
 Bad inputs
 ~~~~~~~~~~
 
@@ -447,6 +543,10 @@ target passes only if chain 3 fails with its ``scan_out`` differing from
 ``scan_in[3]`` and no other line fails. For ``xcheck-bad`` it traces
 ``pkt_valid`` back through buffers to its flop and ties the flop's
 ``RESET_B`` to ``1'b1``. The target passes only if ``pkt_valid`` fails and
+no other line does.
+For ``xcheck-gate-bad`` it ties the ``SET_B`` pin of the flop that drives
+``u_clock_regions.detector_enable_q`` to ``1'b1``, which is the lost-reset
+mutant in the netlist. The target passes only if ``clk_detector`` fails and
 no other line does.
 
 Results
@@ -496,6 +596,13 @@ release. ``hrdata`` is X in every sample of both netlists, since it is loaded
 only in a read data phase and has no reset. ``pkt_data`` is known
 throughout. ``scan_out`` is partly X on the placed netlist and 0 on the
 synthesized one, where it is still tied low.
+
+With the regional clock check added, ``xcheck`` passes on the synthesized
+netlist of the flow folder (14 s) and on run 3's routed netlist (44 s): each
+of the four gate outputs reads 1 after all 17 ``clk_dsp`` edges in reset.
+The copy of the synthesized netlist without the set of
+``detector_enable_q`` fails on ``clk_detector`` alone (1 of 17 edges would
+already fail it, and it read 1 after none), and the other three gates pass.
 
 The bad copies fail as required. In the broken chain 3, flop 744 of 1,487
 was moved, and ``scan_out[3]`` differed in 719 of 1,553 bits and followed

@@ -53,6 +53,7 @@ buffers) and has not been routed yet.
 | Clock gates on `clk_dsp` | at most 4 | 4, enable flops with no cell between flop and gate | run 3, `make trunk-report` |
 | Scan chains | 8, each shifts | 8 chains, 9,119 flops, every chain shifts on the final netlist | run 3, `make scan-shift` |
 | Control outputs after reset | never X | none X or Z (final netlist) | run 3, `make xcheck` |
+| Regional clocks in `rst_dsp_n` | gates open | all four open in every sample (synthesized netlist of `build/flow` and run 3's final netlist) | `make xcheck` |
 | Static IR drop | 3% per rail | 0.010% on VDD (0.177 mV), 0.009% on VSS, ideal supplies at the met5 pins | run 3 sign-off, workload |
 | Power | reported | 120.4 mW at the typical corner, 75.6 mW of it in the SRAMs | run 3 sign-off, workload |
 | Routing, DRC, LVS | clean | clean: 0 router markers, 0 DRC markers (236 rules), LVS 10 of 10 | run 3 sign-off |
@@ -75,12 +76,13 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, then `make ci-flow` |
+| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, `make prove-mutants`, then `make ci-flow` |
 | `make ci-flow` | synthesis to global placement, the flow checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and their bad-input copies, the floorplan check and its bad-input copy, `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow` |
 | `make flow` | every missing stage up to the GDS |
 | `make signoff` | `make flow`, then the whole `signoff run`, `scan-shift`, `xcheck`, `trunk-report` and `check-floorplan` on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make scan-shift`, `xcheck` | the scan shift simulation of every chain and the four-state reset check on the final netlist (Icarus), with `scan-shift-bad` and `xcheck-bad` |
+| `make scan-shift`, `xcheck` | the scan shift simulation of every chain and the four-state reset check on the final netlist (Icarus), with `scan-shift-bad`, `xcheck-bad` and `xcheck-gate-bad` |
+| `make prove-mutants` | the F0 read-enable mutant proved equal to the RTL, and two real changes proved different (Yosys, ABC) |
 | `make trunk-report` | `clk_dsp` trunk, region and gate figures at three corners, judged at the slow corner against the clock targets (`doc/clock.rst`); `TRUNK_PARASITICS=estimate TRUNK_ODB=...` for a database without SPEF |
 | `make trunk-report-bad` | the trunk report on three faulty copies and a one-net SPEF, each of which must fail |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
@@ -129,25 +131,34 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 - The synthesized netlist has 63,200 cells against the planned 39,000. The
   26 pipelined multipliers, the FFT's flip-flop delays and the compressor are
   larger than the plan's estimates (run record 0).
-- Mutants: 27 of 30 caught over all modules and 20 of 20 in control logic.
-  Three survivors have no test at the ports, for reasons argued but not
-  proved: `u_fft.F0` port-1 read enable stuck at 1 (F0 is read in every
-  cycle whose data is used), a lost reset of
-  `u_clock_regions.detector_enable_q` (every register behind that gate has
-  its own reset), and `framer_busy` stuck at 0 in the packet busy term (the
-  compressor's busy flag covers every cycle of an open packet).
-- The `reset_dsp` bench run fails when `clk_dsp` is run at 10 ns or 15 ns
-  instead of 12.207 ns (a truncated packet, a read ending with ERROR). The
-  cause is not analyzed; sign-off runs the bench at 12.207 ns only.
+- Mutants: 27 of 30 caught over all modules and 20 of 20 in
+  control logic with the clock-ratio runs, 19 of 20 by the twelve runs of
+  `design.json` alone (bit 3 of `u_sequencer.end_number_q` inverted is
+  caught only at `clk_dsp` 15 ns, a parity-dependent catch; verification
+  plan, Status). Three survive the bench. `u_fft.F0` port-1 read enable
+  stuck at 1 is proved equal (`make prove-mutants`), and the lost reset of
+  `u_clock_regions.detector_enable_q` is caught by the regional clock check
+  of `make xcheck` (`make xcheck-gate-bad`), not by the bench.
+  `framer_busy` stuck at 0 in the packet busy term has no test and no proof:
+  no run shows a cycle in which the framer alone is busy.
+- The `reset_dsp` failures at `clk_dsp` 10 ns and 15 ns were faults of the
+  bench (a read-back issued while the bridge was still in reset, and a port
+  that carries 80 words a frame against packets of 82); the RTL is unchanged
+  (verification plan, Status). The six clock-ratio runs stand as an extra
+  bench in the sign-off configuration, because `design.json` already has the
+  twelve runs that the bench check takes. Only the coverage and mutants checks
+  run them, and a release does not count them.
 - The sign-off command's mutant simulation read a variable indexed part-select
   with a multiplied base (`mask[32*index +: 32]`) of the register file wrongly,
   so every bench run failed on the unmutated RTL. The register file now
   decodes each word with constant selects, which Yosys and Verilator read
   alike; the behaviour is unchanged.
-- After `hresetn` alone the bridge waits for the `clk_dsp` side to read idle in
-  three successive `hclk` samples. The argument that this is enough rests on
-  the clock periods, not on a handshake.
-- The stream side waits 16 `clk_xport` cycles after its own reset before it
-  reads the FIFO, a timing assumption rather than a handshake.
+- Three reset paths rely on clock ratios rather than a handshake, derived in
+  the specification (Clocks, resets and crossings): the bridge after `hresetn`
+  alone (2 T_dsp < 3 T_h), the stream's 16-cycle wait after `rst_xport_n`
+  (6 T_dsp < 14 T_x) and the FIFO clear after a short `rst_xport_n`
+  (T_dsp < T_x). The clock-ratio runs stay inside them and pass; no run
+  shortens `rst_xport_n` below one `clk_dsp` period, so the last one is
+  argued only.
 - SRAM timing rests on the macros' typical Liberty, derated by 10%: slow-corner
   figures for paths through the SRAMs are estimates.
