@@ -161,6 +161,8 @@ Skew over all of ``clk_dsp``                       at most 0.6 ns
 Spread of the four gate clock-pin arrivals         at most 0.3 ns
 Share of ``clk_dsp`` flip-flops behind a gate      at least 85%
 Clock gates on ``clk_dsp``                         at most 4
+Cells between an enable flip-flop and its gate     at most 4
+Enable setup at each gate, against its own CLK     no negative slack
 =================================================  ===============
 
 The insertion delay was planned as 1.4 ns for the pin and trunk, 0.45 ns
@@ -240,8 +242,12 @@ Gate arrival spread                highest less lowest gate CLK arrival
 Share behind a gate                flip-flops in the four gated regions over all ``clk_dsp``
                                    flip-flops; SRAM pins are not counted
 Clock gates                        ``*dlclkp*`` cells met while tracing ``clk_dsp``
+Enable setup and hold              worst slack of the paths to each gate's GATE pin in the
+                                   functional mode, against that gate's own CLK arrival;
+                                   the setup is judged, the hold printed
 Enable cells                       cells in the fan-in of each gate's GATE pin, back to the
-                                   registers or ports, listed by master
+                                   registers or ports, listed by master; at most four, and
+                                   no port among the sources
 Trunk stages                       arrival at the output of each buffer from the port to the
                                    first net with more than one load, diodes aside
 Gate position                      centre of each gate, and its Manhattan distance from the
@@ -300,8 +306,11 @@ Limits of the report
 * Under placement estimates a gate's clock-pin arrival barely depends on
   its distance from the tap, so the gate spread can pass with the gates
   far from the tap. The gate positions are printed for that reason.
-* The enable cells are listed but not judged, although the specification
-  allows no logic after an enable flip-flop.
+* The enable cells are judged against four cells, although the specification
+  allows no logic after an enable flip-flop (the report shows the count).
+* The enable timing is taken in the functional mode. In the shift mode the
+  gates are held open by ``scan_en`` on SCE, and the sign-off's shift-mode
+  timing covers those paths.
 * ``hclk`` and ``clk_xport`` have no targets and are reported for
   information.
 * The SRAM delays come from the typical view at every corner.

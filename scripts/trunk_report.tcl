@@ -471,6 +471,9 @@ proc main {} {
 
   # gates and their enables
   out "clock gates on clk_dsp: [llength $gates]"
+  set enable_depth 0
+  set enable_ports 0
+  set enable_slack 1e9
   foreach region [lrange $regions 0 end-1] {
     set inst [lindex [lsearch -index 0 -inline $gates $region] 1]
     lassign [enable_cone $inst] sources cells
@@ -484,6 +487,25 @@ proc main {} {
     }]
     out [format "  %-8s %-36s enable from %s, %d cells between%s" $region [$inst getName] \
       [join $sources ", "] [llength $cells] [expr {[llength $cells] ? " ($listing)" : ""}]]
+    set enable_depth [expr {max($enable_depth, [llength $cells])}]
+    foreach source $sources {
+      if {[string match "port *" $source]} {
+        incr enable_ports
+      }
+    }
+    set pin [sta_pin [$inst findITerm GATE]]
+    set paths [find_timing_paths -to $pin -path_delay max]
+    if {![llength $paths]} {
+      fail_run "no timed path to [$inst getName]/GATE"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    set hold_paths [find_timing_paths -to $pin -path_delay min]
+    set hold none
+    if {[llength $hold_paths]} {
+      set hold [ns [get_property [lindex $hold_paths 0] slack]]
+    }
+    set enable_slack [expr {min($enable_slack, $slack)}]
+    out [format "  %-8s GATE setup slack %s ns against its own CLK, hold %s ns" "" [ns $slack] $hold]
     lassign [centre $inst] x y
     if {$tap_driver ne ""} {
       lassign [centre [$tap_driver getInst]] tap_x tap_y
@@ -538,6 +560,8 @@ proc main {} {
   verdict "gate arrival spread" [ns $gate_spread] [ns 0.3] ns [expr {$gate_spread <= 0.3}]
   verdict "flops behind a gate" [format %.1f $share] 85.0 % [expr {$share >= 85.0}]
   verdict "clock gates on clk_dsp" [llength $gates] 4 "" [expr {[llength $gates] <= 4}]
+  verdict "enable cells, flop to gate" $enable_depth 4 "" [expr {$enable_depth <= 4 && !$enable_ports}]
+  verdict "enable setup slack at gates" [ns $enable_slack] [ns 0.0] ns [expr {$enable_slack >= 0.0}]
   if {$::corner ne $judged} {
     out "trunk_report: corner $::corner done, targets missed: $::missed (information only)"
     return 0
