@@ -17,7 +17,7 @@ CHECK_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/sky130_sram_
 .PHONY: ci function model-test help views synth floorplan place detail-place cts global-route detail-route finish flow ci-flow ci-checks ci-checks-bad signoff-early \
 	check-floorplan check-floorplan-bad images \
 	handoff handoff-check handoff-check-bad view-gds view-lef view-lib view-lib-slow view-lib-typical view-lib-fast \
-	view-netlist view-spef view-sdc \
+	view-netlist view-spef view-sdc view-trunk check-lef-gds check-lef-gds-bad check-liberty check-liberty-bad \
 	trunk-report trunk-report-bad
 
 # the test command of CI: model self-test, bench and mutants, then the flow to global placement
@@ -61,11 +61,14 @@ help:
 	@echo "  make view-lef       abstract LEF, checked against the database's ports and met5 straps"
 	@echo "  make view-lib       Liberty models, one session per corner: view-lib-slow, -typical, -fast"
 	@echo "  make view-netlist   Verilog netlist, and one with supply pins"
-	@echo "  make view-spef      SPEF from OpenRCX"
+	@echo "  make view-spef      SPEF from OpenRCX, one for each RC corner of the kit's rules (max, nom, min)"
 	@echo "  make view-sdc       flat SDC of the func and shift modes"
-	@echo "  make handoff        all views, handoff-check, then the MANIFEST (file, bytes, sha256)"
+	@echo "  make view-trunk     the trunk report at the three corners on the hand-off SPEFs"
+	@echo "  make handoff        all views and checks, then the MANIFEST (file, bytes, sha256, check results)"
 	@echo "  make handoff-check  LEF pins, Liberty ports and SDC names against the netlist"
-	@echo "  make handoff-check-bad   the checks on bad copies, which must fail"
+	@echo "  make check-lef-gds  LEF pins, supplies, obstructions and antenna areas against the GDS"
+	@echo "  make check-liberty  the Liberty models in a top of two instances against the flat block"
+	@echo "  make handoff-check-bad, check-lef-gds-bad, check-liberty-bad   the checks on bad copies, which must fail"
 	@echo "  PARASITICS=placement FINAL_ODB=...3_place.odb   trial views from placement estimates, in $(WORK_HOME)/views_trial"
 
 # stages
@@ -259,7 +262,7 @@ FINAL_GDS ?= $(RESULTS)/6_final.gds
 PARASITICS ?= rcx
 ifeq ($(PARASITICS),rcx)
 HANDOFF ?= $(WORK_HOME)/views_out
-PARASITICS_NOTE = OpenRCX, $(notdir $(RCX_RULES))
+PARASITICS_NOTE = OpenRCX, $(foreach rc,$(RC_CORNERS),$(notdir $(RCX_RULES_$(rc))))
 else ifeq ($(PARASITICS),placement)
 HANDOFF ?= $(WORK_HOME)/views_trial
 PARASITICS_NOTE = placement estimates, a trial that is not for hand-off
@@ -267,7 +270,11 @@ else
 $(error PARASITICS must be rcx or placement, not $(PARASITICS))
 endif
 
-RCX_RULES = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+# The kit gives three RC corners. The platform's rcx_patterns.rules has one set, which is none of them.
+RC_CORNERS = max nom min
+RCX_RULES_max = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_RULES_nom = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+RCX_RULES_min = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 SRAM_LIB = $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 SLOW_LIB = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
 TYPICAL_LIB = $(KIT_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -278,7 +285,16 @@ KIT_VERILOG = --kit-verilog $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 GDS_VIEW = $(HANDOFF)/honeyguide_rch.gds
 LEF_VIEW = $(HANDOFF)/honeyguide_rch.lef
-SPEF_VIEW = $(HANDOFF)/honeyguide_rch.spef
+SPEF_VIEWS = $(foreach rc,$(RC_CORNERS),$(HANDOFF)/honeyguide_rch.$(rc).spef)
+# cell corner, RC corner
+CORNER_RC_ss_100C_1v60 = max
+CORNER_RC_tt_025C_1v80 = nom
+CORNER_RC_ff_n40C_1v95 = min
+CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+PORT_PINS = $(HANDOFF_LOGS)/port_pins.txt
+TRUNK_VIEW = $(HANDOFF)/trunk_report.txt
+LEF_GDS_REPORT = $(HANDOFF)/lef_gds_check.txt
+LIBERTY_REPORT = $(HANDOFF)/liberty_check.txt
 NETLIST_VIEW = $(HANDOFF)/honeyguide_rch.v
 POWER_NETLIST_VIEW = $(HANDOFF)/honeyguide_rch.pwr.v
 LIB_VIEWS = $(HANDOFF)/honeyguide_rch__ss_100C_1v60.lib $(HANDOFF)/honeyguide_rch__tt_025C_1v80.lib \
@@ -286,9 +302,9 @@ LIB_VIEWS = $(HANDOFF)/honeyguide_rch__ss_100C_1v60.lib $(HANDOFF)/honeyguide_rc
 SDC_VIEWS = $(HANDOFF)/honeyguide_rch.func.sdc $(HANDOFF)/honeyguide_rch.shift.sdc
 CHECKED_VIEWS = $(LEF_VIEW) $(NETLIST_VIEW) $(POWER_NETLIST_VIEW) $(LIB_VIEWS) $(SDC_VIEWS)
 ifeq ($(PARASITICS),rcx)
-HANDOFF_VIEWS = $(GDS_VIEW) $(GDS_VIEW).sha256 $(CHECKED_VIEWS) $(SPEF_VIEW)
+HANDOFF_VIEWS = $(GDS_VIEW) $(GDS_VIEW).sha256 $(CHECKED_VIEWS) $(SPEF_VIEWS) $(TRUNK_VIEW)
 else
-HANDOFF_VIEWS = $(CHECKED_VIEWS) $(SPEF_VIEW)
+HANDOFF_VIEWS = $(CHECKED_VIEWS) $(SPEF_VIEWS) $(TRUNK_VIEW)
 LEFT_OUT = --left-out "honeyguide_rch.gds, because a placed database has no GDS"
 endif
 
@@ -300,7 +316,8 @@ endef
 
 view-gds: $(GDS_VIEW)
 view-lef: $(LEF_VIEW)
-view-spef: $(SPEF_VIEW)
+view-spef: $(SPEF_VIEWS)
+view-trunk: $(TRUNK_VIEW)
 view-netlist: $(NETLIST_VIEW) $(POWER_NETLIST_VIEW)
 view-sdc: $(SDC_VIEWS)
 view-lib-slow: $(HANDOFF)/honeyguide_rch__ss_100C_1v60.lib
@@ -313,10 +330,25 @@ view-lib:
 	$(MAKE) --no-print-directory view-lib-typical
 	$(MAKE) --no-print-directory view-lib-fast
 
+# Every check runs, and the MANIFEST records each one's result, so that a failed check stays on record
+# beside the views. The target fails if any check failed.
+HANDOFF_CHECKS = handoff-check check-liberty
+ifeq ($(PARASITICS),rcx)
+HANDOFF_CHECKS += check-lef-gds
+endif
+
 handoff: $(HANDOFF_VIEWS)
-	$(MAKE) --no-print-directory handoff-check
+	rm -f $(HANDOFF)/checks.txt
+	@status=0; \
+	for check in $(HANDOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(HANDOFF_LOGS)/$$check.log 2>&1; then result=passed; \
+	  else result=failed; status=1; fi; \
+	  echo "$$check $$result, log $(HANDOFF_LOGS)/$$check.log" | tee -a $(HANDOFF)/checks.txt; \
+	done; \
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF)/MANIFEST --database $(FINAL_ODB) \
-	  --parasitics "$(PARASITICS_NOTE)" $(LEFT_OUT) $(HANDOFF_VIEWS)
+	  --parasitics "$(PARASITICS_NOTE)" --checks $(HANDOFF)/checks.txt $(LEFT_OUT) $(HANDOFF_VIEWS) \
+	  $(wildcard $(LEF_GDS_REPORT) $(LIBERTY_REPORT)) || status=1; \
+	exit $$status
 
 
 $(SRAM_LIB):
@@ -333,13 +365,23 @@ $(GDS_VIEW): $(FINAL_GDS) | $(HANDOFF_LOGS)
 $(GDS_VIEW).sha256: $(GDS_VIEW)
 	cd $(HANDOFF) && sha256sum --check $(notdir $@)
 
-$(LEF_VIEW): $(FINAL_ODB) scripts/handoff_lef.tcl | $(HANDOFF_LOGS)
-	$(call openroad_view,HANDOFF_ODB=$(FINAL_ODB) HANDOFF_LEF=$@,scripts/handoff_lef.tcl,$(HANDOFF_LOGS)/lef.log,$@)
+# write_abstract_lef gives no antenna areas: the raw abstract and the cell pins on each port net go to the
+# logs, scripts/handoff_lef.py adds the areas and trims the met5 obstruction, and a second session checks the
+# finished LEF against the database
+$(LEF_VIEW): $(FINAL_ODB) $(SRAM_LIB) scripts/handoff_lef.tcl scripts/handoff_lef.py | $(HANDOFF_LOGS)
+	$(call openroad_view,HANDOFF_ODB=$(FINAL_ODB) HANDOFF_LEF=$(HANDOFF_LOGS)/abstract.lef HANDOFF_PORT_PINS=$(PORT_PINS),\
+	  scripts/handoff_lef.tcl,$(HANDOFF_LOGS)/lef.log,$(HANDOFF_LOGS)/abstract.lef $(PORT_PINS))
+	$(PYTHON) scripts/handoff_lef.py --lef $(HANDOFF_LOGS)/abstract.lef --port-pins $(PORT_PINS) \
+	  --cell-lef $(CELL_LEFS) --out $@
+	$(call openroad_view,HANDOFF_CHECK_ONLY=1 HANDOFF_ODB=$(FINAL_ODB) HANDOFF_LEF=$@,\
+	  scripts/handoff_lef.tcl,$(HANDOFF_LOGS)/lef_check.log,$@)
 
-$(SPEF_VIEW): $(FINAL_ODB) $(SRAM_LIB) scripts/handoff_spef.tcl | $(HANDOFF_LOGS)
+$(PORT_PINS): $(LEF_VIEW)
+
+$(HANDOFF)/honeyguide_rch.%.spef: $(FINAL_ODB) $(SRAM_LIB) scripts/handoff_spef.tcl | $(HANDOFF_LOGS)
 	$(call openroad_view,HANDOFF_ODB=$(FINAL_ODB) HANDOFF_OUT=$@ HANDOFF_PARASITICS=$(PARASITICS) \
-	  HANDOFF_RCX_RULES=$(RCX_RULES) HANDOFF_CORNER_LIB=$(SLOW_LIB) HANDOFF_SRAM_LIB=$(SRAM_LIB) \
-	  HANDOFF_SET_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl,scripts/handoff_spef.tcl,$(HANDOFF_LOGS)/spef.log,$@)
+	  HANDOFF_RCX_RULES=$(RCX_RULES_$*) HANDOFF_CORNER_LIB=$(SLOW_LIB) HANDOFF_SRAM_LIB=$(SRAM_LIB) \
+	  HANDOFF_SET_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl,scripts/handoff_spef.tcl,$(HANDOFF_LOGS)/spef_$*.log,$@)
 
 $(NETLIST_VIEW): $(FINAL_ODB) scripts/handoff_netlist.tcl | $(HANDOFF_LOGS)
 	$(call openroad_view,HANDOFF_ODB=$(FINAL_ODB) HANDOFF_OUT=$@ HANDOFF_POWER_OUT=$(POWER_NETLIST_VIEW),\
@@ -347,15 +389,21 @@ $(NETLIST_VIEW): $(FINAL_ODB) scripts/handoff_netlist.tcl | $(HANDOFF_LOGS)
 
 $(POWER_NETLIST_VIEW): $(NETLIST_VIEW)
 
-$(HANDOFF)/honeyguide_rch__%.lib: $(KIT_LIBS)/sky130_fd_sc_hd__%.lib $(FINAL_ODB) $(SPEF_VIEW) $(SRAM_LIB) \
+# each model from the SPEF of its RC corner
+define liberty_view
+$(HANDOFF)/honeyguide_rch__$(1).lib: $(KIT_LIBS)/sky130_fd_sc_hd__$(1).lib $(FINAL_ODB) \
+    $(HANDOFF)/honeyguide_rch.$(CORNER_RC_$(1)).spef $(SRAM_LIB) \
     scripts/handoff_lib.tcl scripts/handoff_model.sdc constraints/func.sdc constraints/common.tcl | $(HANDOFF_LOGS)
-	$(call openroad_view,HONEYGUIDE_CONSTRAINTS=$(CURDIR)/constraints HANDOFF_ODB=$(FINAL_ODB) HANDOFF_SPEF=$(SPEF_VIEW) \
-	  HANDOFF_CORNER_LIB=$< HANDOFF_SRAM_LIB=$(SRAM_LIB) HANDOFF_LIBRARY=honeyguide_rch__$* HANDOFF_OUT=$@,\
-	  scripts/handoff_lib.tcl,$(HANDOFF_LOGS)/lib_$*.log,$@)
+	$$(call openroad_view,HONEYGUIDE_CONSTRAINTS=$(CURDIR)/constraints HANDOFF_ODB=$(FINAL_ODB) \
+	  HANDOFF_SPEF=$(HANDOFF)/honeyguide_rch.$(CORNER_RC_$(1)).spef \
+	  HANDOFF_CORNER_LIB=$$< HANDOFF_SRAM_LIB=$(SRAM_LIB) HANDOFF_LIBRARY=honeyguide_rch__$(1) HANDOFF_OUT=$$@,\
+	  scripts/handoff_lib.tcl,$(HANDOFF_LOGS)/lib_$(1).log,$$@)
+endef
+$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(eval $(call liberty_view,$(corner))))
 
 $(HANDOFF)/honeyguide_rch.%.sdc: constraints/%.sdc constraints/func.sdc constraints/common.tcl $(FINAL_ODB) \
-    $(SPEF_VIEW) $(SRAM_LIB) scripts/handoff_sdc.tcl | $(HANDOFF_LOGS)
-	$(call openroad_view,HONEYGUIDE_CONSTRAINTS=$(CURDIR)/constraints HANDOFF_ODB=$(FINAL_ODB) HANDOFF_SPEF=$(SPEF_VIEW) \
+    $(SPEF_VIEWS) $(SRAM_LIB) scripts/handoff_sdc.tcl | $(HANDOFF_LOGS)
+	$(call openroad_view,HONEYGUIDE_CONSTRAINTS=$(CURDIR)/constraints HANDOFF_ODB=$(FINAL_ODB) HANDOFF_SPEFS="$(SPEF_VIEWS)" \
 	  HANDOFF_MODE_SDC=$< HANDOFF_CORNER_LIBS="$(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB)" HANDOFF_SRAM_LIB=$(SRAM_LIB) \
 	  HANDOFF_OUT=$@,scripts/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$*.log,$@)
 
@@ -395,6 +443,66 @@ handoff-check-bad: $(CHECKED_VIEWS)
 	$(call expect_failure,$(LEF_VIEW),$(BAD)/no_strap.lef,HANDOFF_CHECK_ONLY=1 HANDOFF_ODB=$(FINAL_ODB) \
 	  HANDOFF_LEF=$(BAD)/no_strap.lef $(OPENROAD) scripts/handoff_lef.tcl,FAIL: supply VDD)
 	@echo "handoff-check-bad: the checks failed all five bad copies, as they must"
+
+# the trunk report of the hand-off: the flow's target on the views' database and SPEFs, kept whatever its verdict
+# (1 is a missed target); a corner without a complete report stops the target
+$(TRUNK_VIEW): $(FINAL_ODB) $(SPEF_VIEWS) scripts/trunk_report.tcl constraints/func.sdc | $(HANDOFF_LOGS)
+	rm -f $@
+	$(MAKE) --no-print-directory trunk-report WORK_HOME=$(HANDOFF_LOGS)/trunk TRUNK_ODB=$(FINAL_ODB) \
+	  SPEF_SLOW=$(HANDOFF)/honeyguide_rch.max.spef SPEF_TYPICAL=$(HANDOFF)/honeyguide_rch.nom.spef \
+	  SPEF_FAST=$(HANDOFF)/honeyguide_rch.min.spef VIEWS=$(VIEWS) > $(HANDOFF_LOGS)/trunk.log 2>&1 || true
+	for corner in slow typical fast; do \
+	  grep -q "^trunk_report: corner $$corner " $(HANDOFF_LOGS)/trunk/trunk_report.txt || \
+	    { tail -n 20 $(HANDOFF_LOGS)/trunk.log; echo "view-trunk: no complete report at $$corner"; exit 1; }; \
+	done
+	cp $(HANDOFF_LOGS)/trunk/trunk_report.txt $@
+
+# the LEF against the GDS: pin shapes, labels and metal, supply pins, obstructions per layer, antenna areas
+check-lef-gds: $(LEF_VIEW) $(GDS_VIEW) $(PORT_PINS)
+	$(PYTHON_EXE) scripts/check_lef_gds.py --lef $(LEF_VIEW) --gds $(GDS_VIEW) --port-pins $(PORT_PINS) \
+	  > $(LEF_GDS_REPORT) 2>&1; status=$$?; cat $(LEF_GDS_REPORT); exit $$status
+
+# hsel moved by one met2 track, met4 obstruction cut at the middle of the block, ANTENNAGATEAREA of hsel
+# removed; each must fail for its own reason, which the good LEF does not give
+check-lef-gds-bad: $(LEF_VIEW) $(GDS_VIEW) $(PORT_PINS)
+	mkdir -p $(BAD)
+	awk '/^  PIN hsel$$/ { pin = 1 } pin && /^ *RECT / && !done { $$2 += 0.46; $$4 += 0.46; print "        " $$0; done = 1; next } \
+	  /^  END hsel$$/ { pin = 0 } { print }' $(LEF_VIEW) > $(BAD)/moved_hsel.lef
+	$(call expect_failure,$(LEF_VIEW),$(BAD)/moved_hsel.lef,$(PYTHON_EXE) scripts/check_lef_gds.py \
+	  --lef $(BAD)/moved_hsel.lef --gds $(GDS_VIEW) --port-pins $(PORT_PINS),FAIL: PIN hsel: met2)
+	awk '/^  OBS$$/ { obs = 1 } obs && /LAYER met4/ { layer = 1; print; next } \
+	  layer && /^ *RECT / { $$5 = 860; print "     " $$0; layer = 0; next } { print }' $(LEF_VIEW) > $(BAD)/short_obs.lef
+	$(call expect_failure,$(LEF_VIEW),$(BAD)/short_obs.lef,$(PYTHON_EXE) scripts/check_lef_gds.py \
+	  --lef $(BAD)/short_obs.lef --gds $(GDS_VIEW) --port-pins $(PORT_PINS),FAIL: met4:)
+	awk '/^  PIN hsel$$/ { pin = 1 } pin && /ANTENNAGATEAREA/ { pin = 0; next } { print }' $(LEF_VIEW) > $(BAD)/no_antenna.lef
+	$(call expect_failure,$(LEF_VIEW),$(BAD)/no_antenna.lef,$(PYTHON_EXE) scripts/check_lef_gds.py \
+	  --lef $(BAD)/no_antenna.lef --gds $(GDS_VIEW) --port-pins $(PORT_PINS),FAIL: PIN hsel: input without ANTENNAGATEAREA)
+	@echo "check-lef-gds-bad: the check failed all three bad copies, as it must"
+
+# The models in a top of two instances with the port budgets, against the flat netlist with the SPEF of each
+# corner. The tolerance covers the interpolation of the output-load tables.
+LIBERTY_TOLERANCE = 0.010
+LIBERTY_CHECK = $(PYTHON) scripts/check_liberty.py --netlist $(NETLIST_VIEW) --sram-lib $(SRAM_LIB) \
+	--tolerance $(LIBERTY_TOLERANCE) --jobs $(NUM_CORES)
+LIBERTY_CORNERS = --corner slow $(SLOW_LIB) $(HANDOFF)/honeyguide_rch.max.spef $(HANDOFF)/honeyguide_rch__ss_100C_1v60.lib \
+	--corner typical $(TYPICAL_LIB) $(HANDOFF)/honeyguide_rch.nom.spef $(HANDOFF)/honeyguide_rch__tt_025C_1v80.lib \
+	--corner fast $(FAST_LIB) $(HANDOFF)/honeyguide_rch.min.spef $(HANDOFF)/honeyguide_rch__ff_n40C_1v95.lib
+
+check-liberty: $(LIB_VIEWS) $(NETLIST_VIEW) $(SPEF_VIEWS) scripts/check_liberty.py scripts/liberty_check.tcl
+	$(LIBERTY_CHECK) $(LIBERTY_CORNERS) --work $(HANDOFF_LOGS)/liberty_check --report $(LIBERTY_REPORT)
+
+# the slow model with the setup of hsel 0.1 ns longer, checked at the slow corner alone
+check-liberty-bad: $(LIB_VIEWS) $(NETLIST_VIEW) $(SPEF_VIEWS)
+	mkdir -p $(BAD)
+	awk '/^    pin\("hsel"\) \{$$/ { pin = 1 } pin && /timing_type : setup_rising/ { setup = 1 } \
+	  setup && /values\(/ && !done { match($$0, /"[-0-9.]+"/); value = substr($$0, RSTART + 1, RLENGTH - 2); \
+	  sub(/"[-0-9.]+"/, "\"" sprintf("%.5f", value + 0.1) "\""); done = 1 } { print }' \
+	  $(HANDOFF)/honeyguide_rch__ss_100C_1v60.lib > $(BAD)/hsel_setup.lib
+	$(call expect_failure,$(HANDOFF)/honeyguide_rch__ss_100C_1v60.lib,$(BAD)/hsel_setup.lib,$(LIBERTY_CHECK) \
+	  --corner slow $(SLOW_LIB) $(HANDOFF)/honeyguide_rch.max.spef $(BAD)/hsel_setup.lib --work $(BAD)/liberty_check \
+	  --report $(BAD)/liberty_check.txt,check_liberty: FAIL)
+	grep -E "^  hsel +setup .*FAIL$$" $(BAD)/liberty_check.txt
+	@echo "check-liberty-bad: the check failed on the changed arc, as it must"
 
 # clock trunk report, one openroad session per corner, judged at the slow corner
 TRUNK_ODB ?= $(RESULTS)/6_final.odb

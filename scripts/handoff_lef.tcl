@@ -6,6 +6,21 @@ set lef $::env(HANDOFF_LEF)
 
 if {![info exists ::env(HANDOFF_CHECK_ONLY)]} {
   write_abstract_lef -bloat_occupied_layers $lef
+
+  # cell pins on each port net, for the antenna areas that scripts/handoff_lef.py adds to the LEF
+  set handle [open $::env(HANDOFF_PORT_PINS) w]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    puts $handle "port [$bterm getName] [$bterm getIoType]"
+    foreach iterm [$net getITerms] {
+      set mterm [$iterm getMTerm]
+      puts $handle "pin [[$iterm getInst] getName] [[$mterm getMaster] getName] [$mterm getName] [$mterm getIoType]"
+    }
+  }
+  close $handle
 }
 
 set failures 0

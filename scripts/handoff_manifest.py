@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--database", type=pathlib.Path, required=True)
     parser.add_argument("--parasitics", required=True)
+    parser.add_argument("--checks", type=pathlib.Path, help="one line per check with its result")
     parser.add_argument("--left-out", action="append", default=[], help="a view not made, with the reason")
     parser.add_argument("views", type=pathlib.Path, nargs="+")
     args = parser.parse_args()
@@ -37,6 +38,11 @@ def main():
         f"# commit {commit.stdout.strip() if commit.returncode == 0 else 'unknown (git failed)'}",
     ]
     lines += [f"# not made: {reason}" for reason in args.left_out]
+    if args.checks:
+        results = args.checks.read_text().splitlines()
+        if not results:
+            sys.exit(f"handoff_manifest: {args.checks} holds no check result")
+        lines += [f"# check {result}" for result in results]
     lines.append("# file bytes sha256")
     for view in args.views:
         lines.append(f"{view.name} {view.stat().st_size} {sha256(view)}")

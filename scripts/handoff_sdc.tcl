@@ -6,7 +6,9 @@ foreach corner {slow typical fast} lib $::env(HANDOFF_CORNER_LIBS) {
 }
 read_db $::env(HANDOFF_ODB)
 # parasitics before the SDC, so that the mean clock arrivals are found with them; nothing is timed afterwards
-read_spef $::env(HANDOFF_SPEF)
+foreach corner {slow typical fast} spef $::env(HANDOFF_SPEFS) {
+  read_spef -corner $corner $spef
+}
 
 # the reference pins of the port budgets are chosen here, on the layout at all three corners
 set ::clock_tree_built 1
