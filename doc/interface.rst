@@ -51,6 +51,42 @@ Each chain's last flip-flop reaches its ``scan_out`` through an AND with
 chain only while shifting.
 ``scan_en`` and ``test_mode`` are low in functional operation.
 
+Port timing
+-----------
+
+Every budget counts from the mean clock arrival at the block's own port
+registers, at each corner, and gives the time taken outside the block: an
+input delay is the time after that mean arrival at which the data reaches
+the block's pin, and an output delay is the time that the receiver needs
+before the next clock edge. Minimum delays are zero, so the block holds its
+own hold time against data that changes at the mean arrival. The output
+load is 20 fF on every output, and every input is driven by a
+``sky130_fd_sc_hd__buf_4``.
+
+================================================  =========  ===========  ============
+Ports                                             Clock      Input delay  Output delay
+================================================  =========  ===========  ============
+``adc_sample0``, ``adc_sample1``, ``adc_valid``   clk_dsp    5.0 ns
+``hsel``, ``haddr``, ``htrans``, ``hwrite``,      hclk       10.0 ns
+``hsize``, ``hwdata``, ``hready``, ``hresetn``
+``hreadyout``, ``hresp``, ``hrdata``, ``irq``     hclk                    9.0 ns
+``pkt_ready``                                     clk_xport  6.4 ns
+``pkt_data``, ``pkt_valid``, ``pkt_sop``,         clk_xport               7.2 ns
+``pkt_eop``
+``scan_in[0]`` to ``scan_in[5]``,                 clk_dsp    a quarter    a quarter
+``scan_out[0]`` to ``scan_out[5]``                           period       period
+``scan_in[6]``, ``scan_out[6]``                   hclk       a quarter    a quarter
+                                                             period       period
+``scan_in[7]``, ``scan_out[7]``                   clk_xport  a quarter    a quarter
+                                                             period       period
+``rst_dsp_n``, ``rst_xport_n``                    own clock  0 ns
+================================================  =========  ===========  ============
+
+``rst_dsp_n`` and ``rst_xport_n`` are asserted asynchronously and are bound
+only to reach every register within one period of their clock. Their
+release is synchronised inside the block. The scan budgets apply in shift
+mode, in which every clock runs at 40 ns.
+
 ADC input
 ---------
 
@@ -118,7 +154,9 @@ All registers but ``ID`` and ``STATUS`` live in ``clk_dsp`` and are reached
 through the bridge: such an access holds ``hreadyout`` low for the crossing,
 typically 6 to 10 ``hclk`` cycles, and a history read for up to one frame
 (1.56 us). ``ID`` and ``STATUS`` are answered in ``hclk`` with no wait
-state, also while ``clk_dsp`` is in reset.
+state, also while ``clk_dsp`` is in reset. ``hrdata`` is valid in the
+last cycle of a read that ends OKAY, and has no defined value in other
+cycles.
 
 Register map
 ~~~~~~~~~~~~
@@ -148,13 +186,20 @@ Offset                   Name           Access  Fields
 =======================  =============  ======  ==================================================
 
 Fields not listed read as zero and ignore writes. Writes to RO registers
-are ignored with OKAY. All RW fields reset to zero except where given.
+(``HISTORY`` included) are ignored with OKAY. All RW fields reset to zero
+except where given. The two counters of ``COUNTS`` stop at 0xFFFF and are
+cleared only by ``rst_dsp_n``. ``FRAME`` and ``COUNTS`` read zero after
+``rst_dsp_n``.
+Bin ``k`` is sent when some enabled ``CHANNEL`` has first bin ``<= k <=``
+last bin (Honeyguide-RCH specification, Compressor). A channel whose first
+bin is above its last maps nothing.
 ``STATUS.busy`` is set from a start until every region has drained after a
 stop. ``STATUS.running`` is the run bit as seen in ``clk_dsp``.
 ``STATUS.dsp_reset`` is set while ``clk_dsp`` is in reset, as seen through a
 synchroniser.
 
-Each ``IRQ_STATUS`` bit is set by its event and cleared by writing 1:
+Each ``IRQ_STATUS`` bit is set by its event and cleared by writing 1
+(an event in the cycle of the clearing write keeps its bit set):
 dropped (a frame was dropped whole), truncated (a packet was truncated),
 blank (a frame had a blanked pair), gap (a frame had a gap pair), stopped
 (``busy`` fell). ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose
@@ -165,13 +210,18 @@ Run control
 ~~~~~~~~~~~
 
 Writing ``CTRL.run`` with 1 while stopped and drained starts the block
-(specification, Frames). Writing it with 1 while still draining ends with
-ERROR and changes nothing. Writing it with 0 stops the block at the end of
-the frame in progress. ``CTRL.hist_clear`` makes the next update frame a
-load frame.
+(Honeyguide-RCH specification, Frames). Writing it with 1 while running
+changes nothing and ends with OKAY. Writing it with 1 while still draining
+ends with ERROR and changes nothing, ``hist_clear`` included. Writing it
+with 0 stops the block at the end of the frame in progress.
+``CTRL.hist_clear`` makes the next update frame a load frame.
 
 Requests that meet
 ------------------
+
+The register file takes one access at a time, in the order of the bus, so
+two host accesses never meet. The table gives the outcome wherever an
+access meets the datapath, a reset or an event on one register or memory.
 
 ==============================================  ===================================================
 Case                                            Outcome
@@ -182,6 +232,7 @@ History read outside an update frame            the stored word, from a free cyc
 History read in an update frame                 the word before that frame's update (see
                                                 specification, Narrowband detector)
 History read with update frames back to back    answered within one frame
+Two channels that cover one bin                 the bin is sent once, in its group's record
 Channel map written mid-frame                   applies from the next frame whose first bin
                                                 reaches the compressor after the write; never
                                                 within a packet
@@ -200,6 +251,20 @@ FIFO full at a header                           the frame is dropped whole and c
                                                 for ``TAPS`` frames
 Access while ``clk_dsp`` is in reset            ERROR, except ID and STATUS
 Access pending when ``rst_dsp_n`` is asserted   ends with ERROR
+``IRQ_STATUS`` cleared in the cycle of its      the bit stays set (set wins)
+event
+``IRQ_ENABLE`` written while a status bit is    ``irq`` follows the new enable within four
+set                                             ``hclk`` cycles
+Dropped and truncated events in one cycle       both counted, each in its own field
+Event at a count of 0xFFFF                      the count stays at 0xFFFF
+Unmapped or misaligned address, other size      misaligned or other size: ERROR at once;
+                                                unmapped: ERROR after the crossing
+ID or STATUS read while a bridged access is     cannot happen: ``hreadyout`` is low until
+pending                                         the bridged access ends
+``hresetn`` during a bridged access             see Resets, ``hresetn`` alone
+``STATUS`` read in the cycle that ``busy``,     either value; each bit passes its own
+``running`` or ``irq`` changes                  synchroniser, so the bits of one read may
+                                                come from different ``clk_dsp`` cycles
 ==============================================  ===================================================
 
 Resets
