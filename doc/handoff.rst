@@ -1,34 +1,54 @@
 Honeyguide-RCH hand-off views
 =============================
 
-The block is handed to the chip as a set of views made from the routed
-database (``build/flow/results/sky130hd/honeyguide_rch/base/6_final.odb``)
-by the targets of the Makefile. Every view is written to
-``build/flow/views_out``, which is not committed, and each is made again
-when the database, its script or the constraints change. ``make handoff``
-makes them all, runs ``make handoff-check`` and then writes ``MANIFEST``,
-which gives the size and SHA-256 of every view together with the database,
-its SHA-256 and the commit.
+The block is handed to the chip as a set of views made from one routed
+database (``FINAL_ODB``, by default
+``build/flow/results/sky130hd/honeyguide_rch/base/6_final.odb``, and the GDS
+beside it, ``FINAL_GDS``) by the targets of the Makefile. Every view is
+written to ``build/flow/views_out`` (``HANDOFF``), which is not committed,
+and each is made again when the database, its script or the constraints
+change. ``make handoff`` makes them all, runs every check below and then
+writes ``MANIFEST``, which gives the size and SHA-256 of every view and
+check report together with the database, its SHA-256, the commit and the
+result of each check. A failed check is recorded there and fails the
+target.
+
+A database kept outside the flow's results folder is named with
+``FINAL_ODB`` and ``FINAL_GDS``, and ``WORK_HOME`` then places the views and
+the macro views (``make views``). A database inside the results folder is
+taken only if the flow's earlier stages are there too, because the
+Makefile would otherwise run the flow to remake them.
 
 Views
 -----
 
-==========  ========================================  ======================  ================================================
-View        Files                                     Target                  Made by
-==========  ========================================  ======================  ================================================
-GDS         ``honeyguide_rch.gds`` and ``.sha256``    ``view-gds``            copy of the flow's ``6_final.gds``, compared
-                                                                              byte for byte with the flow's file
-LEF         ``honeyguide_rch.lef``                    ``view-lef``            ``write_abstract_lef -bloat_occupied_layers``
-Liberty     ``honeyguide_rch__ss_100C_1v60.lib``,     ``view-lib-slow``,      ``write_timing_model``, one session per corner
-            ``honeyguide_rch__tt_025C_1v80.lib``,     ``view-lib-typical``,
-            ``honeyguide_rch__ff_n40C_1v95.lib``      ``view-lib-fast``
-Netlist     ``honeyguide_rch.v``,                     ``view-netlist``        ``write_verilog``, the second with
-            ``honeyguide_rch.pwr.v``                                          ``-include_pwr_gnd``
-SPEF        ``honeyguide_rch.spef``                   ``view-spef``           OpenRCX with the platform's
-                                                                              ``rcx_patterns.rules``
-SDC         ``honeyguide_rch.func.sdc``,              ``view-sdc``            ``write_sdc`` after the mode's SDC is read on
-            ``honeyguide_rch.shift.sdc``                                      the routed database
-==========  ========================================  ======================  ================================================
+==========  ======================================  =====================  ===========================================
+View        Files                                   Target                 Made by, and from what
+==========  ======================================  =====================  ===========================================
+GDS         ``honeyguide_rch.gds`` and ``.sha256``  ``view-gds``           copy of ``FINAL_GDS``, compared byte for
+                                                                           byte with it
+LEF         ``honeyguide_rch.lef``                  ``view-lef``           ``write_abstract_lef
+                                                                           -bloat_occupied_layers`` on the database,
+                                                                           then ``scripts/handoff_lef.py``
+Liberty     ``honeyguide_rch__ss_100C_1v60.lib``,   ``view-lib-slow``,     ``write_timing_model``, one session per
+            ``honeyguide_rch__tt_025C_1v80.lib``,   ``view-lib-typical``,  corner, from ``scripts/handoff_model.sdc``
+            ``honeyguide_rch__ff_n40C_1v95.lib``    ``view-lib-fast``      and the SPEF of the corner's RC set
+Netlist     ``honeyguide_rch.v``,                   ``view-netlist``       ``write_verilog`` on the database, the
+            ``honeyguide_rch.pwr.v``                                       second with ``-include_pwr_gnd``
+SPEF        ``honeyguide_rch.max.spef``,            ``view-spef``          OpenRCX on the database with the kit's
+            ``honeyguide_rch.nom.spef``,                                   ``rules.openrcx.sky130A.*.calibre``
+            ``honeyguide_rch.min.spef``
+SDC         ``honeyguide_rch.func.sdc``,            ``view-sdc``           ``write_sdc`` after ``constraints/func.sdc``
+            ``honeyguide_rch.shift.sdc``                                   or ``constraints/shift.sdc`` is read on the
+                                                                           database with the three SPEFs
+Trunk       ``trunk_report.txt``                    ``view-trunk``         ``make trunk-report`` on the database with
+report                                                                     the three SPEFs, from ``constraints/func.sdc``
+==========  ======================================  =====================  ===========================================
+
+The GDS, LEF, netlists and SPEFs are taken from the database alone and
+read no SDC. The Liberty models are written from
+``scripts/handoff_model.sdc``, which is ``constraints/func.sdc`` without its
+``set_driving_cell`` (below).
 
 ``view-lib`` makes the three Liberty files one after another. A missing
 input stops a target with a message that names it, and an OpenROAD error
@@ -41,29 +61,60 @@ Abstract LEF
 
 Every port is a ``PIN``. The signal pins lie on met2 and met3 at the block
 edges, and ``VDD`` and ``VSS`` are the met5 straps of the power grid, which
-the grid makes block pins. Each routing layer from li1 to met5 is covered by
+the grid makes block pins. Each routing layer from li1 to met4 is covered by
 an obstruction over the bounding box of its shapes, so the parent routes
-nothing over the block and connects the supplies on met5. The box can stop
-short of the outline where a layer has no shape near an edge.
+nothing over the block. The box can stop short of the outline where a layer
+has no shape near an edge. Met5 holds nothing but the straps, and its
+obstruction is cut back to their extent, so that the parent can bring its
+own met5 in across the margin at either end of each strap.
 
-``view-lef`` checks the written file against the database in the same
-session. The ``PIN`` names must equal the block terminals, and the met5
-rectangles of each supply pin must equal the met5 straps of its net in the
-grid, one for one.
+OpenROAD's writer gives no antenna data. ``view-lef`` therefore writes the
+raw abstract and the list of cell pins on every port net (both in
+``views_out/logs``), and ``scripts/handoff_lef.py`` adds to each signal pin
+the areas from the cell LEF (the platform's ``sky130_fd_sc_hd_merged.lef``
+and the SRAM's run-time LEF):
+
+- ``ANTENNAGATEAREA`` on an input, the sum of the gate areas of every cell
+  input on its net,
+- ``ANTENNADIFFAREA`` on an output, the diffusion area of its driver's
+  output, and on an input whose net carries antenna diodes, their area.
+
+A cell pin on a port net without antenna data in the cell LEF stops the
+target. An input that no cell loads (``htrans[0]``) gets no antenna
+statement, and the script lists it.
+
+``view-lef`` checks the finished file against the database. The ``PIN``
+names must equal the block terminals, and the met5 rectangles of each
+supply pin must equal the met5 straps of its net in the grid, one for one.
+
+``make check-lef-gds`` compares the LEF with the GDS
+(``scripts/check_lef_gds.py``, KLayout's Python module, run with
+``$PYTHON_EXE``). The GDS extent must be the LEF's ``SIZE`` at the origin.
+Every pin rectangle must equal a pin shape (datatype 16) of the top cell on
+its layer, every signal pin shape must carry its own name as a label, and
+no pin shape or label of the GDS may be left over. The supply pins must be
+on met5 only, and where the GDS labels a strap, the label must name the
+pin's net. For li1 to met5 and nwell, every shape of the GDS, the
+instances' shapes included, must lie under the layer's obstruction or pin
+shapes. Each input with a load must have ``ANTENNAGATEAREA`` and each
+output ``ANTENNADIFFAREA``. The check also requires that each pin shape be
+covered by drawn metal (datatype 20) of its layer, because the pin datatype
+is no mask layer.
 
 Liberty models
 ~~~~~~~~~~~~~~
 
 Each model is written in its own OpenROAD session in which only one corner's
-cell Liberty is loaded, so that no arc of one corner is taken from another.
+cell Liberty is loaded, so that no arc of one corner is taken from another,
+with the SPEF of the RC set that the sign-off pairs with that corner.
 
-=======  ====================================  ======================================
-Corner   Cell Liberty                          Library and file name
-=======  ====================================  ======================================
-slow     ``sky130_fd_sc_hd__ss_100C_1v60``     ``honeyguide_rch__ss_100C_1v60``
-typical  ``sky130_fd_sc_hd__tt_025C_1v80``     ``honeyguide_rch__tt_025C_1v80``
-fast     ``sky130_fd_sc_hd__ff_n40C_1v95``     ``honeyguide_rch__ff_n40C_1v95``
-=======  ====================================  ======================================
+=======  ====================================  ==========  ======================================
+Corner   Cell Liberty                          SPEF        Library and file name
+=======  ====================================  ==========  ======================================
+slow     ``sky130_fd_sc_hd__ss_100C_1v60``     ``max``     ``honeyguide_rch__ss_100C_1v60``
+typical  ``sky130_fd_sc_hd__tt_025C_1v80``     ``nom``     ``honeyguide_rch__tt_025C_1v80``
+fast     ``sky130_fd_sc_hd__ff_n40C_1v95``     ``min``     ``honeyguide_rch__ff_n40C_1v95``
+=======  ====================================  ==========  ======================================
 
 The SRAM ``sky130_sram_1kbyte_1rw1r_32x256_8`` has a typical view only
 (TT, 1.8 V, 25 C). Its run-time copy (``build/flow/views``, made by
@@ -72,8 +123,7 @@ typical delays in the slow and the fast model alike. That is optimistic for
 setup in the slow model and for hold in the fast model.
 
 The session reads the database, the functional constraints with
-``clock_tree_built`` set to 1 (clocks propagated), and then the SPEF of
-``view-spef``. The SPEF comes after the SDC because a ``set_load`` read
+``clock_tree_built`` set to 1 (clocks propagated), and then the SPEF. The SPEF comes after the SDC because a ``set_load`` read
 after the parasitics is timed wrongly until they are read again. The model
 holds the input capacitances, setup and hold checks from every input to its
 capturing clock, clock-to-output arcs as tables over the output load, and
@@ -103,11 +153,16 @@ pins, and ``VDD`` and ``VSS`` as ports, for LVS and power-aware simulation.
 SPEF
 ~~~~
 
-The SPEF is extracted from the database with ``extract_parasitics`` and the
-platform's ``rcx_patterns.rules``, at the rules' first (nominal) corner, as
-the flow's final report does. It is extracted afresh rather than copied from
-the flow's ``6_final.spef``, so that it always belongs to the database that
-the other views come from.
+The kit's OpenRCX rules (``$PDK_ROOT/sky130A/libs.tech/openlane``) give
+three RC corners, ``min``, ``nom`` and ``max``, each in three versions
+(``calibre``, ``magic`` and ``spef_extractor``), and each file holds one
+model. The platform's ``rcx_patterns.rules``, which the flow's
+``6_final.spef`` is extracted with, holds one model that equals none of
+the kit's. The views use the ``calibre`` set, as the sign-off does, one
+SPEF per corner, extracted from the database with ``extract_parasitics``
+rather than copied, so that they always belong to the database that the
+other views come from. ``max`` goes with the slow corner, ``nom`` with the
+typical and ``min`` with the fast one.
 
 SDC
 ~~~
@@ -116,8 +171,8 @@ The integrator receives the block's own constraints, one flat file per mode,
 in plain SDC that any timer reads without ``common.tcl``, the
 ``HONEYGUIDE_CONSTRAINTS`` variable or the sign-off command's Tcl library that
 ``common.tcl`` sources. Each file is written by ``write_sdc`` after the
-mode's SDC is read on the routed database with the SPEF, with the three
-corners loaded and the clocks propagated. Variables, loops and the
+mode's SDC is read on the routed database with each corner's SPEF, with the
+three corners loaded and the clocks propagated. Variables, loops and the
 ``at_mean_arrival`` budgets are therefore resolved. Each port budget is
 given with ``-reference_pin`` on the register clock pin nearest the mean
 clock arrival at all three corners, so the files apply to the flat netlist
@@ -150,6 +205,18 @@ Each SDC is read by OpenSTA against the logical        func SDC with a delay on 
 netlist without an error or warning                    not exist
 =====================================================  ==========================================
 
+=====================================================  ==========================================
+Check (``make check-lef-gds``)                         Bad copy that must fail
+=====================================================  ==========================================
+each LEF pin rectangle is a pin shape of the GDS       ``hsel`` moved by one met2 track (0.46 um)
+every GDS shape lies under the layer's obstruction     met4 obstruction cut at y = 860 um
+or pin shapes
+inputs carry ``ANTENNAGATEAREA``                       ``hsel`` without ``ANTENNAGATEAREA``
+=====================================================  ==========================================
+
+``make check-lef-gds-bad`` makes the three copies and requires each to fail
+for its own reason.
+
 Yosys is used for the netlists because it rejects what OpenSTA accepts,
 for example a wire and an instance of one name in a module. The
 Liberty writer gives ``VDD`` and ``VSS`` as plain input pins, so only their
@@ -164,32 +231,72 @@ written by ``estimate_parasitics -placement``, there is no GDS, and
 ``MANIFEST`` says both. Trial views are for trying the targets before the
 block is routed and must never be handed off.
 
+Liberty check
+-------------
+
+``make check-liberty`` (``scripts/check_liberty.py`` with
+``scripts/liberty_check.tcl``) reads each model in OpenSTA in a small top,
+``node_top``, with two instances (``u_rch0`` and ``u_rch1``) that share the
+three clocks and have their own copies of every other port. The port
+budgets of the Honeyguide-RCH interface (Port timing) are set at the top's
+ports, counted from the mean clock arrival at the port registers, which the
+flat session measures at the same corner. The reference is a flat OpenSTA
+session on the netlist view with the corner's SPEF, in the functional
+mode, with the same clocks and budgets. Both sides run without uncertainty
+and derates, with zero input transition and the 20 fF load, because the
+models carry none of these.
+
+For every budgeted port the check derives, on both sides, the setup and
+hold time of an input, or the longest and shortest clock-to-output of an
+output, from the worst setup and hold slack at the port. Each figure of
+each instance must be within 0.010 ns of the flat block's, and a port that
+is timed on one side only fails. The report (``liberty_check.txt``) lists
+every figure. ``rst_dsp_n``, ``rst_xport_n``, ``scan_in``, ``scan_out``,
+``scan_en`` and ``test_mode`` are left out: the resets have no budget but
+a bound, and the scan ports are constant in the functional mode.
+
+Both sides time with propagated clocks. With an ideal clock, OpenSTA takes
+the model's clock tree path off every check at the instance (``macro clock
+tree delay`` in the report), which moved every figure of the first trial
+by the block's insertion delay, 0.6 ns on ``hclk`` and 2.9 ns on
+``clk_dsp`` at the slow corner.
+
+``make check-liberty-bad`` adds 0.1 ns to the setup of ``hsel`` in a copy of
+the slow model and requires the check to fail on that figure.
+
 Known limits
 ------------
 
 - The SRAM has only a typical Liberty view, used at every corner.
-- The models carry no derates, and their setup and hold checks are single
-  values taken at a zero input transition, not tables over the transition.
+- The models carry no derates and no uncertainty, and their setup and hold
+  checks are single values taken at a zero input transition, not tables
+  over the transition.
 - The models cover the functional mode only. Shift mode, with every clock at
   40 ns, is in the shift SDC but in no model.
 - The Liberty files have no ``pg_pin`` groups and no power or leakage data.
   ``VDD`` and ``VSS`` are input pins with zero capacitance.
 - OpenSTA writes the cell's ``area`` without its semicolon. The target adds
   it, because stricter Liberty readers stop there.
-- The SPEF has the nominal corner only. The sign-off extracts maximum and
-  minimum RC for the slow and the fast corner itself.
 - Each model session prints ``report_parasitic_annotation`` into its log.
-  Unannotated drivers (tie cells and unconnected scan inputs on the placed
-  database) are reported there but not checked.
-- The LEF check compares the supply straps with the database, but not the
-  shapes of the signal pins.
+  Unannotated drivers (738 on run 3, tie cells and unconnected scan inputs
+  among them) are reported there but not checked.
+- The antenna areas are the cell data only. The LEF has no
+  ``ANTENNAPARTIALMETALAREA`` for the wire inside the block from each pin
+  to its first cell.
+- In run 3's GDS every signal pin is drawn only in part: the flow's GDS
+  writer puts the block pins in the pin datatype alone, and the routed wire
+  reaches 0.34 um (met2) or 0.46 um (met3) short of the block edge, while
+  the LEF pin starts at the edge. ``check-lef-gds`` fails on it. The fix
+  belongs to the flow's GDS stage, which would then draw each block pin on
+  its metal layer as well.
 
 Results
 -------
 
 The targets were first run as trials on placed and clock-tree databases,
 with placement estimates for the parasitics, and then on the routed
-database of run 3 with OpenRCX.
+database of run 3, first with the platform's single RC set and then with
+the kit's three.
 
 =========================================  ==================  ===================  ===============================
 Database                                   ``make handoff``    ``handoff-check``    ``handoff-check-bad``
@@ -197,15 +304,50 @@ Database                                   ``make handoff``    ``handoff-check``
 run 1, detailed placement (``3_place``)    4 min 10 s          passed               all five copies failed, 3 min
 run 2, clock tree (``4_cts``)              4 min 34 s          passed               all five copies failed, 3 min
 run 3, routed (``6_final``)                8 min 42 s          passed               all five copies failed, 8 min
+run 3, routed, three RC sets               12 min 34 s         passed               HANDOFF_CHECK_BAD
 =========================================  ==================  ===================  ===============================
+
+The last row was made on a copy of run 3's database with two threads. Its
+``check-lef-gds`` and ``check-liberty`` results:
+
+===================  ==========================================================  =================================
+Check                Result on run 3                                             Bad copies
+===================  ==========================================================  =================================
+``check-lef-gds``    FAIL on pin metal only: 176 of 176 signal pins drawn in     all three failed, for their own
+                     part (``htrans[0]``, which has no wire, not at all). Pins,  reasons, 20 s
+                     labels, 128 supply shapes, obstructions on li1 to met5 and
+                     nwell, and antenna areas passed.
+``check-liberty``    PASS, 304 figures per instance and corner; largest          the changed ``hsel`` setup
+                     difference 0.0019 ns (slow), 0.0015 ns (typical), 0.0012    failed on both instances, 1 min
+                     ns (fast)
+===================  ==========================================================  =================================
 
 On every database the LEF has 178 pins (176 signal bits, ``VDD`` and
 ``VSS``), each supply with its 64 met5 straps, and the Liberty files have
 the same 178 ports. On the routed database the views are the GDS copy with
-its checksum (122 MB), the OpenRCX SPEF (84 MB), both netlists, the three
-Liberty models and both mode SDCs, listed with their sizes and checksums
-in ``MANIFEST``. On the unrouted clock-tree database OpenRCX extracted
-nothing and wrote no file, and ``view-spef`` stopped there, as it must.
+its checksum (122 MB), the three SPEFs (84 to 86 MB), both netlists, the
+three Liberty models, both mode SDCs and the trunk report, listed with their
+sizes and checksums in ``MANIFEST``. On the unrouted clock-tree database
+OpenRCX extracted nothing and wrote no file, and ``view-spef`` stopped
+there, as it must.
+
+The kit's RC sets move the models against the platform's single set, in ns
+(first value of each table):
+
+================================  ==========  ==========  ======  ==========  ======
+Figure                            platform    ``max``,    change  ``min``,    change
+                                  rules,      slow                fast
+                                  slow
+================================  ==========  ==========  ======  ==========  ======
+``hsel`` setup to ``hclk``        2.916       2.971       +0.054  0.874       -0.037
+``pkt_ready`` setup to            4.060       4.140       +0.081  1.276       -0.076
+``clk_xport``
+``clk_dsp`` latest clock tree     4.389       4.534       +0.145  1.688       -0.082
+path
+================================  ==========  ==========  ======  ==========  ======
+
+The fast-corner changes are against the platform's set at the fast corner
+(0.910, 1.352 and 1.770 ns).
 
 The driving cell was measured on the slow model of run 2, once through the
 wrapper and once with ``func.sdc`` read directly. The first value of each
@@ -227,4 +369,5 @@ The change follows the load on each clock port: 0.357 pF on ``clk_xport``,
 is placed at x = 1,004 um while the port is on the east edge at
 x = 2,595 um, so the port net is about 1.6 mm long. The flow now puts a
 ``clkbuf_16`` at the ``clk_xport`` and ``hclk`` pins before the tree is built,
-which has not yet been through a routed run.
+which has not yet reached a routed database (run 4 stopped in detailed
+routing).

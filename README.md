@@ -79,7 +79,7 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `make trunk-report` | `clk_dsp` trunk, region and gate figures at three corners, judged at the slow corner against the clock targets (`doc/clock.rst`); `TRUNK_PARASITICS=estimate TRUNK_ODB=...` for a database without SPEF |
 | `make trunk-report-bad` | the trunk report on three faulty copies and a one-net SPEF, each of which must fail |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
-| `make handoff` | the hand-off views from the routed database, checked, with a manifest (Honeyguide-RCH hand-off views) |
+| `make handoff` | the hand-off views from the routed database (`FINAL_ODB`, `FINAL_GDS`), the view checks with `check-lef-gds` and `check-liberty`, and a manifest of views and check results (Honeyguide-RCH hand-off views) |
 | `signoff run signoff/honeyguide_rch.toml` | the whole sign-off of `build/flow`; `-D work=build/run2` judges another flow folder |
 
 `build/` is the flow's and the checks' output folder and is not committed.
@@ -94,9 +94,9 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `tests/cases/` | generated bench cases |
 | `constraints/` | one SDC for each mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
-| `scripts/` | macro view copies, flow checks, floorplan check, pictures, hand-off views and their check |
+| `scripts/` | macro view copies, flow checks, floorplan check, pictures, hand-off views and their checks |
 | `signoff/` | the sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review, verification plan, clock distribution, hand-off views |
+| `doc/` | specification, interface, design review, verification plan, clock distribution, hand-off views, integration notes |
 | `runs/` | run table and run records |
 
 ## Open items and known weaknesses
