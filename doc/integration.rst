@@ -1,0 +1,333 @@
+Honeyguide-RCH integration notes
+================================
+
+The node chip carries two Honeyguide-RCH blocks, one for each return port.
+Each is a hard macro with its own views (Honeyguide-RCH hand-off views),
+and the node top places, supplies, clocks, resets and tests the two
+instances as given here. The block and its ports are specified in the
+Honeyguide-RCH specification and the Honeyguide-RCH interface.
+
+The block is not signed off. Every figure below names the run that made
+it. Run 3 (``build/run3b``) is the routed database on which the views were
+made. Its sign-off run is recorded in the run records (Run 3, Sign-off),
+and the hand-off figures come from ``make handoff`` on a copy of its
+database. The views and these tables will be made again from the signed-off
+database. Each table holds the figures of one source, so that it can be
+replaced whole.
+
+Outline and placement
+---------------------
+
+==================================  ======================================  =============
+Figure                              Value                                   Run
+==================================  ======================================  =============
+Outline (LEF ``SIZE``, GDS extent)  2,596.24 x 1,738.08 um, origin 0 0      run 3
+Core (rows)                         10.12 10.88 to 2,586.12 1,727.20 um     run 3
+Area                                4,512,494 um\ :sup:`2`                  run 3
+Layers used                         li1 to met4 (signals), met1, met4 and   run 3
+                                    met5 (grid)
+==================================  ======================================  =============
+
+``clk_dsp`` enters at the southwest corner of each block, and the trunk
+inside runs north and east from there (Honeyguide-RCH clock distribution,
+Trunk). Both instances are therefore placed in the orientation ``N``
+(``R0``). The LEF declares no ``SYMMETRY``, which allows the orientation
+``N`` only.
+A mirrored or turned instance would move ``clk_dsp`` and the pin groups to
+other corners and edges, and no view has been checked in another
+orientation.
+
+The block's pins lie on the kit's routing tracks (met2 at x = 0.23 +
+0.46 n um, met3 at y = 0.34 + 0.68 n um, from the block origin). An instance
+origin on a multiple of 0.46 um in x and 0.68 um in y keeps them on the
+top's tracks when the top uses the same track offsets. The ADC port of each
+instance faces west, the packet stream east and the AHB port and the test
+pins south, so the two instances are best placed side by side with their
+south edges on one line and a channel between them for the first instance's
+stream and the second instance's ADC bus.
+
+Pins
+----
+
+All signal pins are at the block's edge. The south pins are met2 shapes of
+0.14 x 0.485 um, and the west and east pins met3 shapes of 0.8 x 0.3 um.
+
+=====  =====  ====  ===================================================  =====================
+Edge   Layer  Pins  Ports                                                Span of centres (um)
+=====  =====  ====  ===================================================  =====================
+west   met3   2     ``clk_dsp``, ``rst_dsp_n``                           y 77.86 to 79.22
+west   met3   25    ``adc_valid``, ``adc_sample0``, ``adc_sample1``      y 719.78 to 844.90
+east   met3   38    ``rst_xport_n``, ``pkt_*``, ``clk_xport``            y 896.58 to 1,017.62
+south  met2   18    ``scan_out``, ``scan_en``, ``scan_in``,              x 52.67 to 316.71
+                    ``test_mode``
+south  met2   93    AHB port, ``irq``, ``hclk``                          x 1,242.23 to 1,326.87
+north         0     none
+=====  =====  ====  ===================================================  =====================
+
+The figures are pin centres from the LEF of run 3's hand-off. ``htrans[0]``
+has a pin but no load inside the block (the slave decodes ``htrans[1]``
+only). The antenna areas that the top's antenna check needs are in the LEF
+(``ANTENNAGATEAREA`` on inputs, ``ANTENNADIFFAREA`` on outputs and on the
+five inputs whose nets carry antenna diodes inside: ``adc_sample0[1]``,
+``adc_sample0[3]``, ``adc_sample0[4]``, ``hwrite`` and ``clk_xport``).
+
+In run 3's GDS the drawn metal of each signal pin stops short of the block
+edge: on the south met2 pins it starts 0.34 um inside the outline, on the
+west and east met3 pins 0.46 um inside, while the LEF pin shape starts at
+the edge. ``make check-lef-gds`` fails on this (Known limits). Until the
+GDS draws the whole pin, the top's wire must reach past that depth into the
+pin shape.
+
+Keep-outs and routing over the block
+------------------------------------
+
+==========  =======================================  =====================================
+Layers      Obstruction in the LEF (um)              What the top may do there
+==========  =======================================  =====================================
+li1 to      0 0 to 2,596.24 1,711.55                 nothing; the band from y = 1,711.55
+met4                                                 to the north edge is free of shapes
+                                                     on every layer
+met5        10.12 33.4 to 2,586.12 1,704.02          lay its supply straps over the
+                                                     block's straps, each on its own net,
+                                                     and come in across the 10.12 um
+                                                     margins at both ends
+==========  =======================================  =====================================
+
+No signal of the top may cross the block on any layer. Met5 inside the block
+carries power only, and the block's timing was extracted without any top
+wire above its met4, so a top signal on met5 over the block would add
+coupling that no view holds. The obstructions are checked against the GDS
+on every layer (``make check-lef-gds``).
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the met5 straps of the block's grid, 64 of each,
+1.6 um high and running east to west from x = 10.12 to 2,586.12 um. The
+straps lie between y = 33.4 and 1,704.02 um at the pitch of the core grid,
+with a pair added along each SRAM's supply bars, so their spacing is not
+regular. Every strap is a pin shape in the LEF and the GDS, and the top must
+connect every strap along its whole length, since the analysis below
+assumes ideal sources on all of them. There is no other supply pin, and
+wells and substrate are tied inside.
+
+=============================================  ======================  ==========================
+Figure                                         Value                   Run
+=============================================  ======================  ==========================
+Power at the typical corner, workload          120.4 mW                run 3 sign-off
+of it in the eight SRAMs                       75.6 mW                 run 3 sign-off
+of it in the clock network                     11.4 mW                 run 3 sign-off
+Supply current at 1.8 V                        about 67 mA             from the power above
+Static drop, ``VDD``                           0.177 mV (0.010%)       run 3 sign-off
+Static drop, ``VSS``                           0.16 mV (0.009%)        run 3 sign-off
+=============================================  ======================  ==========================
+
+The static analysis places ideal sources at the 64 met5 pin shapes of each
+rail and draws the workload's power. The limit is 3% on each rail (48 mV at
+1.60 V, Honeyguide-RCH specification, Floorplan) for the block's share,
+from its met5 pins to its cells. The block uses 0.010% of it. Where the
+chip holds the same 3% from its pads to the cells, 2.99% of the rail (about
+47.8 mV at 1.60 V) is left for the top's grid up to the block's straps. The
+top's own analysis must include both instances (about 134 mA together at
+1.8 V).
+
+Clocks
+------
+
+Each block has three asynchronous clocks, ``clk_dsp`` (12.207 ns),
+``hclk`` (20 ns) and ``clk_xport`` (16 ns). In shift mode every clock runs
+at 40 ns. The top's tree ends at each block's clock pin, and the block's
+own tree starts there.
+
+Insertion delay inside the block, from the clock pin to the earliest and
+latest register or SRAM clock pin, in ns (run 3 hand-off, ``make handoff``,
+trunk report on the kit's RC sets, with the SDC's 5% derates and a
+``sky130_fd_sc_hd__buf_4`` driving each clock pin):
+
+=========  ================  =================  ================
+Clock      slow (``max``)    typical (``nom``)  fast (``min``)
+=========  ================  =================  ================
+clk_dsp    3.282 to 4.836    1.821 to 2.704     1.204 to 1.799
+hclk       0.884 to 0.912    0.501 to 0.518     0.338 to 0.350
+clk_xport  2.350 to 2.364    1.270 to 1.281     0.790 to 0.799
+=========  ================  =================  ================
+
+The mean clock arrival at the port registers, from which the port budgets
+count (Honeyguide-RCH interface, Port timing), and in parentheses the
+earliest and latest arrival as the Liberty models hold them
+(``min_clock_tree_path`` and ``max_clock_tree_path``), both with no driver
+and no derate, in ns (run 3 hand-off, ``make check-liberty`` and the
+models):
+
+=========  =================  =================  =================
+Clock      slow               typical            fast
+=========  =================  =================  =================
+clk_dsp    4.111 (2.966 to    2.304 (1.690 to    1.530 (1.122 to
+           4.534)             2.537)             1.688)
+hclk       0.626 (0.612 to    0.362 (0.353 to    0.249 (0.243 to
+           0.638)             0.370)             0.255)
+clk_xport  0.749 (0.743 to    0.442 (0.437 to    0.298 (0.294 to
+           0.757)             0.449)             0.304)
+=========  =================  =================  =================
+
+Clock pin capacitance in the models, in fF (run 3 hand-off):
+
+=========  =====  =======  =====
+Clock      slow   typical  fast
+=========  =====  =======  =====
+clk_dsp    9.5    9.5      9.5
+hclk       41.3   39.3     36.9
+clk_xport  346.2  333.1    294.2
+=========  =====  =======  =====
+
+``clk_xport`` of run 3 has a 1.6 mm port net to its root buffer, hence its
+pin capacitance and the 1.6 ns that a ``buf_4`` adds to it at the slow
+corner. The flow now places a ``clkbuf_16`` at the ``clk_xport`` and
+``hclk`` pins, which has not yet reached a routed database (run 4 stopped
+in detailed routing).
+
+``clk_dsp`` is gated in four regions. Each gate is a
+``sky130_fd_sc_hd__sdlclkp_4`` whose enable comes from a flip-flop on the
+root clock, and whose test enable is ``scan_en``:
+
+========  ==========================================  ===================================
+Region    Enabled while                               Sinks
+========  ==========================================  ===================================
+filter    run requested, until the last frame has     blanker, filterbank, D0, D1, C0, C1
+          left the filterbank, or a host access to
+          C0 or C1
+fft       run requested, until the last frame has     FFT, split, F0, F1, S0
+          left the split
+detector  an update frame, or a host access to H0     detector, H0, flag bank
+packet    a channel is mapped and the block runs or   notch, compressor, framer, FIFO
+          drains, or a FIFO clear is pending          write side
+root      always                                      sequencer, enables, register file,
+                                                      ``clk_dsp`` side of the bridge
+========  ==========================================  ===================================
+
+The full conditions are in the Honeyguide-RCH specification (Run control
+and regions). The top sees the gating only as a power that follows the
+block's activity.
+
+The Liberty models hold no uncertainty and no derate. The top adds, at each
+instance's pins, the uncertainty of the specification (setup 0.35 ns on
+``clk_dsp``, 0.6 ns on ``hclk``, 0.5 ns on ``clk_xport``, hold 0.05 ns on
+each) and 5% early and late derates. Paths through an SRAM inside the block
+were signed off with a 10% derate, which the models cannot carry (Known
+limits). The top must time the models with propagated clocks: OpenSTA
+subtracts the model's clock tree delay from every check at an instance
+whose clock is ideal (``macro clock tree delay`` in the report), which
+shifts every budget by the block's insertion delay.
+
+Resets
+------
+
+Each clock domain has its own reset, and the rules for one domain alone
+are in the Honeyguide-RCH interface (Resets). All three are asserted
+asynchronously. ``rst_dsp_n`` and ``rst_xport_n`` are released through
+two-flop synchronisers inside the block, and ``hresetn`` must be released
+synchronously to ``hclk`` by the top, as AHB requires.
+
+After power-up:
+
+1. Hold ``rst_dsp_n``, ``rst_xport_n`` and ``hresetn`` low, and
+   ``test_mode`` and ``scan_en`` low, until the supplies and all three
+   clocks are stable.
+2. Release the three resets, in any order. ``hresetn`` rises at an ``hclk``
+   edge. Each synchronised reset needs its clock running to release.
+3. Poll ``STATUS`` until ``dsp_reset`` reads 0 (about six ``hclk`` cycles
+   after ``rst_dsp_n`` rises). Until then every access other than ``ID``
+   and ``STATUS`` ends with ERROR.
+4. Write the coefficients, thresholds, notches and channel map while the
+   block is stopped, then set ``CTRL.run``.
+
+==================  ==========================================================
+Domain in reset     What its ports do
+==================  ==========================================================
+``clk_dsp``         ADC inputs are ignored. ``ID`` and ``STATUS`` are answered;
+                    every other access ends with ERROR. The stream closes an
+                    open packet with a truncated trailer and then sends nothing.
+``hclk``            ``hreadyout`` is high and ``hresp`` low (OKAY); ``irq`` is
+                    low. ``hrdata`` has no reset and holds its last value,
+                    unknown until the first read after power-up.
+``clk_xport``       ``pkt_valid``, ``pkt_sop``, ``pkt_eop`` and ``pkt_data`` are
+                    low and ``pkt_ready`` is ignored; the first word afterwards
+                    is a header.
+==================  ==========================================================
+
+Test
+----
+
+The block has eight scan chains, stitched by the flow. In shift mode
+(``scan_en`` and ``test_mode`` high) every chain shifts at 40 ns on its own
+clock, with all three clocks at 25 MHz.
+
+=====  =========  ======  ===================================
+Chain  Clock      Flops   Ports
+=====  =========  ======  ===================================
+0      clk_dsp    1,487   ``scan_in[0]``, ``scan_out[0]``
+1      clk_dsp    1,487   ``scan_in[1]``, ``scan_out[1]``
+2      clk_dsp    1,488   ``scan_in[2]``, ``scan_out[2]``
+3      clk_dsp    1,487   ``scan_in[3]``, ``scan_out[3]``
+4      clk_dsp    1,487   ``scan_in[4]``, ``scan_out[4]``
+5      clk_dsp    1,488   ``scan_in[5]``, ``scan_out[5]``
+6      hclk       104     ``scan_in[6]``, ``scan_out[6]``
+7      clk_xport  91      ``scan_in[7]``, ``scan_out[7]``
+=====  =========  ======  ===================================
+
+The lengths are run 3's chain report (9,119 flops), and ``make scan-shift``
+shifted every chain on run 3's final netlist. Each ``scan_out`` is an AND
+of the chain's last flop with ``scan_en``, so it is low whenever
+``scan_en`` is low, in capture cycles too.
+
+The chip's ATPG must know that:
+
+- the four ``clk_dsp`` clock gates are open whenever ``scan_en`` is high,
+  and in capture follow their enable flip-flops, which are scan flops of
+  the root region,
+- with ``test_mode`` high each reset synchroniser passes its port reset
+  straight through, so ``rst_dsp_n`` and ``rst_xport_n`` reach their flops
+  directly and must be held high while shifting,
+- ``hresetn`` has no synchroniser and must be held high while shifting,
+- the eight SRAMs are in no chain, and their outputs are unknown to a
+  pattern unless the ATPG models them,
+- the three clocks are asynchronous, and the crossings between them are not
+  timed for a capture in which two clocks pulse.
+
+Known limits
+------------
+
+- The block is not signed off. Run 3's whole sign-off run ended SIGNOFF
+  FAIL on pending rows that had nothing left to excuse. After they were
+  removed, the checks concerned were run again and three items stay open
+  (``signoff/pending``):
+
+  ==========  ==============================================================
+  Item        Run 3
+  ==========  ==============================================================
+  antenna     2 nets over the ratio at SRAM address pins (C1 ``addr1[3]``
+              on met3, D1 ``addr1[4]`` on met4)
+  electrical  261 pins over the 0.75 ns slew limit at the slow corner (5 at
+              typical), 219 of them antenna diodes on three nets at SRAM
+              pins, and the ``clk_xport`` port net (1.49 ns)
+  clocks      ``clk_dsp`` port-register skew 0.591 ns against 0.5 ns, and 13
+              clock pins over 150 ps of slew at the typical corner
+  ==========  ==============================================================
+
+- The ``clk_dsp`` tree of run 3 misses the clock targets at the slow corner
+  (Honeyguide-RCH clock distribution, Targets): insertion 4.836 ns against
+  3.5 ns and skew 1.553 ns against 0.6 ns on the kit's ``max`` RC set
+  (4.683 and 1.527 ns on the flow's own extraction). The flow has a new
+  clock construction since run 3, which has not yet reached a routed
+  database (run 4 stopped in detailed routing).
+- The SRAM has a typical Liberty view only (TT, 1.8 V, 25 C). It is used at
+  every corner, and the block's sign-off gives SRAM cells a 10% derate
+  instead of the 5% of other cells. The slow and fast models carry the
+  SRAMs' typical delays without that derate, which is optimistic for setup
+  in the slow model and for hold in the fast one.
+- The models cover the functional mode only. Shift timing is in the shift
+  SDC, which applies to the flat netlist.
+- The drawn metal of each signal pin in run 3's GDS covers only the inner
+  part of the LEF pin shape (Pins). The flow's GDS writer puts the block
+  pins in the pin datatype alone. ``make check-lef-gds`` fails on it until
+  the flow draws the pins.
