@@ -18,9 +18,8 @@ def cell_antenna(paths):
             elif words[:1] == ["END"] and len(words) == 2 and words[1] == pin:
                 pin = None
             elif pin and words[:1] in (["ANTENNAGATEAREA"], ["ANTENNADIFFAREA"]):
-                # per-layer values are summed, as every layer of a cell pin connects to the same gates
                 key = (macro, pin, "gate" if words[0] == "ANTENNAGATEAREA" else "diff")
-                areas[key] = areas.get(key, 0.0) + float(words[1])
+                areas.setdefault(key, []).append(float(words[1]))
     return areas
 
 
@@ -74,10 +73,15 @@ def main():
     for port, entry in ports.items():
         gate = diff = 0.0
         for instance, master, name, direction in entry["pins"]:
-            if (master, name, "gate") in areas:
-                gate += areas[(master, name, "gate")]
-            if (master, name, "diff") in areas:
-                diff += areas[(master, name, "diff")]
+            for kind in ("gate", "diff"):
+                found = areas.get((master, name, kind), [])
+                # values given per layer would need the layers' model, which no cell on a port net has
+                if len(found) > 1:
+                    errors.append(f"{port}: {master}/{name} has {len(found)} {kind} areas in the cell LEF")
+                elif found and kind == "gate":
+                    gate += found[0]
+                elif found:
+                    diff += found[0]
             if direction == "INPUT" and (master, name, "gate") not in areas and (master, name, "diff") not in areas:
                 errors.append(f"{port}: {master}/{name} ({instance}) has no antenna area in the cell LEF")
             if direction == "OUTPUT" and (master, name, "diff") not in areas:
