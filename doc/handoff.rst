@@ -304,11 +304,13 @@ Database                                   ``make handoff``    ``handoff-check``
 run 1, detailed placement (``3_place``)    4 min 10 s          passed               all five copies failed, 3 min
 run 2, clock tree (``4_cts``)              4 min 34 s          passed               all five copies failed, 3 min
 run 3, routed (``6_final``)                8 min 42 s          passed               all five copies failed, 8 min
-run 3, routed, three RC sets               12 min 34 s         passed               HANDOFF_CHECK_BAD
+run 3, routed, three RC sets               13 min 48 s         passed               all five copies failed, 7 min
 =========================================  ==================  ===================  ===============================
 
-The last row was made on a copy of run 3's database with two threads. Its
-``check-lef-gds`` and ``check-liberty`` results:
+The last row was made on a copy of run 3's database with two threads, with
+``check-lef-gds`` and ``check-liberty`` inside the 13 min 48 s. The target
+ended with an error, because ``check-lef-gds`` failed, and ``MANIFEST``
+records that. The two checks gave:
 
 ===================  ==========================================================  =================================
 Check                Result on run 3                                             Bad copies
@@ -330,6 +332,10 @@ three Liberty models, both mode SDCs and the trunk report, listed with their
 sizes and checksums in ``MANIFEST``. On the unrouted clock-tree database
 OpenRCX extracted nothing and wrote no file, and ``view-spef`` stopped
 there, as it must.
+
+Two runs from the same database gave the same Liberty files and SDCs byte
+for byte. The SPEFs differ only in their ``*DATE`` line, which changes
+their checksums on every extraction.
 
 The kit's RC sets move the models against the platform's single set, in ns
 (first value of each table):

@@ -32,10 +32,9 @@ Layers used                         li1 to met4 (signals), met1, met4 and   run 
 inside runs north and east from there (Honeyguide-RCH clock distribution,
 Trunk). Both instances are therefore placed in the orientation ``N``
 (``R0``). The LEF declares no ``SYMMETRY``, which allows the orientation
-``N`` only.
-A mirrored or turned instance would move ``clk_dsp`` and the pin groups to
-other corners and edges, and no view has been checked in another
-orientation.
+``N`` only. A mirrored or turned instance would move ``clk_dsp`` and the
+pin groups to other corners and edges, and no view has been checked in
+another orientation.
 
 The block's pins lie on the kit's routing tracks (met2 at x = 0.23 +
 0.46 n um, met3 at y = 0.34 + 0.68 n um, from the block origin). An instance
@@ -84,9 +83,9 @@ Keep-outs and routing over the block
 ==========  =======================================  =====================================
 Layers      Obstruction in the LEF (um)              What the top may do there
 ==========  =======================================  =====================================
-li1 to      0 0 to 2,596.24 1,711.55                 nothing; the band from y = 1,711.55
-met4                                                 to the north edge is free of shapes
-                                                     on every layer
+li1 to      0 0 to 2,596.24 1,711.55                 no wire; the band from y = 1,711.55
+met4                                                 to the north edge holds no shape of
+                                                     the block and is not obstructed
 met5        10.12 33.4 to 2,586.12 1,704.02          lay its supply straps over the
                                                      block's straps, each on its own net,
                                                      and come in across the 10.12 um
@@ -206,18 +205,24 @@ root      always                                      sequencer, enables, regist
 ========  ==========================================  ===================================
 
 The full conditions are in the Honeyguide-RCH specification (Run control
-and regions). The top sees the gating only as a power that follows the
-block's activity.
+and regions). The gating is internal, and the top sees it only in the
+supply current, which follows the block's activity.
 
-The Liberty models hold no uncertainty and no derate. The top adds, at each
-instance's pins, the uncertainty of the specification (setup 0.35 ns on
-``clk_dsp``, 0.6 ns on ``hclk``, 0.5 ns on ``clk_xport``, hold 0.05 ns on
-each) and 5% early and late derates. Paths through an SRAM inside the block
-were signed off with a 10% derate, which the models cannot carry (Known
-limits). The top must time the models with propagated clocks: OpenSTA
-subtracts the model's clock tree delay from every check at an instance
-whose clock is ideal (``macro clock tree delay`` in the report), which
-shifts every budget by the block's insertion delay.
+The Liberty models hold no uncertainty and no derate, so the top adds its
+own. The block was signed off with the specification's uncertainty (setup
+0.35 ns on ``clk_dsp``, 0.6 ns on ``hclk`` and 0.5 ns on ``clk_xport``, hold
+0.05 ns on each) and 5% early and late derates on cells and nets. A top
+that keeps the same margins applies them at each instance's pins. Paths
+through an SRAM inside the block were signed off with a 10% derate, which
+the models cannot carry (Known limits).
+
+The top must time the models with propagated clocks. OpenSTA subtracts the
+model's clock tree delay from every check at an instance whose clock is
+ideal (``macro clock tree delay`` in the report), which shifts every budget
+by the block's insertion delay. With propagated clocks a port budget ``B``
+becomes an input or output delay of ``B`` plus the mean arrival of the table
+above, against the clock at the block's pin, which is how
+``make check-liberty`` applies it.
 
 Resets
 ------
@@ -291,8 +296,9 @@ The chip's ATPG must know that:
 - ``hresetn`` has no synchroniser and must be held high while shifting,
 - the eight SRAMs are in no chain, and their outputs are unknown to a
   pattern unless the ATPG models them,
-- the three clocks are asynchronous, and the crossings between them are not
-  timed for a capture in which two clocks pulse.
+- the three clocks are asynchronous, and the crossings between them carry
+  only a maximum delay and no hold check, so a capture pulses one clock at
+  a time.
 
 Known limits
 ------------
