@@ -333,8 +333,10 @@ view-lib:
 # Every check runs, and the MANIFEST records each one's result, so that a failed check stays on record
 # beside the views. The target fails if any check failed.
 HANDOFF_CHECKS = handoff-check check-liberty
+CHECK_REPORTS = $(LIBERTY_REPORT)
 ifeq ($(PARASITICS),rcx)
 HANDOFF_CHECKS += check-lef-gds
+CHECK_REPORTS += $(LEF_GDS_REPORT)
 endif
 
 handoff: $(HANDOFF_VIEWS)
@@ -346,8 +348,8 @@ handoff: $(HANDOFF_VIEWS)
 	  echo "$$check $$result, log $(HANDOFF_LOGS)/$$check.log" | tee -a $(HANDOFF)/checks.txt; \
 	done; \
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF)/MANIFEST --database $(FINAL_ODB) \
-	  --parasitics "$(PARASITICS_NOTE)" --checks $(HANDOFF)/checks.txt $(LEFT_OUT) $(HANDOFF_VIEWS) \
-	  $(wildcard $(LEF_GDS_REPORT) $(LIBERTY_REPORT)) || status=1; \
+	  --parasitics "$(PARASITICS_NOTE)" --checks $(HANDOFF)/checks.txt $(foreach report,$(CHECK_REPORTS),--report $(report)) \
+	  $(LEFT_OUT) $(HANDOFF_VIEWS) || status=1; \
 	exit $$status
 
 

@@ -190,9 +190,11 @@ Fields not listed read as zero and ignore writes. Writes to RO registers
 except where given. The two counters of ``COUNTS`` stop at 0xFFFF and are
 cleared only by ``rst_dsp_n``. ``FRAME`` and ``COUNTS`` read zero after
 ``rst_dsp_n``.
+
 Bin ``k`` is sent when some enabled ``CHANNEL`` has first bin ``<= k <=``
 last bin (Honeyguide-RCH specification, Compressor). A channel whose first
 bin is above its last maps nothing.
+
 ``STATUS.busy`` is set from a start until every region has drained after a
 stop. ``STATUS.running`` is the run bit as seen in ``clk_dsp``.
 ``STATUS.dsp_reset`` is set while ``clk_dsp`` is in reset, as seen through a

@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--database", type=pathlib.Path, required=True)
     parser.add_argument("--parasitics", required=True)
     parser.add_argument("--checks", type=pathlib.Path, help="one line per check with its result")
+    parser.add_argument("--report", type=pathlib.Path, action="append", default=[],
+                        help="a check's report, listed as missing when its check wrote none")
     parser.add_argument("--left-out", action="append", default=[], help="a view not made, with the reason")
     parser.add_argument("views", type=pathlib.Path, nargs="+")
     args = parser.parse_args()
@@ -46,8 +48,13 @@ def main():
     lines.append("# file bytes sha256")
     for view in args.views:
         lines.append(f"{view.name} {view.stat().st_size} {sha256(view)}")
+    for report in args.report:
+        if report.is_file():
+            lines.append(f"{report.name} {report.stat().st_size} {sha256(report)}")
+        else:
+            lines.append(f"{report.name} missing, its check wrote no report")
     args.out.write_text("\n".join(lines) + "\n")
-    print(f"handoff_manifest: {len(args.views)} views in {args.out}")
+    print(f"handoff_manifest: {len(args.views)} views and {len(args.report)} check reports in {args.out}")
 
 
 if __name__ == "__main__":
