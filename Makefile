@@ -13,9 +13,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 CHECK_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+FAST_CHECK_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 
 .PHONY: ci function model-test help views synth floorplan place detail-place cts global-route detail-route finish flow ci-flow ci-checks ci-checks-bad signoff-early \
-	check-floorplan check-floorplan-bad images \
+	check-floorplan check-floorplan-bad scan-enable-check scan-enable-check-bad images \
 	handoff handoff-check handoff-check-bad view-gds view-lef view-lib view-lib-slow view-lib-typical view-lib-fast \
 	view-netlist view-spef view-sdc \
 	trunk-report trunk-report-bad
@@ -46,6 +47,8 @@ help:
 	@echo "checks:"
 	@echo "  make ci-flow        synth to global placement, ci-checks, check-floorplan, signoff-early"
 	@echo "  make ci-checks-bad, check-floorplan-bad   the checks on bad copies, which must fail"
+	@echo "  make scan-enable-check   scan_en shift timing and tree slews, slow and fast (SCAN_ENABLE_ODB)"
+	@echo "  make scan-enable-check-bad   the same with every sink on the port's net, which must fail"
 	@echo "  make trunk-report   clk_dsp trunk, regions and gates at three corners, judged at slow"
 	@echo "                      (TRUNK_ODB, SPEF or SPEF_SLOW/_TYPICAL/_FAST, or TRUNK_PARASITICS=estimate)"
 	@echo "  make trunk-report-bad   the report on three faulty copies and a one-net SPEF, each of which must fail"
@@ -132,6 +135,7 @@ ci-flow:
 	$(MAKE) --no-print-directory floorplan
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory ci-checks ci-checks-bad check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory scan-enable-check scan-enable-check-bad
 	$(MAKE) --no-print-directory signoff-early
 
 ci-checks: | $(RESULTS)/3_3_place_gp.odb
@@ -180,6 +184,24 @@ ci-checks-bad: | $(RESULTS)/3_3_place_gp.odb
 	grep "overlap" $(WORK_HOME)/bad_macro.log
 	grep "off the manufacturing grid" $(WORK_HOME)/bad_macro.log
 	@echo "ci-checks-bad: the flow checks failed both bad inputs, as they must"
+
+# scan_en in shift mode, setup and hold into its sinks and the slews of its tree, at both corners
+SCAN_ENABLE_ODB ?= $(RESULTS)/3_3_place_gp.odb
+SCAN_ENABLE = CHECK_ODB=$(SCAN_ENABLE_ODB) CHECK_SLEW=0.75 HONEYGUIDE_CONSTRAINTS=$(CURDIR)/constraints \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd
+scan-enable-check: | $(SCAN_ENABLE_ODB)
+	$(SCAN_ENABLE) CHECK_CORNER=slow CHECK_LIBS="$(CHECK_LIBS)" $(OPENROAD) scripts/scan_enable_check.tcl
+	$(SCAN_ENABLE) CHECK_CORNER=fast CHECK_LIBS="$(FAST_CHECK_LIBS)" $(OPENROAD) scripts/scan_enable_check.tcl
+
+# every sink put back on the port's net: the check must fail on slew and on setup
+scan-enable-check-bad: | $(SCAN_ENABLE_ODB)
+	if $(SCAN_ENABLE) CHECK_COLLAPSE=1 CHECK_CORNER=slow CHECK_LIBS="$(CHECK_LIBS)" \
+	    $(OPENROAD) scripts/scan_enable_check.tcl > $(WORK_HOME)/bad_scan_enable.log 2>&1; then \
+	  cat $(WORK_HOME)/bad_scan_enable.log; echo "scan-enable-check-bad: the check passed an unbuffered scan_en"; exit 1; \
+	fi
+	grep "FAIL: setup slack" $(WORK_HOME)/bad_scan_enable.log
+	grep "FAIL: .* pins over the slew limit" $(WORK_HOME)/bad_scan_enable.log
+	@echo "scan-enable-check-bad: the check failed the unbuffered scan_en, as it must"
 
 images: | $(RESULTS)/2_floorplan.odb
 	for stage in 2_floorplan 3_3_place_gp 3_place; do \

@@ -1,18 +1,18 @@
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set enable_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
-set enable_root_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set ::enable_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set ::enable_root_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 
 # levels from the SCE pins up: at most this many loads within this half perimeter (um)
-set enable_levels {{32 200} {6 500} {6 1000} {4 2000} {3 5000}}
+set ::enable_levels {{32 200} {6 500} {6 1000} {4 2000} {3 5000}}
 
 # macros with a margin for their halo
-set enable_keepouts {}
+set ::enable_keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     set margin [expr {15 * $micron}]
-    lappend enable_keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    lappend ::enable_keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
 }
@@ -97,8 +97,8 @@ set pins [llength $items]
 
 # A wire longer than enable_reach gets repeaters at even steps along the line to its load. With
 # the placement estimate on met1, 2 mm from the port to the root alone gave a 1.6 ns slew.
-set enable_reach [expr {500 * $micron}]
-set enable_repeaters 0
+set ::enable_reach [expr {500 * $micron}]
+set ::enable_repeaters 0
 proc enable_connect {net x y item} {
   lassign $item to_x to_y iterm
   set steps [expr {(abs($to_x - $x) + abs($to_y - $y)) / $::enable_reach}]
@@ -116,14 +116,14 @@ proc enable_connect {net x y item} {
 # levels of clusters, a buffer at the centre of each
 set level 0
 set counts {}
-foreach limits $enable_levels {
+foreach limits $::enable_levels {
   lassign $limits size span
   incr level
   set index 0
   set next {}
   foreach cluster [enable_clusters $items $size [expr {$span * $micron}]] {
     lassign [enable_centre $cluster] x y
-    set buffer [enable_buffer $enable_master "scan_en_buf_${level}_[incr index]" $x $y]
+    set buffer [enable_buffer $::enable_master "scan_en_buf_${level}_[incr index]" $x $y]
     set net [[$buffer findITerm X] getNet]
     lassign [$buffer getLocation] x y
     foreach item $cluster {
@@ -138,7 +138,7 @@ foreach limits $enable_levels {
 # The root goes to the centre of the top level, so that the long wire from the south edge has a
 # single load. The clock gates join it there, near the trunk tap that they move to.
 lassign [enable_centre $items] x y
-set root [enable_buffer $enable_root_master scan_en_root $x $y]
+set root [enable_buffer $::enable_root_master scan_en_root $x $y]
 lassign [$root getLocation] x y
 foreach item $items {
   enable_connect [[$root findITerm X] getNet] $x $y $item
@@ -150,6 +150,6 @@ foreach gate $gates {
   $gate disconnect
   $gate connect [[$root findITerm X] getNet]
 }
-puts "scan enable tree: $pins sce pins, [join $counts {, }] buffers by level from the pins, root with [llength $items] buffers and [llength $gates] clock gates, $enable_repeaters repeaters"
+puts "scan enable tree: $pins sce pins, [join $counts {, }] buffers by level from the pins, root with [llength $items] buffers and [llength $gates] clock gates, $::enable_repeaters repeaters"
 
 global_connect

@@ -189,7 +189,6 @@ puts $file "# chain clock flops first last, written by flow/scan_stitch.tcl"
 puts $file [join $report \n]
 close $file
 
-# The timing-driven rounds of global placement would buffer scan_en's 9,000 loads as one net, on
-# every round. The net is dont_touch until flow/scan_enable_tree.tcl
-# gives it a tree by region after global placement.
+# The timing-driven rounds of global placement would buffer scan_en's 9,000 loads as one net in
+# every round. The net stays dont_touch until flow/scan_enable_tree.tcl builds its tree.
 $scan_enable setDoNotTouch 1
