@@ -52,10 +52,12 @@ export MAX_ROUTING_LAYER = met4
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PLACE_DENSITY = 0.5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
-# scan_en is dont_touch from stitching to the end of global placement, then gets its own tree:
-# clusters of at most 32 SCE pins within 200 um under a buf_8 at their centre, four levels of
-# buf_8 above them (6 within 500 um, 6 within 1000 um, 4 within 2000 um, 3), a buf_16 root at the
-# centre of the top level, which also drives the clock gates, and a buf_8 repeater every 500 um
+# scan_en gets its own tree (flow/scan_enable_tree.tcl): clusters of at most 32 SCE pins within
+# 200 um under a buf_8 at their centre, four levels of buf_8 above them (6 within 500 um, 6 within
+# 1000 um, 4 within 2000 um, then 3), a buf_16 root at the centre of the top level, which also
+# drives the clock gates, and a buf_8 repeater every 500 um of longer wire. Scan stitching builds
+# it on the first placement and holds it dont_touch, because the timing-driven rounds re-estimate
+# a 9,000-pin net whenever one of its cells is resized. It is rebuilt after global placement.
 export POST_GLOBAL_PLACE_TCL = flow/scan_enable_tree.tcl
 export PRE_DETAIL_PLACE_TCL = flow/conb_padding.tcl
 export POST_DETAIL_PLACE_TCL = flow/global_connect.tcl

@@ -70,11 +70,33 @@ proc enable_buffer {master name x y} {
   return $buffer
 }
 
-# Scan stitching left scan_en dont_touch, so that the timing-driven rounds of global placement did
-# not buffer its 9,000 loads. The flag is lifted here, and later repair may size the tree.
 set port [$block findBTerm scan_en]
 set root_net [$port getNet]
+
+# A tree from an earlier placement goes first, its sinks back on the port's net. Scan stitching
+# builds one on the first placement and holds it dont_touch through the timing-driven rounds.
+set old {}
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_en_(buf_[0-9]+_[0-9]+|rep_[0-9]+|root)$} [$inst getName]]} {
+    lappend old $inst
+    $inst setDoNotTouch 0
+    [[$inst findITerm X] getNet] setDoNotTouch 0
+  }
+}
 $root_net setDoNotTouch 0
+foreach inst $old {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match scan_en_* [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+  }
+}
+foreach inst $old {
+  set net [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
 
 # sce pins; the clock gates move to the trunk tap at clock tree synthesis, so they go on the root
 set items {}

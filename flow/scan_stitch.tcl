@@ -189,6 +189,14 @@ puts $file "# chain clock flops first last, written by flow/scan_stitch.tcl"
 puts $file [join $report \n]
 close $file
 
-# The timing-driven rounds of global placement would buffer scan_en's 9,000 loads as one net in
-# every round. The net stays dont_touch until flow/scan_enable_tree.tcl builds its tree.
+# The timing-driven rounds of global placement re-estimate a net's parasitics whenever a cell on
+# it is resized, and scan_en's 9,000-pin Steiner tree then took most of the stage's time. It gets
+# its tree here, on the first placement, held dont_touch until global placement rebuilds it.
+source flow/scan_enable_tree.tcl
+foreach inst [$block getInsts] {
+  if {[string match scan_en_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm X] getNet] setDoNotTouch 1
+  }
+}
 $scan_enable setDoNotTouch 1
