@@ -52,7 +52,8 @@ export MAX_ROUTING_LAYER = met4
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PLACE_DENSITY = 0.5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = flow/global_connect.tcl
+# a buffer beside every SRAM signal input, ahead of repair_design, which must leave it in place
+export POST_GLOBAL_PLACE_TCL = flow/sram_input_buffers.tcl
 export PRE_DETAIL_PLACE_TCL = flow/conb_padding.tcl
 export POST_DETAIL_PLACE_TCL = flow/global_connect.tcl
 
