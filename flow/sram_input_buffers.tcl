@@ -57,11 +57,10 @@ if {!$index} {
 }
 utl::info FLW 7103 "SRAM input buffers: $index buffers of $buffer_master inserted"
 
-# supplies before dont_touch, which global_connect passes over
 global_connect
 
-# timing repair must neither remove nor resize these buffers nor split their short nets
+# Only the short nets are dont_touch, which keeps the buffers from removal. A dont_touch buffer
+# stopped repair_design at global route with RSZ-3006, as it would not buffer the long net in front.
 foreach inst $buffers {
-  $inst setDoNotTouch 1
   [[$inst findITerm X] getNet] setDoNotTouch 1
 }
