@@ -17,15 +17,15 @@ to ``addr0[7]``, ``csb0``, ``web0``) have no legal site within 150 um, and
 their drivers sit at the macro corner. The antenna repair placed their diodes
 there too, at the far end of the met3 run, and added more in each round:
 
-=====================  ========  ========  =========  =========  ======  ===========  ========
-Pin                    Driver    Diodes    met3 (um)  met4 (um)  Nearest diode (um)   Slew (ns)
-=====================  ========  ========  =========  =========  ====================  ========
-H0 ``addr0[6]``        999 um    110       653        492        186                   0.885
-C1 ``addr0[3]``        176 um    65        113        0          187                   1.396
-H0 ``addr0[1]``        335 um    61        424        0          156                   1.239
-C1 ``addr1[1]``        377 um    49        312        0          n/a                   0.886
-C0, C1 ``clk0/clk1``   136-954   64        513        56         17 (median 487)       0.970-1.023
-=====================  ========  ========  =========  =========  ====================  ========
+=====================  ===========  ======  =========  =========  ==================  ===========
+Pin                    Driver (um)  Diodes  met3 (um)  met4 (um)  Nearest diode (um)  Slew (ns)
+=====================  ===========  ======  =========  =========  ==================  ===========
+H0 ``addr0[6]``        999          110     653        492        186                 0.885
+C1 ``addr0[3]``        176          65      113        0          187                 1.396
+H0 ``addr0[1]``        335          61      424        0          156                 1.239
+C1 ``addr1[1]``        377          49      312        0          not measured        0.886
+C0, C1 ``clk0/clk1``   136 to 954   64      513        56         17 (median 487)     0.970, 1.023
+=====================  ===========  ======  =========  =========  ==================  ===========
 
 The clock row is one net (``clknet_1_0__leaf_clk_filter_tree``) that serves
 both filter SRAMs. The slews are sign-off's, with extracted parasitics. In
