@@ -58,7 +58,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 # drives the clock gates, and a buf_8 repeater every 500 um of longer wire. Scan stitching builds
 # it on the first placement and holds it dont_touch, because the timing-driven rounds re-estimate
 # a 9,000-pin net whenever one of its cells is resized. It is rebuilt after global placement.
-export POST_GLOBAL_PLACE_TCL = flow/scan_enable_tree.tcl
+# Then a buffer goes beside every SRAM signal input (flow/sram_input_buffers.tcl), ahead of
+# repair_design, which must leave it in place.
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = flow/conb_padding.tcl
 export POST_DETAIL_PLACE_TCL = flow/global_connect.tcl
 
