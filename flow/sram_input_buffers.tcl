@@ -7,7 +7,9 @@ set buffer_master sky130_fd_sc_hd__buf_4
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+# the macro halo of the floorplan (MACRO_PLACE_HALO), which this stage is not given
+set halo_x 10
+set halo_y 10
 set reach 3
 
 proc clamp {value low high} {
