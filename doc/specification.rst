@@ -557,6 +557,76 @@ pins to within 0.3 ns of one another, and at least 85% of the ``clk_dsp``
 flip-flops sit behind a gate (root flops are planned at about 800 of about
 9,000).
 
+Scan enable
+-----------
+
+``scan_en`` drives the SCE pin of every scan flip-flop (9,119 ``sdf*`` and
+``sedf*`` cells), the test enable of the four regional gates and the B input
+of the eight ``scan_out`` ANDs. Case analysis holds it at 0 in the
+functional mode and at 1 in the shift mode, so neither sign-off mode times
+it. The flow's SDC times it as data against ``clk_dsp``, so that its paths
+get hold repair and its slews are seen.
+
+The flow builds a buffer tree by region for it (``flow/scan_enable_tree.tcl``).
+Loads are split in halves at the median of the longer side of their bounding
+box until each cluster meets both limits of its level, and each buffer is
+placed at the mean position of its loads, on a row and a site and outside
+the 15 um halo of every macro:
+
+=====  ============  ====================================  ==============
+Level  Cell          Loads                                 Half perimeter
+=====  ============  ====================================  ==============
+1      ``buf_8``     at most 32 SCE pins                   200 um
+2      ``buf_8``     at most 6 level 1 buffers             500 um
+3      ``buf_8``     at most 6 level 2 buffers             1,000 um
+4      ``buf_8``     at most 4 level 3 buffers             2,000 um
+5      ``buf_8``     at most 3 level 4 buffers             5,000 um
+root   ``buf_16``    the level 5 buffers, the four gates   none
+=====  ============  ====================================  ==============
+
+The root stands at the mean position of level 5 and is fed from the port.
+A wire longer than 500 um gets ``buf_8`` repeaters at even steps along it,
+because on the placement estimate (met1) the 2 mm from the port to the root
+alone gave a slew of 1.6 ns (trial on run 2's first placement). The regional gates hang on the root, since the
+clock trunk construction moves them beside its tap.
+
+Scan stitching builds the tree on the first placement and marks its buffers
+and nets dont_touch. Global placement then leaves them alone and places the
+buffers among their loads. Afterwards the tree is taken down and built again
+from the final positions, without dont_touch, so that later repair can size
+its buffers, and detailed placement legalizes them. Without the tree, the
+timing-driven rounds of global placement estimated the parasitics of the
+9,000-pin net again and again: the stage took 34.9 minutes in run 2 (eight
+threads), and 12.1 minutes with the tree (CI flow at commit e6e31cf, four
+threads). Marking only the net dont_touch
+did not help: in that trial (commit 44caaef, stopped) the first round was
+still running after 11 minutes.
+
+In the shift mode ``scan_en`` is launched by the tester on every shift
+clock, with an input delay of a quarter of the 40 ns period at most and 0
+at least. ``make scan-enable-check`` times this on a placed database
+(``SCAN_ENABLE_ODB``, by default ``3_3_place_gp.odb``) with placement
+estimates at the slow and fast corners. It fails when fewer than 9,000 SCE
+pins lie behind the port, when a setup or hold slack into a sink is
+negative, or when a pin of the tree is over the 0.75 ns slew limit.
+``make scan-enable-check-bad`` puts every sink back on the port's net and
+must fail on setup and on slew. Both run in the CI flow. Figures from the
+CI flow at commit e6e31cf:
+
+============================  ==================  ==================
+Database, corner              Setup, hold (ns)    Worst slew (ns)
+============================  ==================  ==================
+``3_3_place_gp``, slow        +24.355, +1.936     0.478
+``3_3_place_gp``, fast        +27.537, +0.744     0.241
+``3_place``, slow             +24.404, +1.935     0.472
+``3_place``, fast             +27.555, +0.743     0.248
+============================  ==================  ==================
+
+The worst hold slack is at the SCE pin of a regional gate in each case. The
+tree has 717 buffers in that run (537, 130, 32, 8 and 4 by level, the root
+and five repeaters), and detailed placement moved them by 9.5 um on average
+and 20.6 um at most.
+
 Internal interfaces
 -------------------
 
