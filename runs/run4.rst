@@ -1,5 +1,5 @@
-Run 4: the new clock construction, stopped in detailed routing
-==============================================================
+Run 4: the flow's own leaf trees, routed
+========================================
 
 Run 4 took run 3's placement through the tree with the clock construction
 that followed run 3 (evenly spaced trunk, the flow's own ``clk_dsp`` leaf
@@ -55,8 +55,47 @@ The router's antenna round then stopped on the same rule::
 
 The hook had set ``dont_touch`` on the trunk nets again after its own
 repair. No timing repair follows global routing, so the hook now lifts the
-flag for good. The routed database was not written, and the run was not
-repeated in this session.
+flag for good (commit 06479ac).
 
-Not done: detailed routing with the fix, the GDS, the sign-off and the
-trunk report with extracted parasitics on the new tree.
+Detailed routing again
+----------------------
+
+The flag was cleared on the trunk nets of the saved global-route database
+and the detailed-route and finish stages were run again, with the flow as
+at commit 06479ac (``build/run4``, eight threads, 60 minutes). The first
+pass again ended with no marker, and the two antenna rounds inserted 219
+and 37 diodes and routed them clean::
+
+   [INFO GRT-0012] Found 67 antenna violations.
+   [INFO GRT-0015] Inserted 219 diodes.
+   1889 237 145 5 0
+   [INFO GRT-0012] Found 10 antenna violations.
+   [INFO GRT-0015] Inserted 37 diodes.
+   286 47 23 0
+   [INFO ANT-0002] Found 2 net violations.
+
+Two nets stay over the ratio, one of them an SRAM address net on met4 at a
+side-area ratio of 11,463 against 5,217. The final report gives a worst
+setup slack of +1.54 ns and no negative slack.
+
+Extracted clock figures
+-----------------------
+
+``make trunk-report`` on the routed database with the flow's OpenRCX SPEF,
+and the same report on the same database with placement estimates, at the
+slow corner:
+
+==================================  ==============  ===============
+Figure                              Estimate        Extracted
+==================================  ==============  ===============
+``clk_dsp`` insertion               4.319 ns        4.032 ns
+``clk_dsp`` skew                    0.343 ns        0.466 ns
+gate arrival spread                 0.000 ns        0.000 ns
+flops behind a gate                 91.8%           91.8%
+==================================  ==============  ===============
+
+With the same tree, extraction gives 7% less insertion than the estimate
+and 0.12 ns more skew. The insertion target is missed by 0.53 ns. Run 5
+takes this ratio as its calibration for the estimate of the next tree.
+
+Not done on run 4: the sign-off, since run 5 replaces its tree.

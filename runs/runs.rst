@@ -22,10 +22,10 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
        (stages,    sign-off           at GRT;                                                               gate level, equivalence,
        see                            sign-off                                                              grid; SRAM pin obstructions
        record)                        +1.476)                                                               clear routing and DRC
-4      ab4632b     detailed route,    0 (+1.07    0         met     0         0 (first  63,192 cells        new clock construction;
-                   stopped in the     at GRT)                                   pass)                         ODB-0373 on a trunk net
-                   antenna round                                                                              in the router's antenna
-                                                                                                              round
+4      ab4632b,    GDS                0 (+1.07    0         met     0         0         63,192 cells        own leaf trees, extracted:
+       06479ac                        at GRT;                                                               insertion 4.032 ns, skew
+       (routing)                      +1.54                                                                 0.466 ns; estimate reads
+                                      final)                                                                7% high
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
