@@ -15,15 +15,25 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 CHECK_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 FAST_CHECK_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 
-.PHONY: ci function model-test help views synth floorplan place detail-place cts global-route detail-route finish flow ci-flow ci-checks ci-checks-bad signoff-early \
+.PHONY: ci ci-function function model-test help views synth floorplan place detail-place cts global-route detail-route finish flow ci-flow ci-checks ci-checks-bad signoff-early \
 	check-floorplan check-floorplan-bad scan-enable-check scan-enable-check-bad images \
 	handoff handoff-check handoff-check-bad view-gds view-lef view-lib view-lib-slow view-lib-typical view-lib-fast \
 	view-netlist view-spef view-sdc view-trunk check-lef-gds check-lef-gds-bad check-liberty check-liberty-bad \
 	trunk-report trunk-report-bad
 
-# the test command of CI: model self-test, bench and mutants, then the flow to global placement
-ci: model-test function prove-mutants
-	$(MAKE) --no-print-directory ci-flow
+# the test command of CI: model self-test, then bench, mutants and proofs beside the flow to global
+# placement. Global placement keeps about two cores busy, so the two halves share the machine.
+ci: model-test
+	mkdir -p build
+	$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow_status=$$?; \
+	wait $$function; function_status=$$?; \
+	echo "ci-function log:"; cat build/ci-function.log; \
+	echo "ci: ci-flow exit $$flow_status, ci-function exit $$function_status"; \
+	test $$flow_status -eq 0 && test $$function_status -eq 0
+
+ci-function: function
+	$(MAKE) --no-print-directory prove-mutants
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -32,7 +42,7 @@ function:
 	signoff run signoff/honeyguide_rch.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 help:
-	@echo "  make ci             model self-test, bench and mutants, then make ci-flow"
+	@echo "  make ci             model self-test, then bench, mutants and proofs beside make ci-flow"
 	@echo "stages, each from the database that the one before saved in $(RESULTS):"
 	@echo "  make synth          yosys: 1_synth.odb"
 	@echo "  make floorplan      outline, scan flops, macros, taps, grid: 2_floorplan.odb"

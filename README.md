@@ -76,7 +76,7 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants`, `make prove-mutants`, then `make ci-flow` |
+| `make ci` | the test command: model self-test, then `signoff run --only lock,design,bench,coverage,mutants` and `make prove-mutants` in the background beside `make ci-flow`; the log of the first half is printed at the end |
 | `make ci-flow` | synthesis to global placement, the flow checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and their bad-input copies, the floorplan check and its bad-input copy, the `scan_en` shift check and its bad-input copy, `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow` |
 | `make flow` | every missing stage up to the GDS |
