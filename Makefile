@@ -16,7 +16,7 @@ CHECK_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/sky130_sram_
 FAST_CHECK_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 
 .PHONY: ci ci-function function model-test help views synth floorplan place detail-place cts global-route detail-route finish flow ci-flow ci-checks ci-checks-bad signoff-early \
-	check-floorplan check-floorplan-bad scan-enable-check scan-enable-check-bad images \
+	check-floorplan check-floorplan-bad clock-picture scan-enable-check scan-enable-check-bad images \
 	handoff handoff-check handoff-check-bad view-gds view-lef view-lib view-lib-slow view-lib-typical view-lib-fast \
 	view-netlist view-spef view-sdc view-trunk check-lef-gds check-lef-gds-bad check-liberty check-liberty-bad \
 	trunk-report trunk-report-bad
@@ -63,6 +63,7 @@ help:
 	@echo "                      (TRUNK_ODB, SPEF or SPEF_SLOW/_TYPICAL/_FAST, or TRUNK_PARASITICS=estimate)"
 	@echo "  make trunk-report-bad   the report on three faulty copies and a one-net SPEF, each of which must fail"
 	@echo "  make images         layout pictures of the floorplan and the placement"
+	@echo "  make clock-picture  clk_dsp nets of the routed database, one colour per region"
 	@echo "gate-level checks, on NETLIST (default the routed netlist) and CHAINS (the chain report):"
 	@echo "  make scan-shift     shift simulation of every scan chain against the chain report"
 	@echo "  make xcheck         four-state reset check of the control outputs, regional clocks in reset"
@@ -216,6 +217,11 @@ scan-enable-check-bad: | $(SCAN_ENABLE_ODB)
 	grep "FAIL: setup slack" $(WORK_HOME)/bad_scan_enable.log
 	grep "FAIL: .* pins over the slew limit" $(WORK_HOME)/bad_scan_enable.log
 	@echo "scan-enable-check-bad: the check failed the unbuffered scan_en, as it must"
+
+# clk_dsp nets in one colour per region, on the routed database
+clock-picture: | $(RESULTS)/6_final.odb
+	IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_PREFIX=$(WORK_HOME)/6_final QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(NUM_CORES) -gui scripts/clock_picture.tcl
 
 images: | $(RESULTS)/2_floorplan.odb
 	for stage in 2_floorplan 3_3_place_gp 3_place; do \

@@ -98,4 +98,13 @@ With the same tree, extraction gives 7% less insertion than the estimate
 and 0.12 ns more skew. The insertion target is missed by 0.53 ns. Run 5
 takes this ratio as its calibration for the estimate of the next tree.
 
+.. image:: images/run4_clock_regions.png
+   :width: 100%
+
+The ``clk_dsp`` nets of the routed database (``make clock-picture``): trunk,
+root, filter, fft, detector and packet each in their own highlight colour.
+Every region's tree starts at the tap in the middle of the band and
+reaches across it, which is what the stage budget of the next tree
+measures (Honeyguide-RCH clock distribution, Stage budget).
+
 Not done on run 4: the sign-off, since run 5 replaces its tree.
