@@ -9,6 +9,10 @@ set ::leaf_span [expr {200 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set ::leaf_micron [[ord::get_db_block] getDbUnitsPerMicron]
 set ::leaf_step 0.25
 
+# second-level nodes as they are built; the balance pads only these, since the scan_en tree's
+# buffers carry names of the same pattern
+set ::leaf_second {}
+
 # macros with a margin for their halo, which no tree buffer may enter
 set ::leaf_keepouts {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -97,7 +101,11 @@ proc leaf_build {items depth net} {
       set net [[clock_output $buffer] getNet]
     }
     lassign [leaf_centre $items] x y
-    set net [[clock_output [leaf_buffer "${::leaf_tree}_buf_${level}_$index" $x $y $net $level]] getNet]
+    set node [leaf_buffer "${::leaf_tree}_buf_${level}_$index" $x $y $net $level]
+    if {$level == 2} {
+      lappend ::leaf_second [$node getName]
+    }
+    set net [[clock_output $node] getNet]
   }
   if {$depth == $::leaf_depth} {
     foreach item $items {
@@ -170,10 +178,8 @@ proc leaf_balance {} {
     estimate_parasitics -placement
     set nodes {}
     set latest 0.0
-    foreach inst [$block getInsts] {
-      if {![regexp {_buf_2_[0-9]+$} [$inst getName]]} {
-        continue
-      }
+    foreach name $::leaf_second {
+      set inst [$block findInst $name]
       set node_latest 0.0
       foreach leaf [[[clock_output $inst] getNet] getITerms] {
         if {![$leaf isInputSignal]} {
