@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Proves a module equal to its mutant at every output in every cycle from a start of zeros (Yosys miter, ABC pdr)."""
+"""Proves a module equal to its mutant at every output in every cycle from a start of zeros (Yosys miter, ABC pdr),
+or a mutant's changed term unreachable in a harness of its region."""
 
 import argparse
 import re
@@ -34,6 +35,27 @@ CHANGES = {
         "text": "if (port1_read_q) begin",
         "mutant": "if (1'b0) begin",
         "ties": {"port0_enable": "1'b1", "port0_write": "1'b1", "port1_enable": "1'b1"},
+        "expect": "different",
+    },
+}
+
+# a mutant that changes a term only in a state that the harness shows unreachable; the cuts
+# make the group masks, the map and the FIFO room free in every cycle, which only adds behaviour
+REACH = {
+    "framer_busy": {
+        "what": "framer_busy stuck at 0 in the packet busy term of u_sequencer",
+        "harness": "scripts/packet_busy_proof.sv",
+        "files": ["rtl/honeyguide_rch_pkg.sv", "rtl/compressor.sv", "rtl/sync_bits.sv", "rtl/framer.sv"],
+        "defines": [],
+        "cuts": ["u_compressor.c_mask", "u_compressor.live_nonempty", "u_framer.record_room", "u_framer.header_room"],
+        "expect": "equal",
+    },
+    "framer_busy_gaps": {
+        "what": "the same with bins that may stop before bin 64",
+        "harness": "scripts/packet_busy_proof.sv",
+        "files": ["rtl/honeyguide_rch_pkg.sv", "rtl/compressor.sv", "rtl/sync_bits.sv", "rtl/framer.sv"],
+        "defines": ["STREAM_GAPS"],
+        "cuts": ["u_compressor.c_mask", "u_compressor.live_nonempty", "u_framer.record_room", "u_framer.header_room"],
         "expect": "different",
     },
 }
@@ -80,15 +102,73 @@ def run(command, log, timeout):
     return result.returncode, Path(log).read_text()
 
 
+def pdr(aiger, work, timeout):
+    try:
+        code, text = run(["yosys-abc", "-c", f"read_aiger {aiger}; strash; pdr -T {timeout}"], work / "abc.log", timeout + 60)
+    except subprocess.TimeoutExpired:
+        return None, None
+    proved = re.search(r"^Property proved", text, re.M)
+    asserted = re.search(r"^Output 0 of miter \S+ was asserted in frame (\d+)", text, re.M)
+    if code != 0 or bool(proved) == bool(asserted):
+        return None, None
+    return ("equal", None) if proved else ("different", asserted.group(1))
+
+
+# the harness drives the region's inputs and raises bad where the mutant would differ
+def prove_reach(name, work, timeout):
+    change = REACH[name]
+    aiger = work / "harness.aig"
+    script = work / "harness.ys"
+    defines = " ".join(f"-D {define}" for define in change["defines"])
+    script.write_text("\n".join([
+        f"read_slang --top {Path(change['harness']).stem} -j 1 --single-unit --ignore-timing --ignore-assertions "
+        f"{defines} {' '.join(change['files'])} {change['harness']}",
+        f"hierarchy -check -top {Path(change['harness']).stem}",
+        "proc",
+        "flatten",
+        " ".join(["cutpoint"] + [f"w:{wire}" for wire in change["cuts"]]),
+        "opt",
+        "setundef -zero -init",
+        "opt_clean",
+        "select -assert-none t:$dlatch* t:$aldff* t:$adff*",
+        "memory_map",
+        "opt",
+        "techmap",
+        "opt -fast",
+        "dffunmap",
+        "aigmap",
+        "stat",
+        f"write_aiger -zinit {aiger}",
+        "",
+    ]))
+    code, _ = run(["yosys", "-q", "-l", str(work / "yosys.log"), "-s", str(script)], work / "yosys.out", timeout)
+    if code != 0 or not aiger.exists():
+        print(f"FAIL {name}: yosys ended with {code}, see {work / 'yosys.log'}")
+        return 1
+    result, frame = pdr(aiger, work, timeout)
+    if result is None:
+        print(f"FAIL {name}: pdr undecided or timed out, see {work / 'abc.log'}")
+        return 1
+    detail = "the mutant's term never differs" if result == "equal" else f"the term differs in frame {frame}"
+    print(f"{change['what']} ({change['harness']}{', ' if change['defines'] else ''}{' '.join(change['defines'])}): {detail}")
+    if result != change["expect"]:
+        print(f"FAIL {name}: {result}, {change['expect']} expected")
+        return 1
+    print(f"PASS {name}: {result}, as expected")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("change", choices=sorted(CHANGES))
+    parser.add_argument("change", choices=sorted(CHANGES) + sorted(REACH))
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
-    change = CHANGES[args.change]
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
+    if args.change in REACH:
+        return prove_reach(args.change, work, args.timeout)
+    change = CHANGES[args.change]
 
     source = Path(change["file"]).read_text()
     if source.count(change["text"]) != 1:
@@ -137,19 +217,11 @@ def main():
         print(f"FAIL {args.change}: yosys ended with {code}, see {work / 'yosys.log'}")
         return 1
 
-    try:
-        code, text = run(["yosys-abc", "-c", f"read_aiger {aiger}; strash; pdr -T {args.timeout}"], work / "abc.log",
-                         args.timeout + 60)
-    except subprocess.TimeoutExpired:
-        print(f"FAIL {args.change}: pdr timed out after {args.timeout} s")
+    result, frame = pdr(aiger, work, args.timeout)
+    if result is None:
+        print(f"FAIL {args.change}: pdr undecided or timed out, see {work / 'abc.log'}")
         return 1
-    proved = re.search(r"^Property proved", text, re.M)
-    asserted = re.search(r"^Output 0 of miter \S+ was asserted in frame (\d+)", text, re.M)
-    if code != 0 or bool(proved) == bool(asserted):
-        print(f"FAIL {args.change}: pdr undecided (exit {code}), see {work / 'abc.log'}")
-        return 1
-    result = "equal" if proved else "different"
-    detail = "no output differs in any cycle" if proved else f"an output differs in frame {asserted.group(1)}"
+    detail = "no output differs in any cycle" if result == "equal" else f"an output differs in frame {frame}"
     print(f"{change['what']} ({change['file']}, ties {', '.join(f'{k}={v}' for k, v in change['ties'].items())}): "
           f"{detail}")
     if result != change["expect"]:
