@@ -20,17 +20,23 @@ module packet_busy_proof
 );
 
   // bin stream at the notch output: pair order 0, 1, 127, 2, 126, ..., 63, 65, 64, with sof
-  // on bin 0; a stream may begin inside a frame, since a packet clock that opens late drops the
-  // bins before it
+  // on bin 0
+  // A stream may begin inside a frame only where the packet clock can have been off: the
+  // region idle and its latched map empty, which also leaves the frame inactive.
   logic       previous_valid_q;
   logic [6:0] previous_index_q;
+  logic       region_idle_q;
   logic [6:0] next_index;
   logic       stream_legal;
   logic       stream_broken_q;
+  logic       map_any_latched;
+  logic       compressor_busy;
+  logic       framer_busy;
 
   always_ff @(posedge clk) begin
     previous_valid_q <= bin_valid;
     previous_index_q <= bin_index;
+    region_idle_q <= ~map_any_latched & ~compressor_busy & ~framer_busy;
   end
 
   always_comb begin
@@ -49,15 +55,14 @@ module packet_busy_proof
 `endif
                       & (~previous_valid_q | ~bin_valid | bin_sof | (bin_index == next_index))
                       & (~previous_valid_q | ~bin_valid | (previous_index_q != 7'd64) | bin_sof)
-                      & (~previous_valid_q | ~bin_sof | (previous_index_q == 7'd64));
+                      & (~previous_valid_q | ~bin_sof | (previous_index_q == 7'd64))
+                      & (previous_valid_q | ~bin_valid | bin_sof | region_idle_q);
 
   always_ff @(posedge clk) begin
     stream_broken_q <= stream_broken_q | ~stream_legal;
   end
 
   // packet region on one clock
-  logic         compressor_busy;
-  logic         framer_busy;
   logic         entry_valid;
   logic [1:0]   entry_kind;
   logic [159:0] entry_data;
@@ -78,7 +83,7 @@ module packet_busy_proof
     .frame_gap      (frame_gap),
     .frame_blank    (frame_blank),
     .frame_eligible (frame_eligible),
-    .map_any        (),
+    .map_any        (map_any_latched),
     .entry_valid    (entry_valid),
     .entry_kind     (entry_kind),
     .entry_data     (entry_data),
