@@ -146,7 +146,12 @@ stop_restart    short       coefficient access while running and while draining 
                             keeps ``STATUS`` at running and busy for three frames with no packet, and a
                             stop then ends it with ``IRQ_STATUS`` showing ``stopped`` alone and
                             ``FRAME`` and ``COUNTS`` unchanged; H0 equals ``history.hex`` after the
-                            next start, whose first update still loads after ``CTRL.hist_clear``
+                            next start, whose first update still loads after ``CTRL.hist_clear``;
+                            last, ``CTRL.run`` is set while the port already carries valid zero
+                            pairs, so the first pair is taken in the ``ARMED`` cycle and the first
+                            frame end follows the start by a fixed number of cycles; the packets
+                            must run from frame 2 in order with zero flags and zero records, and
+                            ``FRAME`` must equal the last header
 backpressure    short       ``pkt_ready`` low for 20, 200 and 2,000 cycles inside packets, and at random
                             for two frames: whole or truncated packets, dropped frames counted and
                             flagged, ``COUNTS`` and ``IRQ_STATUS`` agree, the packets after recovery match
@@ -365,19 +370,30 @@ the build folder only. It is not committed, because the testbench reaches
 nothing inside ``dut``.
 
 The benches catch 27 of the 30 mutants drawn over all modules and
-20 of the 20 drawn in control logic (26 and 14 are required), with
-the clock-ratio runs included (``signoff run signoff/honeyguide_rch.toml
---only lock,design,bench,coverage,mutants -j 3 --out build/signoff/function``,
-755 s for the mutants check). Two more were replaced as proved
-equivalent. The design's own twelve runs catch 27 of 30 and 19 of 20. The
-control mutant that only the clock-ratio runs catch (``reset_ahb`` at
-``clk_dsp`` 15 ns) inverts bit 3 of the sequencer's next frame number
-(``u_sequencer.end_number_q``) in every cycle, so whether a packet shows a
-wrong frame number depends on the parity of the cycles between a start and
-the first frame end. The reset_dsp run caught it before its read-back moved,
-and the move shifted the restart that exposed it, so that catch was timing
-luck and no run of the twelve aims at it. Three mutants survive the bench.
-Two of them now have a test outside the bench, and one has none.
+20 of the 20 drawn in control logic (26 and 14 are required), and the
+design's own twelve runs alone catch the same 27 and 20 (90% and 100% in
+the report). These figures come from commit dd31fac (``signoff run
+signoff/honeyguide_rch.toml --only lock,design,bench,coverage,mutants -j 3
+--out build/signoff/function``, 645 s for the mutants check). One more
+mutant in each draw was replaced as proved equivalent.
+
+Bit 3 of the sequencer's next frame number (``u_sequencer.end_number_q``)
+inverted at the output of its frame-end multiplexer is a control mutant that
+the twelve runs caught only by chance before dd31fac. The inverted bit
+toggles in every cycle without a frame end, so a session numbers its frames
+correctly or with bit 3 wrong throughout, depending on the parity of the
+cycles between the start and the first frame end. That count is fixed by
+the pipeline, plus the wait in ``ARMED`` for the first valid pair. In every earlier
+session of the bench the wait depends on the ``STATUS`` polls, so the catch
+moved between runs as the bench's timing changed. The stop_restart run now
+ends with a session that is started while the port already carries valid
+pairs. The wait is then zero, and the mutant gives frame 10 where frame 2 is
+expected. A copy of the RTL with the mutant applied by hand fails
+stop_restart at the nominal clocks, at ``clk_dsp`` 10 ns and 15 ns, at
+``hclk`` 25 ns and with the clock-ratio phases, and the RTL passes all five.
+The mutants check now names stop_restart as the run that catches it.
+
+Three mutants survive the bench. Each has a test or a proof outside it.
 
 ==================================================  ==============================================================
 Survivor                                            Test and result
@@ -399,17 +415,59 @@ Survivor                                            Test and result
                                                     removed (``make xcheck-gate-bad``, ``clk_detector`` high after
                                                     0 of 17 edges in reset); not seen by the bench, so the mutants
                                                     check still counts it as a survivor
-``framer_busy`` stuck at 0 in the packet region's   no test. A probe of the twelve runs at the specified clocks
-busy term                                           and of four runs at ``clk_dsp`` 10 ns found no cycle in which
-                                                    ``framer_busy`` is high while ``compressor_busy`` is low, so
-                                                    no ``STATUS`` read can see the mutant. The argument is that
-                                                    the framer is open only while the compressor, whose busy
-                                                    term includes the framer's head entry, still holds that
-                                                    packet's entries. It is not proved: a proof on the packet
-                                                    region needs the frame protocol of the bin stream as an
-                                                    assumption, and the whole block did not decide within the
-                                                    mutants check's limit
+``framer_busy`` stuck at 0 in the packet region's   no test and no decided proof; see below
+busy term
 ==================================================  ==============================================================
+
+The framer's busy flag is its open-packet flag. It rises after the framer
+takes a frame's START entry and falls after it takes the END entry, or on a
+FIFO clear. The compressor is busy from the frame's first bin at the notch
+output until its queue is empty. The framer alone can hold the packet busy
+term only if a frame's END entry is never queued while its packet is open,
+which takes a gap in the bins before bin 64, a new frame before bin 64 or
+an overflow of the compressor's four-entry queue. Neither has a cause at the ports. A stop takes
+effect after the last pair of a frame, so every frame that starts reaches bin
+64. ``rst_xport_n`` clears the FIFO, which closes the packet. ``pkt_ready``
+low never holds the framer, because the framer truncates a packet instead of
+waiting for room, so it takes a START or END entry in one cycle and a record
+in at most five. In pair order the lower group g completes at slot 16g + 13
+and the upper group 15 - g at slot 16g + 16, so the framer has ten cycles of
+records to write in every 16. At a frame end the queue holds at most the
+last two records, END and the next START, which is its depth.
+
+``make prove-framer-busy`` puts this argument to ABC's ``pdr``. The harness
+(``scripts/packet_busy_proof.sv``) holds the compressor and the framer on one
+clock, from a start of zeros, and raises ``bad`` where ``framer_busy`` is
+high and ``compressor_busy`` low. Its bin stream is free except for these
+assumptions:
+
+- bins follow pair order (0, 1, 127, 2, 126, ..., 63, 65, 64), as the
+  split's output counter gives them
+- ``sof`` comes only with bin 0, after an idle cycle or straight after bin 64
+- once a frame is under way its bins run to bin 64 without a gap
+- a stream may begin inside a frame only after a cycle in which the region
+  was idle and its latched map (``map_any``) empty, because only then can the
+  packet clock have been off while the split sent bins, and the frame is
+  then inactive
+
+The channel map, the frame information, the FIFO clear and the read pointer
+are free. Cut points make the group masks, the map's non-empty flags and the
+framer's room flags free in every cycle, which only adds behaviour. A stopped
+packet clock freezes the whole region, so it adds no state beyond the late
+start above. The copy that allows a gap before bin 64
+(``framer_busy_gaps``) gives a counterexample in frame 6.
+
+A first form of the harness let a stream begin inside a frame at any time.
+``bmc3`` then gave a counterexample in frame 138. After a whole frame, single
+bins 64 with idle cycles between them each queued a record and an END entry
+for the frame that was still marked active, the queue overflowed and an END
+entry was lost. That start is not possible in the design, so the harness now
+holds the condition in the last assumption above. The proof of the present
+harness did not decide. On the target's AIGER, ``pdr`` stopped at frame 132
+after 600 s, and ``bmc3`` found no counterexample in the first 142 cycles
+before its 600 s limit, which bounds nothing beyond them. The target
+therefore fails, and it is not part of ``make prove-mutants`` or CI. The
+mutant stays a survivor with the argument above, which is not proved.
 
 The late ``rst_xport_n`` clear (a reset synchroniser whose second flop lost
 its reset) and a shortened ``clk_dsp`` settling wait in the bridge are

@@ -39,7 +39,7 @@ buffers) and has not been routed yet.
 | Throughput, `clk_dsp` cycles per frame | 128 | 128 (`bench_frame_cycles`) | run 3 sign-off, workload |
 | Bench runs, RTL | all pass | 12 of 12 (17 of 17 items) | run 3 sign-off |
 | Bench runs, gate level | all pass from every start | synthesized and final netlists, 12 of 12 runs each from four starts (24 of 24 items) | run 3 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | run 3 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20, the same by the twelve `design.json` runs alone | `build/signoff/function` at dd31fac |
 | Code coverage, lines and branches | 90% each | 99.83% and 99.84% | run 3 sign-off |
 | Cells, synthesized | about 39,000 (ceiling 78,000) | 63,192 at `TAPS` 3 | run 3 |
 | Utilization as synthesized | 46% | 46.03% | run 3 |
@@ -83,6 +83,7 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `make signoff` | `make flow`, then the whole `signoff run`, `scan-shift`, `xcheck`, `trunk-report` and `check-floorplan` on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make scan-shift`, `xcheck` | the scan shift simulation of every chain and the four-state reset check on the final netlist (Icarus), with `scan-shift-bad`, `xcheck-bad` and `xcheck-gate-bad` |
 | `make prove-mutants` | the F0 read-enable mutant proved equal to the RTL, and two real changes proved different (Yosys, ABC) |
+| `make prove-framer-busy` | `framer_busy` stuck at 0 on a harness of the packet region, and a copy with gaps in the bins that must fail; the proof is undecided, so the target fails and is not in CI |
 | `make trunk-report` | `clk_dsp` trunk, region and gate figures at three corners, judged at the slow corner against the clock targets (`doc/clock.rst`); `TRUNK_PARASITICS=estimate TRUNK_ODB=...` for a database without SPEF |
 | `make trunk-report-bad` | the trunk report on three faulty copies and a one-net SPEF, each of which must fail |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
@@ -131,16 +132,18 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 - The synthesized netlist has 63,200 cells against the planned 39,000. The
   26 pipelined multipliers, the FFT's flip-flop delays and the compressor are
   larger than the plan's estimates (run record 0).
-- Mutants: 27 of 30 caught over all modules and 20 of 20 in
-  control logic with the clock-ratio runs, 19 of 20 by the twelve runs of
-  `design.json` alone (bit 3 of `u_sequencer.end_number_q` inverted is
-  caught only at `clk_dsp` 15 ns, a parity-dependent catch; verification
-  plan, Status). Three survive the bench. `u_fft.F0` port-1 read enable
-  stuck at 1 is proved equal (`make prove-mutants`), and the lost reset of
-  `u_clock_regions.detector_enable_q` is caught by the regional clock check
-  of `make xcheck` (`make xcheck-gate-bad`), not by the bench.
-  `framer_busy` stuck at 0 in the packet busy term has no test and no proof:
-  no run shows a cycle in which the framer alone is busy.
+- Mutants: 27 of 30 caught over all modules and 20 of 20 in control logic,
+  and the same by the twelve runs of `design.json` alone (commit dd31fac,
+  `build/signoff/function`). Bit 3 of `u_sequencer.end_number_q` inverted is
+  now caught by design in stop_restart, whose last session starts while the
+  port already streams. Three survive the bench. `u_fft.F0` port-1 read
+  enable stuck at 1 is proved equal (`make prove-mutants`), and the lost
+  reset of `u_clock_regions.detector_enable_q` is caught by the regional
+  clock check of `make xcheck` (`make xcheck-gate-bad`), not by the bench.
+  `framer_busy` stuck at 0 in the packet busy term has no port scenario and
+  no decided proof. `make prove-framer-busy` states the bin stream
+  assumptions, its copy with gaps fails as it must, and `pdr` did not decide
+  the proof in 600 s (verification plan, Status).
 - The `reset_dsp` failures at `clk_dsp` 10 ns and 15 ns were faults of the
   bench (a read-back issued while the bridge was still in reset, and a port
   that carries 80 words a frame against packets of 82); the RTL is unchanged
