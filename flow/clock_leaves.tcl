@@ -12,6 +12,7 @@ set ::leaf_step 0.25
 # second-level nodes as they are built; the balance pads only these, since the scan_en tree's
 # buffers carry names of the same pattern
 set ::leaf_second {}
+set ::leaf_nodes {}
 
 # macros with a margin for their halo, which no tree buffer may enter
 set ::leaf_keepouts {}
@@ -102,6 +103,7 @@ proc leaf_build {items depth net} {
     }
     lassign [leaf_centre $items] x y
     set node [leaf_buffer "${::leaf_tree}_buf_${level}_$index" $x $y $net $level]
+    lappend ::leaf_nodes [$node getName]
     if {$level == 2} {
       lappend ::leaf_second [$node getName]
     }

@@ -181,6 +181,18 @@ create_ndr -name clk_trunk -spacing {met3:met4 *2} -width {met3:met4 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clk_trunk -net [$net getName]
 }
+# The tree step clones every clock inverter beside each of its loads (repair_clock_inverters),
+# which would undo this tree, so its inverters stay dont_touch until the step's own hook. Supplies
+# go on first, because global_connect passes over dont_touch cells.
+global_connect
+set ::tree_inverters {}
+foreach inst [concat $trunk_insts [lmap name $::leaf_nodes { $block findInst $name }]] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkinv_16"} {
+    $inst setDoNotTouch 1
+    lappend ::tree_inverters [$inst getName]
+  }
+}
+
 set ::trunk_nets [lmap net $trunk_nets { $net getName }]
 set ::trunk_insts [lmap inst $trunk_insts { $inst getName }]
 puts "clock trunk: $stages buffers over [expr {double($route_length) / $dbu}] um, tap at [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]"

@@ -5,8 +5,13 @@ source [file join $::env(HONEYGUIDE_CONSTRAINTS) flow.sdc]
 # supplies first: global_connect passes over dont_touch cells
 global_connect
 
-# repair leaves the clk_dsp trunk alone
+# repair leaves the clk_dsp trunk alone; the tree's other inverters may be sized again
 set block [ord::get_db_block]
+foreach name $::tree_inverters {
+  if {![string match clk_dsp_trunk_* $name]} {
+    [$block findInst $name] setDoNotTouch 0
+  }
+}
 foreach inst [$block getInsts] {
   if {[string match clk_dsp_trunk_* [$inst getName]] || [string match clk_*_drive_* [$inst getName]] || [$inst getName] eq "clk_dsp_root_buf"} {
     $inst setDoNotTouch 1
