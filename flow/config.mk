@@ -65,10 +65,10 @@ export PRE_DETAIL_PLACE_TCL = flow/conb_padding.tcl
 export POST_DETAIL_PLACE_TCL = flow/global_connect.tcl
 
 # design-rule repair: run 2's routed nets came out slower than the placement estimate (897 slow-corner
-# pins over the 0.75 ns limit), and the antenna diodes that follow the last repair load the long
-# nets further (219 of run 3's 261 slew misses), so every repair_design aims 50% inside the slew
-# limit and 20% inside the load limit
-export SLEW_MARGIN = 50
+# pins over the 0.75 ns limit), so every repair_design aims 20% inside the slew and load limits.
+# A 50% slew margin, meant to leave room for the antenna diodes, stopped the placement-stage
+# repair_design with signal 11 after 24,000 of 70,000 nets (run 5).
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # clock tree

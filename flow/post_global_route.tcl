@@ -1,7 +1,7 @@
 # the router's own repair leaves ratios close to the limit; a margin keeps later reroutes clean.
 # Run 2 used a 30% margin: about 4,300 diodes in both rounds, and 717 diode pins over the 0.75 ns
 # slew limit on the long nets that they loaded. The margin is 15% now, and every repair before it
-# aims 50% inside the slew limit, which leaves room for the diodes' load.
+# aims 20% inside the slew limit.
 # The trunk nets are dont_touch against timing repair, which is over by now, and their long wires
 # may need diodes here and in the router's antenna rounds (run 4 stopped there on ODB-0373), so
 # the flag is lifted for good.
