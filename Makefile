@@ -491,7 +491,7 @@ check-lef-gds: $(LEF_VIEW) $(GDS_VIEW) $(PORT_PINS)
 	  > $(LEF_GDS_REPORT) 2>&1; status=$$?; cat $(LEF_GDS_REPORT); exit $$status
 
 # hsel moved by one met2 track, met4 obstruction cut at the middle of the block, ANTENNAGATEAREA of hsel
-# removed; each must fail for its own reason, which the good LEF does not give
+# removed, hsel's wire cut off at its pin metal; each must fail for its own reason, which the good LEF does not give
 check-lef-gds-bad: $(LEF_VIEW) $(GDS_VIEW) $(PORT_PINS)
 	mkdir -p $(BAD)
 	awk '/^  PIN hsel$$/ { pin = 1 } pin && /^ *RECT / && !done { $$2 += 0.46; $$4 += 0.46; print "        " $$0; done = 1; next } \
@@ -505,7 +505,10 @@ check-lef-gds-bad: $(LEF_VIEW) $(GDS_VIEW) $(PORT_PINS)
 	awk '/^  PIN hsel$$/ { pin = 1 } pin && /ANTENNAGATEAREA/ { pin = 0; next } { print }' $(LEF_VIEW) > $(BAD)/no_antenna.lef
 	$(call expect_failure,$(LEF_VIEW),$(BAD)/no_antenna.lef,$(PYTHON_EXE) scripts/check_lef_gds.py \
 	  --lef $(BAD)/no_antenna.lef --gds $(GDS_VIEW) --port-pins $(PORT_PINS),FAIL: PIN hsel: input without ANTENNAGATEAREA)
-	@echo "check-lef-gds-bad: the check failed all three bad copies, as it must"
+	$(PYTHON_EXE) scripts/bad_pin_gds.py --gds $(GDS_VIEW) --pin hsel --layer 69 --out $(BAD)/loose_hsel.gds
+	$(call expect_failure,$(GDS_VIEW),$(BAD)/loose_hsel.gds,$(PYTHON_EXE) scripts/check_lef_gds.py \
+	  --lef $(LEF_VIEW) --gds $(BAD)/loose_hsel.gds --port-pins $(PORT_PINS),FAIL: PIN hsel: the drawn met2)
+	@echo "check-lef-gds-bad: the check failed all four bad copies, as it must"
 
 # The models in a top of two instances with the port budgets, against the flat netlist with the SPEF of each
 # corner. The tolerance covers the interpolation of the output-load tables.

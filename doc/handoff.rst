@@ -99,7 +99,15 @@ instances' shapes included, must lie under the layer's obstruction or pin
 shapes. Each input with a load must have ``ANTENNAGATEAREA`` and each
 output ``ANTENNADIFFAREA``. The check also requires that each pin shape be
 covered by drawn metal (datatype 20) of its layer, because the pin datatype
-is no mask layer.
+is no mask layer. That metal must reach a wire or a via of the net beyond
+the pin shape, except on an input without a load inside (``htrans[0]``).
+
+The GDS writer of the flow puts each block pin in the pin datatype only, and
+the router ends the pin's wire inside the pin shape. The final stage
+therefore adds a wire of the pin's layer and default width over every pin
+shape to the net's routing (``flow/pin_metal.tcl``, run before the final
+database and DEF are written), so that the database, the DEF and the GDS
+all carry the whole pin as metal.
 
 Liberty models
 ~~~~~~~~~~~~~~
@@ -212,6 +220,7 @@ each LEF pin rectangle is a pin shape of the GDS       ``hsel`` moved by one met
 every GDS shape lies under the layer's obstruction     met4 obstruction cut at y = 860 um
 or pin shapes
 inputs carry ``ANTENNAGATEAREA``                       ``hsel`` without ``ANTENNAGATEAREA``
+pin metal joins the net's wire                         ``hsel``'s met2 wire removed at its pin
 =====================================================  ==========================================
 
 ``make check-lef-gds-bad`` makes the three copies and requires each to fail
@@ -283,12 +292,13 @@ Known limits
 - The antenna areas are the cell data only. The LEF has no
   ``ANTENNAPARTIALMETALAREA`` for the wire inside the block from each pin
   to its first cell.
-- In run 3's GDS every signal pin is drawn only in part: the flow's GDS
-  writer puts the block pins in the pin datatype alone, and the routed wire
-  reaches 0.34 um (met2) or 0.46 um (met3) short of the block edge, while
-  the LEF pin starts at the edge. ``check-lef-gds`` fails on it. The fix
-  belongs to the flow's GDS stage, which would then draw each block pin on
-  its metal layer as well.
+- Run 3's GDS, made before ``flow/pin_metal.tcl``, draws every signal pin
+  only in part, and ``check-lef-gds`` fails on it. The fix was applied to
+  run 4's final stage (``do-6_report do-gds`` from run 4's ``6_1_fill.odb``).
+  On the GDS without it the check reports 176 LEF pins drawn only in part
+  (``htrans[0]`` without any metal), and on the GDS with it the pin metal
+  failure is gone. The sign-off's lvs passed on the GDS with the fix, and
+  its drc had not finished when this was written.
 
 Results
 -------

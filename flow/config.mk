@@ -82,3 +82,6 @@ export POST_DETAIL_ROUTE_TCL = flow/post_detail_route.tcl
 # SRAM pins, so later iterations only cost time
 export DETAILED_ROUTE_END_ITERATION = 10
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# finish
+export PRE_FINAL_REPORT_TCL = flow/pin_metal.tcl

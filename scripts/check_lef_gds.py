@@ -16,6 +16,15 @@ LAYERS = {
     "met5": (72, 20, 16, 5),
 }
 WELLS = {"nwell": (64, 20)}
+# cut layers below and above each metal
+CUTS = {
+    "li1": [(67, 44)],
+    "met1": [(67, 44), (68, 44)],
+    "met2": [(68, 44), (69, 44)],
+    "met3": [(69, 44), (70, 44)],
+    "met4": [(70, 44), (71, 44)],
+    "met5": [(71, 44)],
+}
 
 
 def parse_lef(path):
@@ -119,8 +128,10 @@ def main():
         index = layout.find_layer(number, drawing)
         drawn[name] = index
 
+    loads = port_loads(args.port_pins)
     claimed = {name: set() for name in LAYERS}
     bare_pins = []
+    loose_pins = []
     for pin, entry in sorted(lef["pins"].items()):
         if not entry["rects"]:
             fail(f"PIN {pin} has no shape")
@@ -145,6 +156,15 @@ def main():
             bare = db.Region(box) - metal
             if not bare.is_empty():
                 bare_pins.append((pin, layer, rect, bare.area() * dbu * dbu / ((rect[2] - rect[0]) * (rect[3] - rect[1]))))
+            elif entry["use"] not in ("POWER", "GROUND") and (loads.get(pin) or entry["direction"] != "INPUT"):
+                # the pin's metal must reach further than its own shape, on its layer or through a cut
+                cuts = db.Region()
+                for number, datatype in CUTS[layer]:
+                    index = layout.find_layer(number, datatype)
+                    if index is not None:
+                        cuts += db.Region(top.begin_shapes_rec_touching(index, box))
+                if (metal - db.Region(box)).is_empty() and cuts.is_empty():
+                    loose_pins.append((pin, layer, rect))
     # the pin datatype is no mask layer, so the part of a pin shape without drawing has no metal
     if bare_pins:
         worst = max(bare_pins, key=lambda entry: entry[3])
@@ -152,6 +172,8 @@ def main():
              f"({worst[1]} {worst[2]}, {100 * worst[3]:.0f}% of the shape without drawing)")
         for pin, layer, rect, share in bare_pins[:5]:
             print(f"check_lef_gds:   {pin} {layer} {rect}: {100 * share:.0f}% without drawing")
+    for pin, layer, rect in loose_pins:
+        fail(f"PIN {pin}: the drawn {layer} over {rect} joins no wire or via of the net")
     for layer, shapes in gds_pins.items():
         for number, shape in enumerate(shapes):
             if number not in claimed[layer]:
@@ -200,7 +222,6 @@ def main():
             fail(f"{layer}: {outside.count()} GDS shapes lie outside the LEF's OBS, within {outside.bbox().to_dtype(dbu)}")
 
     # antenna areas
-    loads = port_loads(args.port_pins)
     for pin, entry in sorted(lef["pins"].items()):
         if entry["use"] in ("POWER", "GROUND"):
             continue
