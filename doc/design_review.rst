@@ -82,35 +82,36 @@ Clock distribution review
 The ``clk_dsp`` distribution of inverters on the long wires (Honeyguide-RCH
 clock distribution) was reviewed against the requirements on the tree
 trial of run 5, with placement estimates, before it went into the flow.
+Run 6 is the next routed run, which none of these items has reached yet.
 Figures are at the slow corner unless a corner is named.
 
 =====  ==================================================  ========  ==============================================  ===========================
 Item   Failing case                                        Severity  Fix                                             Covered by
 =====  ==================================================  ========  ==============================================  ===========================
 C-1    the latest sink arrives at 3.508 ns on estimates,   serious   SRAM clock pins on leaves of their own; the     trunk report, extracted,
-       above 3.5 ns before routing; the gate with eight              extracted figure decides (run 5)                run 5
+       above 3.5 ns before routing; the gate with eight              extracted figure decides (run 6)                run 6
        drivers (0.649 ns) and a driver on 1,108 um
        (0.654 ns) are the slowest stages
 C-2    a pad costs 0.22 to 0.33 ns and the pads are        minor     pads only where a node is more than 0.25 ns     trunk report after the
        placed on top of their node, so balancing on                  early; the tree stage legalises them before     tree and after routing,
-       estimates can overshoot and assumes no wire                   timing repair                                   run 5
+       estimates can overshoot and assumes no wire                   timing repair                                   run 6
 C-3    typical-corner slew at flop clock pins reaches      minor     SRAM clock pins on leaves of their own; judged  sign-off clocks, slew at
-       136 ps against 150 ps, and the estimate barely                on extracted parasitics                         typical, run 5
+       136 ps against 150 ps, and the estimate barely                on extracted parasitics                         typical, run 6
        models slew along leaf wires
 C-4    hold at the fast corner on ``adc_sample*`` inputs   minor     hold repair after the tree, with the flow's     sign-off slack, fast
-       (-0.060 to -0.011 ns before repair) and near zero             hold margin of 0.05 ns                          corner, run 5
+       (-0.060 to -0.011 ns before repair) and near zero             hold margin of 0.05 ns                          corner, run 6
        on scan hops between regions
-C-5    the SRAM read-data capture flops stand 168 to       minor     none: the half-cycle path keeps +2.52 ns of     sign-off slack, run 5
+C-5    the SRAM read-data capture flops stand 168 to       minor     none: the half-cycle path keeps +2.52 ns of     sign-off slack, run 6
        834 um from the macro pins, not beside them                   setup on the trial; listed as a weakness
-C-6    the trunk report listed the enable cones but        minor     the report judges at most four cells, no port,  trunk report, run 5
+C-6    the trunk report listed the enable cones but        minor     the report judges at most four cells, no port,  trunk report, run 6
        judged neither their depth nor their setup                    and the setup slack at each GATE pin
 C-7    an enable flop beside its gate drives a far scan    minor     repair_design at placement and after routing    sign-off electrical,
-       neighbour (1.82 ns slew before repair)                                                                        run 5
+       neighbour (1.82 ns slew before repair)                                                                        run 6
 C-8    the root tree sits behind four ``clkbuf_4`` pads,   minor     none: root and gated regions track within       trunk report at three
-       cell delay where the gated trees are mostly wire              0.06 ns at slow and fast on the trial           corners, run 5
+       cell delay where the gated trees are mostly wire              0.06 ns at slow and fast on the trial           corners, run 6
 C-9    the trunk nets lose ``dont_touch`` before the       minor     kept: no timing repair follows, and a diode on  trunk report diode count,
-       antenna repair, so a diode may join the trunk                 the trunk is counted by the trunk report        run 5
-C-10   the sign-off's port-register skew compares each     note      none: the chains' first flops count as port     sign-off clocks, run 5
+       antenna repair, so a diode may join the trunk                 the trunk is counted by the trunk report        run 6
+C-10   the sign-off's port-register skew compares each     note      none: the chains' first flops count as port     sign-off clocks, run 6
        port register with the mean over every                        registers too, and the tree's skew of 0.32 ns
        ``clk_dsp`` register, not over the port registers             leaves 0.12 ns on the trial
 =====  ==================================================  ========  ==============================================  ===========================

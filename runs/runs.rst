@@ -26,8 +26,14 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
        06479ac                        at GRT;                                                               insertion 4.032 ns, skew
        (routing)                      +1.54                                                                 0.466 ns; estimate reads
                                       final)                                                                7% high
+5      13a95bd,    placement,         n/a         n/a       n/a     n/a       n/a       n/a                 repair_design at a 50%
+       3e0f930     stopped in                                                                               slew margin crashed
+                   3_4 (signal 11);                                                                         (margin back to 20%);
+                   preflight copy                                                                           preflight: inverter tree
+                   to global route                                                                          3.529 ns estimated, 0
+                                                                                                            antenna nets at GRT
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run4.rst``. The sign-off figures of run 3
+itself is in brackets. Records: ``run0.rst`` to ``run5.rst``. The sign-off figures of run 3
 are recorded in ``signoff.csv``.

@@ -31,8 +31,12 @@ commit e4a508b and the same checks, DRC aside, were run again on the same
 database with `--only`, which printed SIGNOFF PARTIAL with antenna, electrical
 and clocks open. Every item that failed is listed in `signoff/pending` with
 its figure and cause.
-The clock construction changed after run 3 (own leaf trees, port clock
-buffers) and has not been routed yet.
+The clock construction changed after run 3. Run 4 routed the flow's own
+leaf trees and port clock buffers to a GDS (no sign-off run). The current
+flow, with an inverter tree, SRAM input buffers and the `scan_en` tree, has
+reached global routing only, on a preflight copy of run 5. Run 5 itself
+stopped in placement (`runs/run5.rst`), so no sign-off of the current flow
+exists yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,8 +50,8 @@ buffers) and has not been routed yet.
 | Utilization as placed | reported | 49% (detailed placement), 50% after routing | run 2 (run 3 has its placement) |
 | Core, die, 3:2 | from the synthesized area | core 2,576.0 x 1,716.3 um; die 2,596.24 x 1,738.08 um = 4,512,494 um2 | run 3 |
 | Setup and hold, every mode and corner | no negative slack | met (48 of 48 items); worst setup +1.476 ns, worst hold +0.056 ns | run 3 sign-off |
-| `clk_dsp` insertion delay, slow, extracted | at most 3.5 ns | 4.683 ns, missed | run 3, `make trunk-report` |
-| `clk_dsp` skew, slow, extracted | at most 0.6 ns | 1.527 ns, missed | run 3, `make trunk-report` |
+| `clk_dsp` insertion delay, slow, extracted | at most 3.5 ns | 4.032 ns, missed (4.683 ns in run 3); the current tree 3.529 ns on placement estimates, not extracted | run 4, `make trunk-report` (commit 06479ac); run 5 preflight (3e0f930) |
+| `clk_dsp` skew, slow, extracted | at most 0.6 ns | 0.466 ns (1.527 ns in run 3); the current tree 0.325 ns on placement estimates | run 4, `make trunk-report`; run 5 preflight |
 | Gate clock pins | within 0.3 ns | 0.001 ns | run 3, `make trunk-report` |
 | `clk_dsp` flops behind a gate | at least 85% | 91.8% (8,191 of 8,924) | run 3, `make trunk-report` |
 | Clock gates on `clk_dsp` | at most 4 | 4, enable flops with no cell between flop and gate | run 3, `make trunk-report` |
@@ -110,26 +114,31 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 
 ## Open items and known weaknesses
 
-- Clock targets are missed at the slow corner with extracted parasitics:
-  `clk_dsp` insertion 4.683 ns against 3.5 ns and skew 1.527 ns against
-  0.6 ns (run 3, with run 2's tree). The flow now builds its own leaf trees
-  and balances them; on run 3's placement with placement estimates that
-  gives a skew of 0.345 ns but an insertion of 4.302 ns, so the insertion
-  target needs more than the tree (`runs/run3.rst`). A fenced placement of
-  the clock regions was tried and cost 25% of wirelength and the timing of
-  the `scan_en` net, so it is not in the flow. The sign-off's clock check
-  also finds a port-register skew of 0.591 ns (0.5 allowed) and 13 clock
-  pins over 150 ps of slew at the typical corner.
-- 261 pins exceed the 0.75 ns slew limit at the slow corner, 219 of them
-  antenna diodes on three nets at SRAM pins (two address nets and the clock
-  net of C0 and C1) that the antenna repair loaded with 58 to 65 diodes each, and two SRAM address nets still break the antenna ratio.
-- The port clock buffers of `hclk` and `clk_xport` and the new leaf trees
-  have not yet been routed to the end. Run 4 (`runs/run4.rst`) routed them
-  to no marker in the router's first pass and then stopped in its antenna
-  round on a `dont_touch` trunk net (ODB-0373). The post-route hook now
-  lifts the flag for good; the run has not been repeated.
-- Global placement spends about 30 minutes in its timing-driven repair,
-  most of it on the `scan_en` net with its 9,124 pins.
+- The `clk_dsp` insertion target is missed on the last routed tree: 4.032 ns
+  extracted against 3.5 ns (run 4, the flow's own leaf trees of
+  `clkbuf_16`), with a skew of 0.466 ns that meets its target. Three
+  constructions have been tried: the tree builder's leaves (run 3, 4.683 ns),
+  the flow's own leaves (run 4) and the current tree of `clkinv_16` on the
+  long wires with SRAM clock pins on leaves of their own, which gives
+  3.529 ns and 0.325 ns on run 5's placement with estimates (about 3.3 ns at
+  run 4's ratio of extracted to estimated) but has not been routed. The
+  stage budget and its limits are in the clock document (Stage budget).
+  `trunk-insertion` in `signoff/pending` holds the miss.
+- The sign-off's antenna, electrical and clock rows are run 3's. The SRAM
+  input buffers, the rows under the macros' short edges and the per-pin SRAM
+  clock leaves took run 5's preflight global route to no net over the
+  antenna ratio with 2,074 diodes (run 4: 1 net, 2,555 diodes), but these
+  changes have no routed sign-off yet.
+- repair_design after the antenna repair stops on EST-0104 in this build,
+  even after a fresh estimate, so the slews after the diodes are reported
+  (`grt_slews_diodes.rpt`), not repaired. A 50% slew margin on the earlier
+  repairs crashed the placement-stage repair_design (signal 11, run 5).
+- Every block pin is now drawn in metal in the GDS by the final-stage hook;
+  LVS passed on run 4's database with it, and the sign-off DRC of that copy
+  did not finish (hand-off views).
+- `make ci` took 30.5 minutes on a clean clone with an empty home folder at
+  commit 95f3091 and passed (global placement 12 to 17 minutes with the
+  `scan_en` tree, against about 35 before); the aim of 20 minutes is not met.
 - The synthesized netlist has 63,200 cells against the planned 39,000. The
   26 pipelined multipliers, the FFT's flip-flop delays and the compressor are
   larger than the plan's estimates (run record 0).
