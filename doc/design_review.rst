@@ -115,3 +115,25 @@ C-10   the sign-off's port-register skew compares each     note      none: the c
        port register with the mean over every                        registers too, and the tree's skew of 0.32 ns
        ``clk_dsp`` register, not over the port registers             leaves 0.12 ns on the trial
 =====  ==================================================  ========  ==============================================  ===========================
+
+Interface reading
+-----------------
+
+The interface document was read against the RTL as an integrator would,
+port by port and register by register, with a short simulation at the
+nominal clocks for the reset and interrupt timing. Two findings remain in
+the design as weaknesses. Neither has a test.
+
+=====  ==================================================  ========  ==============================================  ===========================
+Item   Failing case                                        Severity  Fix                                             Covered by
+=====  ==================================================  ========  ==============================================  ===========================
+I-1    ``STATUS`` reads 0 in the first two ``hclk``        minor     none in the RTL; the interface document states  simulation at nominal
+       cycles after ``hresetn``, also while ``clk_dsp``              it, and software must not poll ``dsp_reset``    clocks only, not in the
+       is in reset, so a poll there sees ``dsp_reset``               before the third cycle                          bench
+       low
+I-2    the slave's held address and write data have no     minor     none in the RTL; the interface document now     found by reasoning, not
+       reset, so an ``hresetn`` pulse shorter than one               asks for ``hresetn`` low at one ``hclk``      simulated
+       ``hclk`` cycle might let a new transfer replace               edge at least
+       the address under a request already in the
+       bridge's synchroniser
+=====  ==================================================  ========  ==============================================  ===========================

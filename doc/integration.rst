@@ -240,8 +240,9 @@ After power-up:
    clocks are stable.
 2. Release the three resets, in any order. ``hresetn`` rises at an ``hclk``
    edge. Each synchronised reset needs its clock running to release.
-3. Poll ``STATUS`` until ``dsp_reset`` reads 0 (about six ``hclk`` cycles
-   after ``rst_dsp_n`` rises). Until then every access other than ``ID``
+3. Poll ``STATUS`` until ``dsp_reset`` reads 0 (nine ``clk_dsp`` cycles
+   after the synchroniser releases, about eight ``hclk`` cycles after
+   ``rst_dsp_n`` rises at the nominal clocks). Until then every access other than ``ID``
    and ``STATUS`` ends with ERROR.
 4. Write the coefficients, thresholds, notches and channel map while the
    block is stopped, then set ``CTRL.run``.

@@ -90,7 +90,9 @@ Ports                                                   Clock      Input delay  
 
 ``rst_dsp_n`` and ``rst_xport_n`` are asserted asynchronously and are bound
 only to reach every register within one period of their clock. Their
-release is synchronised inside the block. The scan budgets apply in shift
+release is synchronised inside the block. ``hresetn`` is synchronous to ``hclk`` and
+must be low at one ``hclk`` edge at least, since a shorter pulse is not
+defined for the slave's held address and data. The scan budgets apply in shift
 mode, in which every clock runs at 40 ns, and ``scan_en`` meets the budget
 of each clock, since it reaches the chains of all three. ``test_mode`` is
 held constant in each mode and has no budget.

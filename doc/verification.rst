@@ -263,7 +263,7 @@ below.
   nominal clocks). That is the least time that the two flops of the reset
   synchroniser, the eight ``clk_dsp`` cycles and the ``hclk`` synchroniser
   can take. The interface specification gives the end of the wait only as
-  about six ``hclk`` cycles, so no upper bound is checked beyond the limit of
+  about eight ``hclk`` cycles at the nominal clocks, so no upper bound is checked beyond the limit of
   four frames that every ``STATUS`` poll has.
 - ``rst_xport_n`` is held for six cycles, so the clear ends inside the frame
   whose packet it cuts and the next packet is of the next frame.
