@@ -132,7 +132,7 @@ I-1    ``STATUS`` reads 0 in the first two ``hclk``        minor     none in the
        is in reset, so a poll there sees ``dsp_reset``               before the third cycle                          bench
        low
 I-2    the slave's held address and write data have no     minor     none in the RTL; the interface document now     found by reasoning, not
-       reset, so an ``hresetn`` pulse shorter than one               asks for ``hresetn`` low at one ``hclk``      simulated
+       reset, so an ``hresetn`` pulse shorter than one               asks for ``hresetn`` low at one ``hclk``        simulated
        ``hclk`` cycle might let a new transfer replace               edge at least
        the address under a request already in the
        bridge's synchroniser
