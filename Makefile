@@ -106,8 +106,12 @@ detail-place: | $(RESULTS)/3_3_place_gp.odb
 cts: | $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
+# the stage's own session, then a second that repairs slews with the diodes in place; on a failure of
+# the second the stage's database goes, so that the next make runs both again
 global-route: | $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair \
+	  || { rm -f $(RESULTS)/5_1_grt.odb; exit 1; }
 
 detail-route: | $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -167,8 +171,9 @@ signoff-early: | $(RESULTS)/3_3_place_gp.odb
 check-floorplan: | $(RESULTS)/3_3_place_gp.odb
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb $(RESULTS)/1_synth.odb flow/config.mk
 
-# D0 moved 30 um east narrows its channels, and a die 2.76 um wider is not the fixed outline: the check
-# must fail on each, and say why
+# D0 moved 30 um east narrows its channels, a die 2.76 um wider is not the fixed outline, and the north
+# row one 6.9 um step further north puts its pins 0.04 um from met3 tracks: the check must fail on
+# each, and say why
 check-floorplan-bad: | $(RESULTS)/3_3_place_gp.odb
 	BAD_SHIFT=30 BAD_IN=$(RESULTS)/3_3_place_gp.odb BAD_OUT=$(WORK_HOME)/bad_floorplan.odb $(OPENROAD) scripts/bad_floorplan.tcl
 	if openroad -python -exit scripts/check_floorplan.py $(WORK_HOME)/bad_floorplan.odb \
@@ -182,7 +187,13 @@ check-floorplan-bad: | $(RESULTS)/3_3_place_gp.odb
 	  cat $(WORK_HOME)/bad_outline.log; echo "check-floorplan-bad: the check passed a wider die"; exit 1; \
 	fi
 	grep "FAIL: die area is" $(WORK_HOME)/bad_outline.log
-	@echo "check-floorplan-bad: the check failed the moved macro and the wider die, as it must"
+	BAD_SHIFT=0 BAD_ROW_STEP=6.9 BAD_IN=$(RESULTS)/3_3_place_gp.odb BAD_OUT=$(WORK_HOME)/bad_pin_tracks.odb $(OPENROAD) scripts/bad_floorplan.tcl
+	if openroad -python -exit scripts/check_floorplan.py $(WORK_HOME)/bad_pin_tracks.odb \
+	    $(RESULTS)/1_synth.odb flow/config.mk > $(WORK_HOME)/bad_pin_tracks.log 2>&1; then \
+	  cat $(WORK_HOME)/bad_pin_tracks.log; echo "check-floorplan-bad: the check passed pins near met3 tracks"; exit 1; \
+	fi
+	grep "FAIL: D0 pin centre lines stand" $(WORK_HOME)/bad_pin_tracks.log
+	@echo "check-floorplan-bad: the check failed the moved macro, the wider die and the pins near met3 tracks, as it must"
 
 # the flow checks on bad input: an SDC query that matches nothing, and D0 moved onto D1 off the grid
 ci-checks-bad: | $(RESULTS)/3_3_place_gp.odb

@@ -568,9 +568,18 @@ edges, so each macro stands at least 15 um from the core edge and at least
 edge take the buffers and antenna diodes of those pins (run 3 had none
 there, and the diodes of one address pin sat up to 200 um away at the
 macro's corner). D0 has a 60 um channel on its west side. The logic band
-between the rows is about 680 um high (1,716 um less two turned macros of
-479.78 um, 41.8 um of margin in the south and 35.6 um in the north, each
+between the rows is about 673 um high (1,716 um less two turned macros of
+479.78 um, 41.8 um of margin in the south and 42.5 um in the north, each
 rounded to the 6.9 um steps of the macro edges).
+
+The pins on a turned macro's long edges are met4 bars across the met3
+tracks, all at one pitch of the track grid, so the row's height sets how
+far every pin's centre line lies from a met3 track. Each row stands where
+that distance is at least 0.1 um: at 0.16 and 0.14 um (run 3) the router
+reached every pin with a via3 on its centre line, and at 0.04 um (run 6's
+north row, 35.6 um from the edge) it left 274 markers at those pins. One
+6.9 um step shifts the distance by 0.1 um, so the north row stands one
+step lower than its margin alone would put it.
 
 Signals route on met1 to met4. The grid has met4 straps (vertical) and met5
 straps (horizontal, power only). A turned macro's met4 supply bars run east

@@ -91,6 +91,55 @@ foreach {pattern x y} $placements {
   puts [format "macro placement: %-24s R90 at %.3f %.3f" [$inst getName] $x $y]
 }
 
+# Turned, each macro's long edges carry met4 pins that lie across the met3 tracks at one pitch, so
+# a row's y sets how far every pin's centre line sits from a met3 track. At 0.16 and 0.14 um (run 3)
+# the router reached every pin by a via3 on the centre line; at 0.04 um (run 6's north row) it left
+# 274 markers at those pins. A row too close moves by 6.9 um towards the core's middle, which
+# shifts the distance by 0.1 um and keeps the top edge rule.
+set track_clearance 0.1
+set met3_grid [$block findTrackGrid [[ord::get_db_tech] findLayer met3]]
+set met3_origin [lindex [$met3_grid getGridPatternY 0] 0]
+set met3_pitch [lindex [$met3_grid getGridPatternY 0] 2]
+
+proc pin_track_clearance {inst origin pitch} {
+  set box [$inst getBBox]
+  set clearance $pitch
+  foreach iterm [$inst getITerms] {
+    set pin [$iterm getBBox]
+    if {[$pin dx] <= [$pin dy] || ([$pin xMin] != [$box xMin] && [$pin xMax] != [$box xMax])} {
+      continue
+    }
+    set offset [expr {(([$pin yMin] + [$pin yMax]) / 2 - $origin) % $pitch}]
+    set clearance [expr {min($clearance, $offset, $pitch - $offset)}]
+  }
+  return $clearance
+}
+
+set step [expr {round(6.9 * $dbu)}]
+foreach row [list $north_row {*C0* *C1* *S0* *H0*}] direction {-1 1} {
+  set insts [lmap pattern $row { find_sram $pattern }]
+  for {set tries 0} {$tries < 7} {incr tries} {
+    set clearance [tcl::mathfunc::min {*}[lmap inst $insts { pin_track_clearance $inst $met3_origin $met3_pitch }]]
+    if {$clearance >= round($track_clearance * $dbu)} {
+      break
+    }
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x [expr {$y + $direction * $step}]
+      $inst setPlacementStatus FIRM
+    }
+  }
+  if {$clearance < round($track_clearance * $dbu)} {
+    utl::error FLW 7002 "macro placement: no row position within seven steps keeps the pins $track_clearance um from a met3 track"
+  }
+  foreach inst $insts {
+    lassign [box_um $inst] x1 y1
+    puts [format "macro placement: %-24s at %.3f %.3f, pin centre lines %.3f um from a met3 track" \
+      [$inst getName] $x1 $y1 [expr {double($clearance) / $dbu}]]
+  }
+}
+
 # Soft blockages keep the placer's logic out of the channels and clear of their mouths, where the
 # SRAM nets fan out into the logic band.
 set middle [expr {($core_ly + $core_uy) / 2}]

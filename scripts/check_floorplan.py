@@ -18,6 +18,7 @@ CORNER = 150.0
 DIE = (0.0, 0.0, 2596.24, 1738.08)
 CORE = (10.12, 10.88, 2586.12, 1727.20)
 OUTLINE_TOLERANCE = 0.005
+PIN_TRACK_CLEARANCE = 0.1
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 
 failures = []
@@ -106,6 +107,19 @@ for label, inst in sorted(macros.items()):
     orient = inst.getOrient()
     check(orient in ROTATED, f"{label} is placed {orient}, not rotated by 90 degrees")
     check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"{label} is not fixed")
+    # long-edge pin centre lines off the met3 tracks, for the router's via3 access
+    grid = placed.findTrackGrid(placed.getDataBase().getTech().findLayer("met3"))
+    origin, _, pitch = grid.getGridPatternY(0)
+    box = inst.getBBox()
+    clearances = []
+    for term in inst.getITerms():
+        pin = term.getBBox()
+        if pin.dx() > pin.dy() and pin.xMin() in (box.xMin(), box.xMax()):
+            offset = ((pin.yMin() + pin.yMax()) // 2 - origin) % pitch
+            clearances.append(min(offset, pitch - offset) / placed.getDbUnitsPerMicron())
+    if check(clearances, f"{label} has no met4 pins on its long edges"):
+        check(min(clearances) >= PIN_TRACK_CLEARANCE,
+              f"{label} pin centre lines stand {min(clearances):.3f} um from a met3 track, under {PIN_TRACK_CLEARANCE}")
     # the data pins of both ports must face the channels, east and west
     for pin in ("dout0[0]", "dout1[0]"):
         term = inst.findITerm(pin)
