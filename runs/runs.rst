@@ -32,8 +32,14 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
                    preflight copy                                                                           preflight: inverter tree
                    to global route                                                                          3.529 ns estimated, 0
                                                                                                             antenna nets at GRT
+6      9199867     GDS, whole         0 (+0.81    0         met     0         31        63,192 cells        inverter tree meets the
+                   sign-off (FAIL:    at GRT;                                 (north                        clock targets extracted
+                   routing, drc,      sign-off                                row                           (3.317 ns, 0.442 ns);
+                   clocks,            +1.376)                                 pins)                         north row pins 0.04 um
+                   electrical)                                                                              from met3 tracks; slews
+                                                                                                            after the diodes
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run5.rst``. The sign-off figures of run 3
+itself is in brackets. Records: ``run0.rst`` to ``run6.rst``. The sign-off figures of run 3
 are recorded in ``signoff.csv``.
