@@ -169,6 +169,26 @@ The insertion delay was planned as 1.4 ns for the pin and trunk, 0.45 ns
 for the gate and 1.6 ns for the leaf tree, and is measured in the stage
 budget above.
 
+Run 6 was the first routed database of this construction. Its trunk
+report on the flow's extracted parasitics meets every target:
+
+=================================================  ========  ========  ========
+Figure (run 6, ``make trunk-report``)              slow      typical   fast
+=================================================  ========  ========  ========
+Insertion delay, latest sink                       3.317 ns  1.934 ns  1.360 ns
+Skew over all of ``clk_dsp``                       0.442 ns  0.291 ns  0.215 ns
+Spread of the gate clock-pin arrivals              0.002 ns  0.002 ns  0.002 ns
+Flip-flops behind a gate                           91.8%     91.8%     91.8%
+Enable setup slack at the gates                    8.211 ns  9.857 ns  10.498 ns
+=================================================  ========  ========  ========
+
+The sign-off of run 6 read a mean arrival of 3.059 ns at the ``clk_dsp``
+registers and 0.202 ns of port-register skew at the slow corner. The
+extracted insertion came out 6% under the 3.529 ns that the tree trial
+estimated on run 5's placement. The last trunk inverter drives the four
+gate clock pins at 158 ps of slew at the typical corner, which the
+sign-off's clock-slew check, made on register clock pins, does not count.
+
 Trunk report
 ------------
 

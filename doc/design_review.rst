@@ -82,8 +82,8 @@ Clock distribution review
 The ``clk_dsp`` distribution of inverters on the long wires (Honeyguide-RCH
 clock distribution) was reviewed against the requirements on the tree
 trial of run 5, with placement estimates, before it went into the flow.
-Run 6 is the next routed run, which none of these items has reached yet.
-Figures are at the slow corner unless a corner is named.
+Figures are at the slow corner unless a corner is named. The outcome on
+run 6, the first routed database of the construction, follows the table.
 
 =====  ==================================================  ========  ==============================================  ===========================
 Item   Failing case                                        Severity  Fix                                             Covered by
@@ -115,6 +115,21 @@ C-10   the sign-off's port-register skew compares each     note      none: the c
        port register with the mean over every                        registers too, and the tree's skew of 0.32 ns
        ``clk_dsp`` register, not over the port registers             leaves 0.12 ns on the trial
 =====  ==================================================  ========  ==============================================  ===========================
+
+Run 6 (runs, Run 6) settled the items as follows. C-1: the latest sink
+arrives at 3.317 ns extracted, and the root region's flops are the latest.
+C-2: the regions' latest sinks lie within 0.12 ns of each other (3.193 to
+3.317 ns). C-3: no ``clk_dsp`` register pin is over 150 ps at the typical
+corner, but 13 ``hclk`` pins are (156 ps), behind a leaf buffer of the tree
+builder placed 309 um from its sinks, and the gate clock pins reach 158 ps.
+C-4 and C-5: setup and hold are met in every mode and corner (+1.376 ns and
++0.053 ns). C-6: each enable has no cell between its flop and its gate and
+at least 8.211 ns of setup. C-7: the sign-off's slew check failed on 84
+pins, all on data nets and most of them loaded with antenna diodes after
+the last slew repair, none on the enable nets. C-8: the root region's latest sink is the
+latest of all at every corner (3.317, 1.934 and 1.360 ns). C-9: 37 diodes
+sit on ``clk_dsp`` nets, and the trunk report counts them. C-10: the port
+registers' largest distance from the mean is 0.202 ns against 0.5 ns.
 
 Interface reading
 -----------------
