@@ -8,10 +8,10 @@ instances as given here. The block and its ports are specified in the
 Honeyguide-RCH specification and the Honeyguide-RCH interface.
 
 The block is not signed off. Every figure below names the run that made
-it. Run 3 (``build/run3b``) is the routed database on which the views were
-made. Its sign-off run is recorded in the run records (Run 3, Sign-off),
-and the hand-off figures come from ``make handoff`` on a copy of its
-database. The views and these tables will be made again from the signed-off
+it. Run 7 (commit 852b59e) is the routed database on which the views were
+made, by ``make handoff`` in the same build folder after its ``make
+signoff``. Its sign-off failed only on the slow-corner slew of two nets
+(runs, Run 7), so the views will be made again from the signed-off
 database. Each table holds the figures of one source, so that it can be
 replaced whole.
 
@@ -21,10 +21,10 @@ Outline and placement
 ==================================  ======================================  =============
 Figure                              Value                                   Run
 ==================================  ======================================  =============
-Outline (LEF ``SIZE``, GDS extent)  2,596.24 x 1,738.08 um, origin 0 0      run 3
-Core (rows)                         10.12 10.88 to 2,586.12 1,727.20 um     run 3
-Area                                4,512,494 um\ :sup:`2`                  run 3
-Layers used                         li1 to met4 (signals), met1, met4 and   run 3
+Outline (LEF ``SIZE``, GDS extent)  2,596.24 x 1,738.08 um, origin 0 0      run 7
+Core (rows)                         10.12 10.88 to 2,586.12 1,727.20 um     run 7
+Area                                4,512,494 um\ :sup:`2`                  run 7
+Layers used                         li1 to met4 (signals), met1, met4 and   run 7
                                     met5 (grid)
 ==================================  ======================================  =============
 
@@ -55,27 +55,24 @@ All signal pins are at the block's edge. The south pins are met2 shapes of
 Edge   Layer  Pins  Ports                                                Span of centres (um)
 =====  =====  ====  ===================================================  =====================
 west   met3   2     ``clk_dsp``, ``rst_dsp_n``                           y 77.86 to 79.22
-west   met3   25    ``adc_valid``, ``adc_sample0``, ``adc_sample1``      y 719.78 to 844.90
-east   met3   38    ``rst_xport_n``, ``pkt_*``, ``clk_xport``            y 896.58 to 1,017.62
-south  met2   18    ``scan_out``, ``scan_en``, ``scan_in``,              x 52.67 to 316.71
+west   met3   25    ``adc_valid``, ``adc_sample0``, ``adc_sample1``      y 719.78 to 831.30
+east   met3   38    ``rst_xport_n``, ``pkt_*``, ``clk_xport``            y 937.38 to 1,017.62
+south  met2   18    ``scan_out``, ``scan_en``, ``scan_in``,              x 40.71 to 316.71
                     ``test_mode``
 south  met2   93    AHB port, ``irq``, ``hclk``                          x 1,242.23 to 1,326.87
 north         0     none
 =====  =====  ====  ===================================================  =====================
 
-The figures are pin centres from the LEF of run 3's hand-off. ``htrans[0]``
+The figures are pin centres from the LEF of run 7's hand-off. ``htrans[0]``
 has a pin but no load inside the block (the slave decodes ``htrans[1]``
 only). The antenna areas that the top's antenna check needs are in the LEF
 (``ANTENNAGATEAREA`` on inputs, ``ANTENNADIFFAREA`` on outputs and on the
-five inputs whose nets carry antenna diodes inside: ``adc_sample0[1]``,
-``adc_sample0[3]``, ``adc_sample0[4]``, ``hwrite`` and ``clk_xport``).
+eight inputs whose nets carry antenna diodes inside: ``hwdata[0]``,
+``hwdata[4]``, ``hwdata[6]``, ``hwdata[8]``, ``hwdata[10]``,
+``hwdata[11]``, ``hwdata[14]`` and ``scan_en``).
 
-In run 3's GDS the drawn metal of each signal pin stops short of the block
-edge: on the south met2 pins it starts 0.34 um inside the outline, on the
-west and east met3 pins 0.46 um inside, while the LEF pin shape starts at
-the edge. ``make check-lef-gds`` fails on this (Known limits). Until the
-GDS draws the whole pin, the top's wire must reach past that depth into the
-pin shape.
+Every signal pin is drawn in the GDS as metal of its net over the whole LEF
+pin shape, and ``make check-lef-gds`` passed on run 7's views.
 
 Keep-outs and routing over the block
 ------------------------------------
@@ -83,10 +80,10 @@ Keep-outs and routing over the block
 ==========  =======================================  =====================================
 Layers      Obstruction in the LEF (um)              What the top may do there
 ==========  =======================================  =====================================
-li1 to      0 0 to 2,596.24 1,711.55                 no wire; the band from y = 1,711.55
+li1 to      0 0 to 2,596.24 1,687.61                 no wire; the band from y = 1,687.61
 met4                                                 to the north edge holds no shape of
                                                      the block and is not obstructed
-met5        10.12 33.4 to 2,586.12 1,704.02          lay its supply straps over the
+met5        10.12 54.1 to 2,586.12 1,683.32          lay its supply straps over the
                                                      block's straps, each on its own net,
                                                      and come in across the 10.12 um
                                                      margins at both ends
@@ -101,9 +98,9 @@ on every layer (``make check-lef-gds``).
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the met5 straps of the block's grid, 64 of each,
+``VDD`` and ``VSS`` are the met5 straps of the block's grid, 63 of each,
 1.6 um high and running east to west from x = 10.12 to 2,586.12 um. The
-straps lie between y = 33.4 and 1,704.02 um at the pitch of the core grid,
+straps lie between y = 54.1 and 1,683.32 um at the pitch of the core grid,
 with a pair added along each SRAM's supply bars, so their spacing is not
 regular. Every strap is a pin shape in the LEF and the GDS, and the top must
 connect every strap along its whole length, since the analysis below
@@ -113,18 +110,18 @@ wells and substrate are tied inside.
 =============================================  ======================  ==========================
 Figure                                         Value                   Run
 =============================================  ======================  ==========================
-Power at the typical corner, workload          120.4 mW                run 3 sign-off
-of it in the eight SRAMs                       75.6 mW                 run 3 sign-off
-of it in the clock network                     11.4 mW                 run 3 sign-off
+Power at the typical corner, workload          121.0 mW                run 7 sign-off
+of it in the eight SRAMs                       75.6 mW                 run 7 sign-off
+of it in the clock network                     11.6 mW                 run 7 sign-off
 Supply current at 1.8 V                        about 67 mA             from the power above
-Static drop, ``VDD``                           0.177 mV (0.010%)       run 3 sign-off
-Static drop, ``VSS``                           0.16 mV (0.009%)        run 3 sign-off
+Static drop, ``VDD``                           0.232 mV (0.013%)       run 7 sign-off
+Static drop, ``VSS``                           0.241 mV (0.013%)       run 7 sign-off
 =============================================  ======================  ==========================
 
-The static analysis places ideal sources at the 64 met5 pin shapes of each
+The static analysis places ideal sources at the 63 met5 pin shapes of each
 rail and draws the workload's power. The limit is 3% on each rail (48 mV at
 1.60 V, Honeyguide-RCH specification, Floorplan) for the block's share,
-from its met5 pins to its cells. The block uses 0.010% of it. Where the
+from its met5 pins to its cells. The block uses 0.013% of it. Where the
 chip holds the same 3% from its pads to the cells, 2.99% of the rail (about
 47.8 mV at 1.60 V) is left for the top's grid up to the block's straps. The
 top's own analysis must include both instances (about 134 mA together at
@@ -139,51 +136,49 @@ at 40 ns. The top's tree ends at each block's clock pin, and the block's
 own tree starts there.
 
 Insertion delay inside the block, from the clock pin to the earliest and
-latest register or SRAM clock pin, in ns (run 3 hand-off, ``make handoff``,
+latest register or SRAM clock pin, in ns (run 7 hand-off, ``make handoff``,
 trunk report on the kit's RC sets, with the SDC's 5% derates and a
 ``sky130_fd_sc_hd__buf_4`` driving each clock pin):
 
 =========  ================  =================  ================
 Clock      slow (``max``)    typical (``nom``)  fast (``min``)
 =========  ================  =================  ================
-clk_dsp    3.282 to 4.836    1.821 to 2.704     1.204 to 1.799
-hclk       0.884 to 0.912    0.501 to 0.518     0.338 to 0.350
-clk_xport  2.350 to 2.364    1.270 to 1.281     0.790 to 0.799
+clk_dsp    2.966 to 3.406    1.662 to 1.917     1.113 to 1.284
+hclk       0.995 to 1.014    0.564 to 0.577     0.383 to 0.392
+clk_xport  1.584 to 1.600    0.904 to 0.915     0.594 to 0.602
 =========  ================  =================  ================
 
 The mean clock arrival at the port registers, from which the port budgets
 count (Honeyguide-RCH interface, Port timing), and in parentheses the
 earliest and latest arrival as the Liberty models hold them
 (``min_clock_tree_path`` and ``max_clock_tree_path``), both with no driver
-and no derate, in ns (run 3 hand-off, ``make check-liberty`` and the
-models):
+and no derate, in ns (run 7 hand-off, ``make check-liberty`` and the
+models, rising edge):
 
 =========  =================  =================  =================
 Clock      slow               typical            fast
 =========  =================  =================  =================
-clk_dsp    4.111 (2.966 to    2.304 (1.690 to    1.530 (1.122 to
-           4.534)             2.537)             1.688)
-hclk       0.626 (0.612 to    0.362 (0.353 to    0.249 (0.243 to
-           0.638)             0.370)             0.255)
-clk_xport  0.749 (0.743 to    0.442 (0.437 to    0.298 (0.294 to
-           0.757)             0.449)             0.304)
+clk_dsp    2.801 (2.592 to    1.567 (1.452 to    1.050 (0.969 to
+           3.010)             1.695)             1.133)
+hclk       0.851 (0.840 to    0.486 (0.479 to    0.332 (0.327 to
+           0.859)             0.491)             0.335)
+clk_xport  1.421 (1.415 to    0.815 (0.811 to    0.537 (0.533 to
+           1.431)             0.821)             0.541)
 =========  =================  =================  =================
 
-Clock pin capacitance in the models, in fF (run 3 hand-off):
+Clock pin capacitance in the models, in fF (run 7 hand-off):
 
 =========  =====  =======  =====
 Clock      slow   typical  fast
 =========  =====  =======  =====
-clk_dsp    9.5    9.5      9.5
-hclk       41.3   39.3     36.9
-clk_xport  346.2  333.1    294.2
+clk_dsp    42.8   42.3     41.8
+hclk       16.6   16.4     16.1
+clk_xport  13.8   13.6     12.9
 =========  =====  =======  =====
 
-``clk_xport`` of run 3 has a 1.6 mm port net to its root buffer, hence its
-pin capacitance and the 1.6 ns that a ``buf_4`` adds to it at the slow
-corner. The flow now places a ``clkbuf_16`` at the ``clk_xport`` and
-``hclk`` pins, which has not yet reached a routed database (run 4 stopped
-in detailed routing).
+A ``clkbuf_16`` stands at the ``hclk`` and ``clk_xport`` pins, so those
+pins see one buffer input. ``clk_dsp`` drives the first trunk inverter
+(``clkinv_16``) and its wire from the southwest corner.
 
 ``clk_dsp`` is gated in four regions. Each gate is a
 ``sky130_fd_sc_hd__sdlclkp_4`` whose enable comes from a flip-flop on the
@@ -281,8 +276,8 @@ Chain  Clock      Flops   Ports
 7      clk_xport  91      ``scan_in[7]``, ``scan_out[7]``
 =====  =========  ======  ===================================
 
-The lengths are run 3's chain report (9,119 flops), and ``make scan-shift``
-shifted every chain on run 3's final netlist. Each ``scan_out`` is an AND
+The lengths are run 7's chain report (9,119 flops), and ``make scan-shift``
+shifted every chain on run 7's final netlist. Each ``scan_out`` is an AND
 of the chain's last flop with ``scan_en``, so it is low whenever
 ``scan_en`` is low, in capture cycles too.
 
@@ -304,29 +299,20 @@ The chip's ATPG must know that:
 Known limits
 ------------
 
-- The block is not signed off. Run 3's whole sign-off run ended SIGNOFF
-  FAIL on pending rows that had nothing left to excuse. After they were
-  removed, the checks concerned were run again and three items stay open
-  (``signoff/pending``):
+- The block is not signed off. Run 7's sign-off ended SIGNOFF FAIL on the
+  electrical check alone, and that item stays open (``signoff/pending``):
 
   ==========  ==============================================================
-  Item        Run 3
+  Item        Run 7
   ==========  ==============================================================
-  antenna     2 nets over the ratio at SRAM address pins (C1 ``addr1[3]``
-              on met3, D1 ``addr1[4]`` on met4)
-  electrical  261 pins over the 0.75 ns slew limit at the slow corner (5 at
-              typical), 219 of them antenna diodes on three nets at SRAM
-              pins, and the ``clk_xport`` port net (1.49 ns)
-  clocks      ``clk_dsp`` port-register skew 0.591 ns against 0.5 ns, and 13
-              clock pins over 150 ps of slew at the typical corner
+  electrical  29 pins over the 0.75 ns slew limit at the slow corner, on two
+              internal nets loaded with antenna diodes (0.910 and
+              0.779 ns); no port net and no clock net is among them
   ==========  ==============================================================
 
-- The ``clk_dsp`` tree of run 3 misses the clock targets at the slow corner
-  (Honeyguide-RCH clock distribution, Targets): insertion 4.836 ns against
-  3.5 ns and skew 1.553 ns against 0.6 ns on the kit's ``max`` RC set
-  (4.683 and 1.527 ns on the flow's own extraction). The flow has a new
-  clock construction since run 3, which has not yet reached a routed
-  database (run 4 stopped in detailed routing).
+  Every other check passed on run 7, the clock targets included
+  (Honeyguide-RCH clock distribution, Targets): ``clk_dsp`` insertion
+  3.295 ns and skew 0.451 ns at the slow corner on the flow's extraction.
 - The SRAM has a typical Liberty view only (TT, 1.8 V, 25 C). It is used at
   every corner, and the block's sign-off gives SRAM cells a 10% derate
   instead of the 5% of other cells. The slow and fast models carry the
@@ -334,7 +320,3 @@ Known limits
   in the slow model and for hold in the fast one.
 - The models cover the functional mode only. Shift timing is in the shift
   SDC, which applies to the flat netlist.
-- The drawn metal of each signal pin in run 3's GDS covers only the inner
-  part of the LEF pin shape (Pins). The flow's GDS writer puts the block
-  pins in the pin datatype alone. ``make check-lef-gds`` fails on it until
-  the flow draws the pins.

@@ -38,8 +38,13 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
                    clocks,            +1.376)                                 pins)                         north row pins 0.04 um
                    electrical)                                                                              from met3 tracks; slews
                                                                                                             after the diodes
+7      852b59e     GDS, whole         0 (+1.35    0         met     0         0         63,192 cells        north row pins 0.14 um
+                   sign-off (FAIL:    at GRT;                                                               from met3 tracks: DRC
+                   electrical on      sign-off                                                              clean; second GRT
+                   two nets)          +1.364)                                                               session leaves 2 nets
+                                                                                                            over the slew limit
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run6.rst``. The sign-off figures of run 3
+itself is in brackets. Records: ``run0.rst`` to ``run7.rst``. The sign-off figures of run 7
 are recorded in ``signoff.csv``.

@@ -11,58 +11,51 @@ history. The block is one flat level in sky130hd, timed at the slow corner
 (ss, 1.60 V, 100 C), with eight 256x32 SRAMs and a regionally gated
 `clk_dsp`.
 
-![routed layout](runs/images/run3_routed.png)
+![routed layout](runs/images/run7_routed.png)
 
-The picture is the routed database of run 3 (run records, `runs/`): the
+The picture is the routed database of run 7 (run records, `runs/`): the
 delay-line and FFT macros in the north row, the coefficient, reorder and
 history macros in the south row, and the logic band between them.
 
 ## Targets and results
 
-Figures come from the run named beside each. Run 3 took run 2's placement
-(synthesis to placement as at commit 57fba17) through the tree as at commit bcc5254,
-global routing as at b5ec045, detailed routing and the GDS as at 8ffbe56.
-Its detailed routing is the second of two passes (`build/run3b`, with the
-SRAM pin obstructions). Nothing is
-signed off. The whole `signoff` run on run 3 (the run record gives its lines) printed
-SIGNOFF FAIL, because eight checks that passed still had rows from run 2 in
-`signoff/pending` with nothing left to excuse. Those rows were removed at
-commit e4a508b and the same checks, DRC aside, were run again on the same
-database with `--only`, which printed SIGNOFF PARTIAL with antenna, electrical
-and clocks open. Every item that failed is listed in `signoff/pending` with
-its figure and cause.
-The clock construction changed after run 3. Run 4 routed the flow's own
-leaf trees and port clock buffers to a GDS (no sign-off run). The current
-flow, with an inverter tree, SRAM input buffers and the `scan_en` tree, has
-reached global routing only, on a preflight copy of run 5. Run 5 itself
-stopped in placement (`runs/run5.rst`), so no sign-off of the current flow
-exists yet.
+The figures come from run 7, one `make signoff SIGNOFF_ARGS=--record` from
+a clean clone of commit 852b59e with an empty home and build folder, unless
+a row names another source. Its sign-off printed
+
+    SIGNOFF FAIL honeyguide_rch (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+so the block is not signed off. The one failing item, two internal nets
+over the slew limit at the slow corner, stands in `signoff/pending` with
+its figure and cause (runs/run7.rst). The project's own checks in the same
+run (trunk report, scan shift, four-state reset check, floorplan check)
+passed. `runs/signoff.csv` holds run 7's figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, `clk_dsp` cycles per frame | 128 | 128 (`bench_frame_cycles`) | run 3 sign-off, workload |
-| Bench runs, RTL | all pass | 12 of 12 (17 of 17 items) | run 3 sign-off |
-| Bench runs, gate level | all pass from every start | synthesized and final netlists, 12 of 12 runs each from four starts (24 of 24 items) | run 3 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20, the same by the twelve `design.json` runs alone | `build/signoff/function` at dd31fac |
-| Code coverage, lines and branches | 90% each | 99.83% and 99.84% | run 3 sign-off |
-| Cells, synthesized | about 39,000 (ceiling 78,000) | 63,192 at `TAPS` 3 | run 3 |
-| Utilization as synthesized | 46% | 46.03% | run 3 |
-| Utilization as placed | reported | 49% (detailed placement), 50% after routing | run 2 (run 3 has its placement) |
-| Core, die, 3:2 | from the synthesized area | core 2,576.0 x 1,716.3 um; die 2,596.24 x 1,738.08 um = 4,512,494 um2 | run 3 |
-| Setup and hold, every mode and corner | no negative slack | met (48 of 48 items); worst setup +1.476 ns, worst hold +0.056 ns | run 3 sign-off |
-| `clk_dsp` insertion delay, slow, extracted | at most 3.5 ns | 4.032 ns, missed (4.683 ns in run 3); the current tree 3.529 ns on placement estimates, not extracted | run 4, `make trunk-report` (commit 06479ac); run 5 preflight (3e0f930) |
-| `clk_dsp` skew, slow, extracted | at most 0.6 ns | 0.466 ns (1.527 ns in run 3); the current tree 0.325 ns on placement estimates | run 4, `make trunk-report`; run 5 preflight |
-| Gate clock pins | within 0.3 ns | 0.001 ns | run 3, `make trunk-report` |
-| `clk_dsp` flops behind a gate | at least 85% | 91.8% (8,191 of 8,924) | run 3, `make trunk-report` |
-| Clock gates on `clk_dsp` | at most 4 | 4, enable flops with no cell between flop and gate | run 3, `make trunk-report` |
-| Scan chains | 8, each shifts | 8 chains, 9,119 flops, every chain shifts on the final netlist | run 3, `make scan-shift` |
-| Control outputs after reset | never X | none X or Z (final netlist) | run 3, `make xcheck` |
-| Regional clocks in `rst_dsp_n` | gates open | all four open in every sample (synthesized netlist of `build/flow` and run 3's final netlist) | `make xcheck` |
-| Static IR drop | 3% per rail | 0.010% on VDD (0.177 mV), 0.009% on VSS, ideal supplies at the met5 pins | run 3 sign-off, workload |
-| Power | reported | 120.4 mW at the typical corner, 75.6 mW of it in the SRAMs | run 3 sign-off, workload |
-| Routing, DRC, LVS | clean | clean: 0 router markers, 0 DRC markers (236 rules), LVS 10 of 10 | run 3 sign-off |
-| Antennas | clean | 2 nets over the ratio at SRAM address pins | run 3 sign-off |
-| Slew at the slow corner | at most 0.75 ns | 261 pins over (219 antenna diodes on three nets at SRAM pins) | run 3 sign-off |
+| Throughput, `clk_dsp` cycles per frame | 128 | 128 (`bench_frame_cycles`) | run 7 sign-off, workload |
+| Bench runs, RTL | all pass | 12 of 12 (17 of 17 items) | run 7 sign-off |
+| Bench runs, gate level | all pass from every start | synthesized and final netlists, 12 of 12 runs each from four starts (24 of 24 items) | run 7 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | run 7 sign-off |
+| Code coverage, lines and branches | 90% each | 99.8% and 99.8% | run 7 sign-off |
+| Cells, synthesized | about 39,000 (ceiling 78,000) | 63,192 at `TAPS` 3 | run 7 |
+| Utilization as synthesized | 46% | 46.03% | run 7, `make check-floorplan` |
+| Core, die, 3:2 | fixed outline | core 2,576.0 x 1,716.3 um; die 2,596.24 x 1,738.08 um = 4,512,494 um2 | run 7 sign-off |
+| Setup and hold, every mode and corner | no negative slack | met (48 of 48 items); worst setup +1.364 ns, worst hold +0.043 ns | run 7 sign-off |
+| `clk_dsp` insertion delay, slow, extracted | at most 3.5 ns | 3.295 ns (typical 1.917, fast 1.349) | run 7, `make trunk-report` |
+| `clk_dsp` skew, slow, extracted | at most 0.6 ns | 0.451 ns | run 7, `make trunk-report` |
+| Gate clock pins | within 0.3 ns | 0.001 ns | run 7, `make trunk-report` |
+| `clk_dsp` flops behind a gate | at least 85% | 91.8% (8,191 of 8,924) | run 7, `make trunk-report` |
+| Clock gates on `clk_dsp`, enable cones | at most 4 gates, at most 4 cells, setup met | 4 gates, 0 cells between each enable flop and its gate, 8.212 ns of setup | run 7, `make trunk-report` |
+| Port-register skew, clock slew at typical | sign-off clocks check | passed: `clk_dsp` 0.208 ns (0.5), worst clock pin 141.7 ps (150) | run 7 sign-off |
+| Scan chains | 8, each shifts | 8 chains, 9,119 flops, every chain shifts on the final netlist | run 7, `make scan-shift` |
+| Control outputs after reset | never X | none X or Z (final netlist), all four regional clocks run in reset | run 7, `make xcheck` |
+| Static IR drop | 3% per rail | 0.013% on VSS (0.241 mV), 0.013% on VDD, ideal supplies at the met5 pins | run 7 sign-off, workload |
+| Power | reported | 121.0 mW at the typical corner, 75.6 mW of it in the SRAMs | run 7 sign-off, workload |
+| Routing, DRC, LVS | clean | clean: 0 router markers on the sign-off's check, 0 DRC markers (236 rules), LVS 10 of 10 | run 7 sign-off |
+| Antennas | clean | 0 nets over the ratio | run 7 sign-off |
+| Slew at the slow corner | at most 0.75 ns | 29 pins over on two nets (0.910 and 0.779 ns), missed | run 7 sign-off |
+| Hand-off views | checked | GDS, LEF with antenna areas, Liberty at three corners, netlists, SPEF at three RC corners, SDC per mode; `handoff-check`, `check-liberty` and `check-lef-gds` passed | run 7, `make handoff` |
 
 RTL freeze is declared in the specification (section RTL freeze): the RTL
 of run 2 is frozen, and a later change needs a reason from a report, a
@@ -82,7 +75,7 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 |---|---|
 | `make ci` | the test command: model self-test, then `signoff run --only lock,design,bench,coverage,mutants` and `make prove-mutants` in the background beside `make ci-flow`; the log of the first half is printed at the end |
 | `make ci-flow` | synthesis to global placement, the flow checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and their bad-input copies, the floorplan check and its bad-input copy, the `scan_en` shift check and its bad-input copy, `signoff run --early` on the placed database |
-| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow` |
+| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow`; `global-route` adds a second session (`flow/grt_repair.tcl`) that repairs slews with the antenna diodes in place |
 | `make flow` | every missing stage up to the GDS |
 | `make signoff` | `make flow`, then the whole `signoff run`, `scan-shift`, `xcheck`, `trunk-report` and `check-floorplan` on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make scan-shift`, `xcheck` | the scan shift simulation of every chain and the four-state reset check on the final netlist (Icarus), with `scan-shift-bad`, `xcheck-bad` and `xcheck-gate-bad` |
@@ -114,29 +107,26 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 
 ## Open items and known weaknesses
 
-- The `clk_dsp` insertion target is missed on the last routed tree: 4.032 ns
-  extracted against 3.5 ns (run 4, the flow's own leaf trees of
-  `clkbuf_16`), with a skew of 0.466 ns that meets its target. Three
-  constructions have been tried: the tree builder's leaves (run 3, 4.683 ns),
-  the flow's own leaves (run 4) and the current tree of `clkinv_16` on the
-  long wires with SRAM clock pins on leaves of their own, which gives
-  3.529 ns and 0.325 ns on run 5's placement with estimates (about 3.3 ns at
-  run 4's ratio of extracted to estimated) but has not been routed. The
-  stage budget and its limits are in the clock document (Stage budget).
-  `trunk-insertion` in `signoff/pending` holds the miss.
-- The sign-off's antenna, electrical and clock rows are run 3's. The SRAM
-  input buffers, the rows under the macros' short edges and the per-pin SRAM
-  clock leaves took run 5's preflight global route to no net over the
-  antenna ratio with 2,074 diodes (run 4: 1 net, 2,555 diodes), but these
-  changes have no routed sign-off yet.
-- repair_design after the antenna repair stops on EST-0104 in this build,
-  even after a fresh estimate, so the slews after the diodes are reported
-  (`grt_slews_diodes.rpt`), not repaired. A 50% slew margin on the earlier
-  repairs crashed the placement-stage repair_design (signal 11, run 5).
-- Every block pin is now drawn in metal in the GDS by the final-stage hook;
-  LVS passed on run 4's database with it, and the sign-off DRC of that copy
-  did not finish (hand-off views).
-- `make ci` took 30.5 minutes on a clean clone with an empty home folder at
+- Slew: two internal nets stay over 0.75 ns at the slow corner in run 7
+  (29 pins). The second global-route session repairs slews with the
+  diodes in place, but its own antenna round adds diodes after that repair,
+  and `repair_design` after `repair_antennas` stops on EST-0104 in one
+  session. A repair of the routed database (an ECO stage) is not yet part
+  of the flow. `signoff/pending` holds the item.
+- Run 6 had an `hclk` leaf buffer of the tree builder 309 um from its 13
+  sinks (156 ps at the typical corner). Run 7's tree has none, but nothing
+  in the flow holds a leaf buffer near its sinks.
+- The last trunk inverter drives the four gate clock pins at 158 ps of slew
+  at the typical corner (run 6), above the 150 ps that the sign-off holds
+  register clock pins to; the sign-off does not count gate pins.
+- The router's own report kept ten markers at four D1 input pins in run 7,
+  which neither the sign-off's router check nor the KLayout deck found; the
+  cause was not traced.
+- The north SRAM row stands where its long-edge pins lie at least 0.1 um
+  from a met3 track. The rule rests on three observed distances (0.16 and
+  0.14 um clean, 0.04 um with 274 markers), not on a traced mechanism.
+- CI's own run of `make ci` at the last landing took 24.4 minutes (1,464 s).
+  `make ci` took 30.5 minutes on a clean clone with an empty home folder at
   commit 95f3091 and passed (global placement 12 to 17 minutes with the
   `scan_en` tree, against about 35 before); the aim of 20 minutes is not met.
 - The synthesized netlist has 63,200 cells against the planned 39,000. The
