@@ -315,7 +315,16 @@ run 1, detailed placement (``3_place``)    4 min 10 s          passed           
 run 2, clock tree (``4_cts``)              4 min 34 s          passed               all five copies failed, 3 min
 run 3, routed (``6_final``)                8 min 42 s          passed               all five copies failed, 8 min
 run 3, routed, three RC sets               13 min 48 s         passed               all five copies failed, 7 min
+run 7, routed, three RC sets               18 min 26 s         passed               not run on run 7
 =========================================  ==================  ===================  ===============================
+
+On run 7's database (four threads, after its ``make signoff`` in the same
+build folder) all three checks passed: ``check-lef-gds`` with 176 signal
+and 2 supply pins and 0 failures, every pin drawn in metal of its net and
+63 met5 straps on each supply, and ``check-liberty`` with 304 figures on
+each instance and corner and a largest difference of 0.0047 ns (slow),
+0.0041 ns (typical) and 0.0041 ns (fast). The run 3 rows below are kept
+as the record of the fault that the pin metal fixed.
 
 The last row was made on a copy of run 3's database with two threads, with
 ``check-lef-gds`` and ``check-liberty`` inside the 13 min 48 s. The target
@@ -385,5 +394,4 @@ The change follows the load on each clock port: 0.357 pF on ``clk_xport``,
 is placed at x = 1,004 um while the port is on the east edge at
 x = 2,595 um, so the port net is about 1.6 mm long. The flow now puts a
 ``clkbuf_16`` at the ``clk_xport`` and ``hclk`` pins before the tree is built,
-which has not yet reached a routed database (run 4 stopped in detailed
-routing).
+and run 7's models give those pins 13.8 and 16.6 fF at the slow corner.
