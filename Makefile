@@ -106,12 +106,26 @@ detail-place: | $(RESULTS)/3_3_place_gp.odb
 cts: | $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
-# the stage's own session, then a second that repairs slews with the diodes in place; on a failure of
-# the second the stage's database goes, so that the next make runs both again
+# the stage's own session, then rounds of a second (flow/grt_repair.tcl) that repairs slews with the
+# diodes in place, until a round reports its slews settled or GRT_REPAIR_ROUNDS have run. A round that
+# does not finish at the 50% slew margin runs again at 30% from the same database (run 5's placement
+# repair stopped on signal 11 at 50%). If both fail the stage's database goes, so that the next make
+# runs the stage again. Unsettled slews after the last round are printed and left to the sign-off.
+GRT_REPAIR_ROUNDS = 3
+GRT_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl
+GRT_REPORTS = $(WORK_HOME)/reports/sky130hd/honeyguide_rch/base
 global-route: | $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair \
-	  || { rm -f $(RESULTS)/5_1_grt.odb; exit 1; }
+	@settled=0; \
+	for round in $$(seq 1 $(GRT_REPAIR_ROUNDS)); do \
+	  rm -f $(GRT_REPORTS)/grt_repair_$$round.txt; \
+	  if GRT_REPAIR_ROUND=$$round GRT_REPAIR_SLEW_MARGIN=50 $(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_grt_repair_$$round; then :; \
+	  elif GRT_REPAIR_ROUND=$$round GRT_REPAIR_SLEW_MARGIN=30 $(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_grt_repair_$${round}_m30; then :; \
+	  else rm -f $(RESULTS)/5_1_grt.odb; echo "global-route: round $$round failed at both margins"; exit 1; fi; \
+	  cat $(GRT_REPORTS)/grt_repair_$$round.txt || { rm -f $(RESULTS)/5_1_grt.odb; exit 1; }; \
+	  if grep -q '^grt_repair: settled' $(GRT_REPORTS)/grt_repair_$$round.txt; then settled=1; break; fi; \
+	done; \
+	if [ $$settled -eq 0 ]; then echo "global-route: slews not settled after $(GRT_REPAIR_ROUNDS) rounds"; fi
 
 detail-route: | $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
