@@ -69,8 +69,10 @@ help:
 	@echo "  make xcheck         four-state reset check of the control outputs, regional clocks in reset"
 	@echo "  make xcheck-synth   the same on the synthesized netlist"
 	@echo "  make scan-shift-bad, xcheck-bad, xcheck-gate-bad   the checks on bad copies, which must fail"
-	@echo "  make prove-mutants  the F0 read-enable mutant proved equal, two real changes proved different"
-	@echo "  make prove-framer-busy   framer_busy stuck at 0 on the packet region (undecided), and a copy that must fail"
+	@echo "  make prove-mutants  prove-framer-busy, then the F0 read-enable mutant proved equal and two real changes"
+	@echo "                      proved different"
+	@echo "  make prove-framer-busy   framer_busy stuck at 0 proved unseen on the packet region, a gap copy and a"
+	@echo "                      full-queue cover that must give traces"
 
 	@echo "hand-off views, from FINAL_ODB (default $(RESULTS)/6_final.odb) into $(HANDOFF):"
 	@echo "  make view-gds       the flow's GDS with its sha256"
@@ -321,20 +323,20 @@ xcheck-gate-bad: | $(NETLIST)
 	fi
 	@echo "xcheck-gate-bad: the check failed clk_detector, as it must"
 
-# mutants that no bench run can see, proved equal; the other two changes must differ
+# mutants that no bench run can see, proved equal; the other changes must differ
 PROOFS = $(WORK_HOME)/proofs
 
 .PHONY: prove-mutants
-prove-mutants:
+prove-mutants: prove-framer-busy
 	$(PYTHON) scripts/prove_mutant.py f0_read --work $(PROOFS)/f0_read
 	$(PYTHON) scripts/prove_mutant.py f0_read_free --work $(PROOFS)/f0_read_free
 	$(PYTHON) scripts/prove_mutant.py f0_read_bad --work $(PROOFS)/f0_read_bad
 
-# undecided so far, so it stays out of prove-mutants and CI until pdr closes it
 .PHONY: prove-framer-busy
 prove-framer-busy:
-	$(PYTHON) scripts/prove_mutant.py framer_busy_gaps --work $(PROOFS)/framer_busy_gaps
-	$(PYTHON) scripts/prove_mutant.py framer_busy --work $(PROOFS)/framer_busy --timeout 900
+	$(PYTHON) scripts/prove_mutant.py framer_busy_gaps --work $(PROOFS)/framer_busy_gaps --timeout 120
+	$(PYTHON) scripts/prove_mutant.py framer_busy_cover --work $(PROOFS)/framer_busy_cover --timeout 120
+	$(PYTHON) scripts/prove_mutant.py framer_busy --work $(PROOFS)/framer_busy --timeout 120
 
 # sign-off: the flow to the GDS from whatever is missing, the sign-off command, then the project's
 # own checks on the routed design; every part runs even if one before it fails

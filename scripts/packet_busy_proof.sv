@@ -23,10 +23,23 @@ module packet_busy_proof
   // on bin 0
   // A stream may begin inside a frame only where the packet clock can have been off: the
   // region idle and its latched map empty, which also leaves the frame inactive.
+  // The enable flop ahead of the gate lets one edge through after the region went idle, and
+  // the bin it takes holds the next edge back, so the second bin of such a start may skip one.
+  function automatic logic [6:0] pair_next(input logic [6:0] index);
+    if (index == 7'd0) begin
+      return 7'd1;
+    end else if (index < 7'd64) begin
+      return 7'd0 - index;
+    end
+    return 7'd1 - index;
+  endfunction
+
   logic       previous_valid_q;
   logic [6:0] previous_index_q;
   logic       region_idle_q;
+  logic       skip_allowed_q;
   logic [6:0] next_index;
+  logic [6:0] skip_index;
   logic       stream_legal;
   logic       stream_broken_q;
   logic       map_any_latched;
@@ -37,25 +50,21 @@ module packet_busy_proof
     previous_valid_q <= bin_valid;
     previous_index_q <= bin_index;
     region_idle_q <= ~map_any_latched & ~compressor_busy & ~framer_busy;
+    skip_allowed_q <= bin_valid & ~previous_valid_q & region_idle_q;
   end
 
-  always_comb begin
-    if (previous_index_q == 7'd0) begin
-      next_index = 7'd1;
-    end else if (previous_index_q < 7'd64) begin
-      next_index = 7'd0 - previous_index_q;
-    end else begin
-      next_index = 7'd1 - previous_index_q;
-    end
-  end
+  assign next_index = pair_next(previous_index_q);
+  assign skip_index = pair_next(next_index);
 
   assign stream_legal = (~bin_sof | (bin_valid & (bin_index == 7'd0)))
 `ifndef STREAM_GAPS
                       & (~previous_valid_q | bin_valid | (previous_index_q == 7'd64))
 `endif
-                      & (~previous_valid_q | ~bin_valid | bin_sof | (bin_index == next_index))
+                      & (~previous_valid_q | ~bin_valid | bin_sof | (bin_index == next_index)
+                         | (skip_allowed_q & (next_index != 7'd64) & (bin_index == skip_index)))
                       & (~previous_valid_q | ~bin_valid | (previous_index_q != 7'd64) | bin_sof)
-                      & (~previous_valid_q | ~bin_sof | (previous_index_q == 7'd64))
+                      & (~previous_valid_q | ~bin_sof | (previous_index_q == 7'd64)
+                         | (skip_allowed_q & (next_index == 7'd64)))
                       & (previous_valid_q | ~bin_valid | bin_sof | region_idle_q);
 
   always_ff @(posedge clk) begin
@@ -109,7 +118,12 @@ module packet_busy_proof
     .busy               (framer_busy)
   );
 
+`ifdef QUEUE_FULL_COVER
+  // an open packet with the entry queue full must be reachable under the same stream
+  assign bad = ~stream_broken_q & stream_legal & framer_busy & (u_compressor.queue_count_q == 3'd4);
+`else
   // the mutant's packet busy term differs from the design's exactly here
   assign bad = ~stream_broken_q & stream_legal & framer_busy & ~compressor_busy;
+`endif
 
 endmodule

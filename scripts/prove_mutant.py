@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Proves a module equal to its mutant at every output in every cycle from a start of zeros (Yosys miter, ABC pdr),
-or a mutant's changed term unreachable in a harness of its region."""
+or a mutant's changed term unreachable in a harness of its region (ABC's BDD reachability)."""
 
 import argparse
 import re
@@ -55,6 +55,14 @@ REACH = {
         "harness": "scripts/packet_busy_proof.sv",
         "files": ["rtl/honeyguide_rch_pkg.sv", "rtl/compressor.sv", "rtl/sync_bits.sv", "rtl/framer.sv"],
         "defines": ["STREAM_GAPS"],
+        "cuts": ["u_compressor.c_mask", "u_compressor.live_nonempty", "u_framer.record_room", "u_framer.header_room"],
+        "expect": "different",
+    },
+    "framer_busy_cover": {
+        "what": "an open packet with four entries queued, under the stream of framer_busy",
+        "harness": "scripts/packet_busy_proof.sv",
+        "files": ["rtl/honeyguide_rch_pkg.sv", "rtl/compressor.sv", "rtl/sync_bits.sv", "rtl/framer.sv"],
+        "defines": ["QUEUE_FULL_COVER"],
         "cuts": ["u_compressor.c_mask", "u_compressor.live_nonempty", "u_framer.record_room", "u_framer.header_room"],
         "expect": "different",
     },
@@ -114,6 +122,21 @@ def pdr(aiger, work, timeout):
     return ("equal", None) if proved else ("different", asserted.group(1))
 
 
+# The harness's state is small but its diameter is several frames long (over 500 image steps for
+# framer_busy), beyond what pdr and bmc3 reached in 600 s, so the exact reachable set is built instead.
+def reach(aiger, work, timeout):
+    try:
+        code, text = run(["yosys-abc", "-c", f"read_aiger {aiger}; strash; reach -F 4000 -B 1000000 -T {timeout}"],
+                         work / "abc.log", timeout + 60)
+    except subprocess.TimeoutExpired:
+        return None, None
+    proved = re.search(r"^The miter is proved unreachable after (\d+) iterations", text, re.M)
+    asserted = re.search(r"^Output 0 of miter \S+ was asserted in frame (\d+)", text, re.M)
+    if code != 0 or bool(proved) == bool(asserted):
+        return None, None
+    return ("equal", proved.group(1)) if proved else ("different", asserted.group(1))
+
+
 # the harness drives the region's inputs and raises bad where the mutant would differ
 def prove_reach(name, work, timeout):
     change = REACH[name]
@@ -145,11 +168,14 @@ def prove_reach(name, work, timeout):
     if code != 0 or not aiger.exists():
         print(f"FAIL {name}: yosys ended with {code}, see {work / 'yosys.log'}")
         return 1
-    result, frame = pdr(aiger, work, timeout)
+    result, frame = reach(aiger, work, timeout)
     if result is None:
-        print(f"FAIL {name}: pdr undecided or timed out, see {work / 'abc.log'}")
+        print(f"FAIL {name}: reachability undecided or timed out, see {work / 'abc.log'}")
         return 1
-    detail = "the mutant's term never differs" if result == "equal" else f"the term differs in frame {frame}"
+    if result == "equal":
+        detail = f"the mutant's term never differs (every reachable state, {frame} image steps)"
+    else:
+        detail = f"the harness raises bad in frame {frame}"
     print(f"{change['what']} ({change['harness']}{', ' if change['defines'] else ''}{' '.join(change['defines'])}): {detail}")
     if result != change["expect"]:
         print(f"FAIL {name}: {result}, {change['expect']} expected")
