@@ -415,8 +415,10 @@ Survivor                                            Test and result
                                                     removed (``make xcheck-gate-bad``, ``clk_detector`` high after
                                                     0 of 17 edges in reset); not seen by the bench, so the mutants
                                                     check still counts it as a survivor
-``framer_busy`` stuck at 0 in the packet region's   no test and no decided proof; see below
-busy term
+``framer_busy`` stuck at 0 in the packet region's   proved never to differ by ``make prove-framer-busy`` on a harness
+busy term                                           of the packet region under stated bin stream assumptions; see
+                                                    below. The bench still cannot see it, so the mutants check
+                                                    counts it as a survivor
 ==================================================  ==============================================================
 
 The framer's busy flag is its open-packet flag. It rises after the framer
@@ -435,11 +437,11 @@ and the upper group 15 - g at slot 16g + 16, so the framer has ten cycles of
 records to write in every 16. At a frame end the queue holds at most the
 last two records, END and the next START, which is its depth.
 
-``make prove-framer-busy`` puts this argument to ABC's ``pdr``. The harness
-(``scripts/packet_busy_proof.sv``) holds the compressor and the framer on one
-clock, from a start of zeros, and raises ``bad`` where ``framer_busy`` is
-high and ``compressor_busy`` low. Its bin stream is free except for these
-assumptions:
+``make prove-framer-busy`` proves this argument with ABC's BDD reachability
+(``reach``). The harness (``scripts/packet_busy_proof.sv``) holds the
+compressor and the framer on one clock, from a start of zeros, and raises
+``bad`` where ``framer_busy`` is high and ``compressor_busy`` low. Its bin
+stream is free except for these assumptions:
 
 - bins follow pair order (0, 1, 127, 2, 126, ..., 63, 65, 64), as the
   split's output counter gives them
@@ -449,25 +451,64 @@ assumptions:
   was idle and its latched map (``map_any``) empty, because only then can the
   packet clock have been off while the split sent bins, and the frame is
   then inactive
+- after such an idle region, the second bin of a stream may skip one bin in
+  pair order, and a skipped bin 64 is followed by ``sof``
+
+The last assumption follows from the packet gate. Its enable is a flop
+ahead of the gate's latch, so the region gets one more edge after the cycle
+in which it went idle with an empty map. If the split starts a frame in that
+cycle, the notch takes the first bin, the edge after it is held back, and
+the split's next bin is never taken. This needs the map to be cleared, or
+the FIFO clear to end, in the cycle in which the first bin of a frame leaves
+the split, which nothing at the ports forbids. A probe of
+``clock_regions`` with the kit's gate model in Icarus Verilog, the map cleared
+at the edge where a counter standing in for the split starts, showed the
+notch taking counts 1, 3, 4 and so on. The probe was built outside the
+repository and is not committed.
 
 The channel map, the frame information, the FIFO clear and the read pointer
 are free. Cut points make the group masks, the map's non-empty flags and the
 framer's room flags free in every cycle, which only adds behaviour. A stopped
 packet clock freezes the whole region, so it adds no state beyond the late
-start above. The copy that allows a gap before bin 64
-(``framer_busy_gaps``) gives a counterexample in frame 6.
+start above. A reset returns the region to the start state.
+
+The target runs three cases, each with a limit of 120 s:
+
+========================  ===============================================  ==========================
+Case                      What it asks                                     Result at commit 723c1b9
+========================  ===============================================  ==========================
+``framer_busy``           ``bad`` on the harness above                     unreachable after 519
+                                                                           image steps, 2.6 s
+``framer_busy_gaps``      the same with a gap allowed before bin 64        trace in frame 6, must fail
+``framer_busy_cover``     an open packet with four entries queued          trace in frame 133, must be
+                                                                           reached
+========================  ===============================================  ==========================
+
+The cover shows that the assumptions leave the tight case of the argument
+reachable, with the queue holding the last two records, END and the next
+START at the first frame end. Each case is one ``yosys-abc`` process. Only
+the lines ``The miter is proved unreachable`` and ``was asserted in frame``
+decide a case, so a BDD blow-up, an iteration limit or a time-out fails the
+target. At ``reach``'s default limit of 50,000 BDD nodes the main case blew
+up, and the target sets 1,000,000. The whole ``make prove-mutants``,
+which runs this target first, took 6.6 s.
 
 A first form of the harness let a stream begin inside a frame at any time.
 ``bmc3`` then gave a counterexample in frame 138. After a whole frame, single
 bins 64 with idle cycles between them each queued a record and an END entry
 for the frame that was still marked active, the queue overflowed and an END
-entry was lost. That start is not possible in the design, so the harness now
-holds the condition in the last assumption above. The proof of the present
-harness did not decide. On the target's AIGER, ``pdr`` stopped at frame 132
-after 600 s, and ``bmc3`` found no counterexample in the first 142 cycles
-before its 600 s limit, which bounds nothing beyond them. The target
-therefore fails, and it is not part of ``make prove-mutants`` or CI. The
-mutant stays a survivor with the argument above, which is not proved.
+entry was lost. That start is not possible in the design, so the harness
+holds the condition in the fourth assumption. That form, before the skip
+was allowed, was not decided by ``pdr``, which stopped at frame 132 after
+600 s, and ``bmc3`` found no counterexample in the first 142 cycles before
+its 600 s limit. The harness has 49 flops but a diameter of more than 500
+cycles, about four frames, which is beyond both engines, while the exact
+reachable set takes seconds. Interpolation (``int``) did not decide the
+present form in 300 s either.
+
+The proof covers the packet region from its inputs on. The stream
+assumptions at the notch output rest on the argument above about the split,
+the sequencer's drain hold and the packet gate, which no proof covers.
 
 The late ``rst_xport_n`` clear (a reset synchroniser whose second flop lost
 its reset) and a shortened ``clk_dsp`` settling wait in the bridge are

@@ -79,9 +79,9 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `make flow` | every missing stage up to the GDS |
 | `make signoff` | `make flow`, then the whole `signoff run`, `scan-shift`, `xcheck`, `trunk-report` and `check-floorplan` on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make scan-shift`, `xcheck` | the scan shift simulation of every chain and the four-state reset check on the final netlist (Icarus), with `scan-shift-bad`, `xcheck-bad` and `xcheck-gate-bad` |
-| `make prove-mutants` | the F0 read-enable mutant proved equal to the RTL, and two real changes proved different (Yosys, ABC) |
+| `make prove-mutants` | `make prove-framer-busy`, then the F0 read-enable mutant proved equal to the RTL and two real changes proved different (Yosys, ABC) |
 | `make scan-enable-check` | `scan_en` in the shift mode on a placed database (`SCAN_ENABLE_ODB`, default `3_3_place_gp.odb`): setup and hold into every sink and the slews of its tree at the slow and fast corners; `scan-enable-check-bad` must fail |
-| `make prove-framer-busy` | `framer_busy` stuck at 0 on a harness of the packet region, and a copy with gaps in the bins that must fail; the proof is undecided, so the target fails and is not in CI |
+| `make prove-framer-busy` | `framer_busy` stuck at 0 proved never to differ on a harness of the packet region (ABC's BDD reachability), with a copy with gaps in the bins and a full-queue cover that must each give a trace |
 | `make trunk-report` | `clk_dsp` trunk, region and gate figures at three corners, judged at the slow corner against the clock targets (`doc/clock.rst`); `TRUNK_PARASITICS=estimate TRUNK_ODB=...` for a database without SPEF |
 | `make trunk-report-bad` | the trunk report on three faulty copies and a one-net SPEF, each of which must fail |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
@@ -140,10 +140,13 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
   enable stuck at 1 is proved equal (`make prove-mutants`), and the lost
   reset of `u_clock_regions.detector_enable_q` is caught by the regional
   clock check of `make xcheck` (`make xcheck-gate-bad`), not by the bench.
-  `framer_busy` stuck at 0 in the packet busy term has no port scenario and
-  no decided proof. `make prove-framer-busy` states the bin stream
-  assumptions, its copy with gaps fails as it must, and `pdr` did not decide
-  the proof in 600 s (verification plan, Status).
+  `framer_busy` stuck at 0 in the packet busy term is proved never to differ
+  on a harness of the packet region (`make prove-framer-busy`, in CI), and
+  stays a survivor of the bench. The proof holds under bin stream
+  assumptions at the notch output (pair order, no gap before bin 64, late
+  starts only from an idle region, one skipped bin after such a start) that
+  rest on an argument about the split, the drain hold and the packet gate,
+  not on a proof (verification plan, Status).
 - The `reset_dsp` failures at `clk_dsp` 10 ns and 15 ns were faults of the
   bench (a read-back issued while the bridge was still in reset, and a port
   that carries 80 words a frame against packets of 82); the RTL is unchanged
