@@ -478,7 +478,7 @@ The target runs three cases, each with a limit of 120 s:
 Case                      What it asks                                     Result at commit 723c1b9
 ========================  ===============================================  ==========================
 ``framer_busy``           ``bad`` on the harness above                     unreachable after 519
-                                                                           image steps, 2.6 s
+                                                                           image steps, 2.6 s to 4.8 s
 ``framer_busy_gaps``      the same with a gap allowed before bin 64        trace in frame 6, must fail
 ``framer_busy_cover``     an open packet with four entries queued          trace in frame 133, must be
                                                                            reached
@@ -491,7 +491,8 @@ the lines ``The miter is proved unreachable`` and ``was asserted in frame``
 decide a case, so a BDD blow-up, an iteration limit or a time-out fails the
 target. At ``reach``'s default limit of 50,000 BDD nodes the main case blew
 up, and the target sets 1,000,000. The whole ``make prove-mutants``,
-which runs this target first, took 6.6 s.
+which runs this target first, took 6.6 s in the working copy and 10.5 s in
+a clean clone of fa9b951, with a layout run on the same machine.
 
 A first form of the harness let a stream begin inside a frame at any time.
 ``bmc3`` then gave a counterexample in frame 138. After a whole frame, single
