@@ -43,8 +43,12 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
                    electrical on      sign-off                                                              clean; second GRT
                    two nets)          +1.364)                                                               session leaves 2 nets
                                                                                                             over the slew limit
+8      5aa1d81     GDS, whole         0 (+1.68    0         met     0         0         63,192 cells        slew repair in rounds at
+                   sign-off (PASS)    at GRT;                                                               a 50% margin: 0 pins over
+                                      sign-off                                                              (worst 0.462 ns); release
+                                      +2.089)                                                               1.0 database
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run7.rst``. The sign-off figures of run 7
+itself is in brackets. Records: ``run0.rst`` to ``run8.rst``. The sign-off figures of run 8
 are recorded in ``signoff.csv``.

@@ -11,51 +11,52 @@ history. The block is one flat level in sky130hd, timed at the slow corner
 (ss, 1.60 V, 100 C), with eight 256x32 SRAMs and a regionally gated
 `clk_dsp`.
 
-![routed layout](runs/images/run7_routed.png)
+![routed layout](runs/images/run8_routed.png)
 
-The picture is the routed database of run 7 (run records, `runs/`): the
+The picture is the routed database of run 8 (run records, `runs/`), the
+database of release 1.0 (`doc/release.rst`): the
 delay-line and FFT macros in the north row, the coefficient, reorder and
 history macros in the south row, and the logic band between them.
 
 ## Targets and results
 
-The figures come from run 7, one `make signoff SIGNOFF_ARGS=--record` from
-a clean clone of commit 852b59e with an empty home and build folder, unless
+The figures come from run 8, one `make signoff SIGNOFF_ARGS=--record` from
+a clean clone of commit 5aa1d81 with an empty home and build folder, unless
 a row names another source. Its sign-off printed
 
-    SIGNOFF FAIL honeyguide_rch (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS honeyguide_rch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-so the block is not signed off. The one failing item, two internal nets
-over the slew limit at the slow corner, stands in `signoff/pending` with
-its figure and cause (runs/run7.rst). The project's own checks in the same
-run (trunk report, scan shift, four-state reset check, floorplan check)
-passed. `runs/signoff.csv` holds run 7's figures.
+so the block is signed off at commit 5aa1d81, and `signoff/pending` is
+empty. The project's own checks in the same run (trunk report, scan shift,
+four-state reset check, floorplan check) passed. `runs/signoff.csv` holds
+run 8's figures. `make handoff` and `signoff run --release` then ran on the
+same build (`doc/release.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, `clk_dsp` cycles per frame | 128 | 128 (`bench_frame_cycles`) | run 7 sign-off, workload |
-| Bench runs, RTL | all pass | 12 of 12 (17 of 17 items) | run 7 sign-off |
-| Bench runs, gate level | all pass from every start | synthesized and final netlists, 12 of 12 runs each from four starts (24 of 24 items) | run 7 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | run 7 sign-off |
-| Code coverage, lines and branches | 90% each | 99.8% and 99.8% | run 7 sign-off |
-| Cells, synthesized | about 39,000 (ceiling 78,000) | 63,192 at `TAPS` 3 | run 7 |
-| Utilization as synthesized | 46% | 46.03% | run 7, `make check-floorplan` |
-| Core, die, 3:2 | fixed outline | core 2,576.0 x 1,716.3 um; die 2,596.24 x 1,738.08 um = 4,512,494 um2 | run 7 sign-off |
-| Setup and hold, every mode and corner | no negative slack | met (48 of 48 items); worst setup +1.364 ns, worst hold +0.043 ns | run 7 sign-off |
-| `clk_dsp` insertion delay, slow, extracted | at most 3.5 ns | 3.295 ns (typical 1.917, fast 1.349) | run 7, `make trunk-report` |
-| `clk_dsp` skew, slow, extracted | at most 0.6 ns | 0.451 ns | run 7, `make trunk-report` |
-| Gate clock pins | within 0.3 ns | 0.001 ns | run 7, `make trunk-report` |
-| `clk_dsp` flops behind a gate | at least 85% | 91.8% (8,191 of 8,924) | run 7, `make trunk-report` |
-| Clock gates on `clk_dsp`, enable cones | at most 4 gates, at most 4 cells, setup met | 4 gates, 0 cells between each enable flop and its gate, 8.212 ns of setup | run 7, `make trunk-report` |
-| Port-register skew, clock slew at typical | sign-off clocks check | passed: `clk_dsp` 0.208 ns (0.5), worst clock pin 141.7 ps (150) | run 7 sign-off |
-| Scan chains | 8, each shifts | 8 chains, 9,119 flops, every chain shifts on the final netlist | run 7, `make scan-shift` |
-| Control outputs after reset | never X | none X or Z (final netlist), all four regional clocks run in reset | run 7, `make xcheck` |
-| Static IR drop | 3% per rail | 0.013% on VSS (0.241 mV), 0.013% on VDD, ideal supplies at the met5 pins | run 7 sign-off, workload |
-| Power | reported | 121.0 mW at the typical corner, 75.6 mW of it in the SRAMs | run 7 sign-off, workload |
-| Routing, DRC, LVS | clean | clean: 0 router markers on the sign-off's check, 0 DRC markers (236 rules), LVS 10 of 10 | run 7 sign-off |
-| Antennas | clean | 0 nets over the ratio | run 7 sign-off |
-| Slew at the slow corner | at most 0.75 ns | 29 pins over on two nets (0.910 and 0.779 ns), missed | run 7 sign-off |
-| Hand-off views | checked | GDS, LEF with antenna areas, Liberty at three corners, netlists, SPEF at three RC corners, SDC per mode; `handoff-check`, `check-liberty` and `check-lef-gds` passed | run 7, `make handoff` |
+| Throughput, `clk_dsp` cycles per frame | 128 | 128 (`bench_frame_cycles`) | run 8 sign-off, workload |
+| Bench runs, RTL | all pass | 12 of 12 (17 of 17 items) | run 8 sign-off |
+| Bench runs, gate level | all pass from every start | synthesized and final netlists, 12 of 12 runs each from four starts (24 of 24 items) | run 8 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | run 8 sign-off |
+| Code coverage, lines and branches | 90% each | 99.8% and 99.8% | run 8 sign-off |
+| Cells, synthesized | about 39,000 (ceiling 78,000) | 63,192 at `TAPS` 3 | run 8 |
+| Utilization as synthesized | 46% | 46.03% (49.40% as placed) | run 8, `make check-floorplan` |
+| Core, die, 3:2 | fixed outline | core 2,576.0 x 1,716.3 um; die 2,596.24 x 1,738.08 um = 4,512,473 um2 | run 8 sign-off |
+| Setup and hold, every mode and corner | no negative slack | met (48 of 48 items); worst setup +2.089 ns, worst hold +0.052 ns | run 8 sign-off |
+| `clk_dsp` insertion delay, slow, extracted | at most 3.5 ns | 3.304 ns (typical 1.955, fast 1.400) | run 8, `make trunk-report` |
+| `clk_dsp` skew, slow, extracted | at most 0.6 ns | 0.422 ns | run 8, `make trunk-report` |
+| Gate clock pins | within 0.3 ns | 0.001 ns | run 8, `make trunk-report` |
+| `clk_dsp` flops behind a gate | at least 85% | 91.8% (8,191 of 8,924) | run 8, `make trunk-report` |
+| Clock gates on `clk_dsp`, enable cones | at most 4 gates, at most 4 cells, setup met | 4 gates, 0 cells between each enable flop and its gate, 8.189 ns of setup | run 8, `make trunk-report` |
+| Port-register skew, clock slew at typical | sign-off clocks check | passed: `clk_dsp` 0.189 ns (0.5), worst clock pin 143.7 ps (150) | run 8 sign-off |
+| Scan chains | 8, each shifts | 8 chains, 9,119 flops, every chain shifts on the final netlist | run 8, `make scan-shift` |
+| Control outputs after reset | never X | none X or Z (final netlist), all four regional clocks run in reset | run 8, `make xcheck` |
+| Static IR drop | 3% per rail | 0.014% on VDD (0.253 mV), 0.014% on VSS (0.247 mV), ideal supplies at the met5 pins | run 8 sign-off, workload |
+| Power | reported | 123.9 mW at the typical corner, 75.6 mW of it in the SRAMs | run 8 sign-off, workload |
+| Routing, DRC, LVS | clean | clean: 0 router markers on the sign-off's check, 0 DRC markers (236 rules, density not checked), LVS 10 of 10 | run 8 sign-off |
+| Antennas | clean | 0 nets over the ratio | run 8 sign-off (2,758 diodes, at most 50 on one net, counted on the routed database) |
+| Slew and load at every corner | at most 0.75 ns, and each pin's load limit | 0 pins over; worst 0.462 ns at the slow corner | run 8 sign-off |
+| Hand-off views | checked | GDS, LEF with antenna areas, Liberty at three corners, netlists, SPEF at three RC corners, SDC per mode; `handoff-check`, `check-liberty` (within 0.0088 ns) and `check-lef-gds` passed | run 8, `make handoff` |
 
 RTL freeze is declared in the specification (section RTL freeze): the RTL
 of run 2 is frozen, and a later change needs a reason from a report, a
@@ -75,7 +76,7 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 |---|---|
 | `make ci` | the test command: model self-test, then `signoff run --only lock,design,bench,coverage,mutants` and `make prove-mutants` in the background beside `make ci-flow`; the log of the first half is printed at the end |
 | `make ci-flow` | synthesis to global placement, the flow checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and their bad-input copies, the floorplan check and its bad-input copy, the `scan_en` shift check and its bad-input copy, `signoff run --early` on the placed database |
-| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow`; `global-route` adds a second session (`flow/grt_repair.tcl`) that repairs slews with the antenna diodes in place |
+| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow`; `global-route` adds rounds of a second session (`flow/grt_repair.tcl`) that repair slews at a 50% margin with the antenna diodes in place, until no estimated slew is above 80% of its limit (at most three) |
 | `make flow` | every missing stage up to the GDS |
 | `make signoff` | `make flow`, then the whole `signoff run`, `scan-shift`, `xcheck`, `trunk-report` and `check-floorplan` on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make scan-shift`, `xcheck` | the scan shift simulation of every chain and the four-state reset check on the final netlist (Icarus), with `scan-shift-bad`, `xcheck-bad` and `xcheck-gate-bad` |
@@ -102,30 +103,27 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
 | `scripts/` | macro view copies, flow checks, floorplan check, pictures, hand-off views and their checks |
 | `signoff/` | the sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review, verification plan, clock distribution, hand-off views, integration notes |
+| `doc/` | specification, interface, design review, verification plan, clock distribution, hand-off views, integration notes, release notes |
 | `runs/` | run table and run records |
 
 ## Open items and known weaknesses
 
-- Slew: two internal nets stay over 0.75 ns at the slow corner in run 7
-  (29 pins). The second global-route session repairs slews with the
-  diodes in place, but its own antenna round adds diodes after that repair,
-  and `repair_design` after `repair_antennas` stops on EST-0104 in one
-  session. A repair of the routed database (an ECO stage) is not yet part
-  of the flow. `signoff/pending` holds the item.
 - Run 6 had an `hclk` leaf buffer of the tree builder 309 um from its 13
-  sinks (156 ps at the typical corner). Run 7's tree has none, but nothing
+  sinks (156 ps at the typical corner). Run 7's and run 8's trees have none,
+  but nothing
   in the flow holds a leaf buffer near its sinks.
 - The last trunk inverter drives the four gate clock pins at 158 ps of slew
   at the typical corner (run 6), above the 150 ps that the sign-off holds
   register clock pins to; the sign-off does not count gate pins.
 - The router's own report kept ten markers at four D1 input pins in run 7,
-  which neither the sign-off's router check nor the KLayout deck found; the
-  cause was not traced.
+  and eight on met4 at four `addr1` pins on S0's outline in run 8, which
+  neither the sign-off's router check nor the KLayout deck found. The
+  cause was not traced, and the sign-off does not check inside the SRAMs.
+- The sign-off's DRC deck ran without its density rules.
 - The north SRAM row stands where its long-edge pins lie at least 0.1 um
   from a met3 track. The rule rests on three observed distances (0.16 and
   0.14 um clean, 0.04 um with 274 markers), not on a traced mechanism.
-- CI's own run of `make ci` at the last landing took 24.4 minutes (1,464 s).
+- CI's own run of `make ci` at the last landing took 28.5 minutes (1,709 s).
   `make ci` took 30.5 minutes on a clean clone with an empty home folder at
   commit 95f3091 and passed (global placement 12 to 17 minutes with the
   `scan_en` tree, against about 35 before); the aim of 20 minutes is not met.
