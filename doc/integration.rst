@@ -7,13 +7,11 @@ and the node top places, supplies, clocks, resets and tests the two
 instances as given here. The block and its ports are specified in the
 Honeyguide-RCH specification and the Honeyguide-RCH interface.
 
-The block is not signed off. Every figure below names the run that made
-it. Run 7 (commit 852b59e) is the routed database on which the views were
-made, by ``make handoff`` in the same build folder after its ``make
-signoff``. Its sign-off failed only on the slow-corner slew of two nets
-(runs, Run 7), so the views will be made again from the signed-off
-database. Each table holds the figures of one source, so that it can be
-replaced whole.
+The block is signed off by run 8 (commit 5aa1d81), whose ``make signoff``
+ended SIGNOFF PASS (runs, Run 8). The views were made from run 8's routed
+database by ``make handoff`` in the same build folder after its sign-off.
+Every figure below names the run that made it, and each table holds the
+figures of one source, so that it can be replaced whole.
 
 Outline and placement
 ---------------------
@@ -21,11 +19,13 @@ Outline and placement
 ==================================  ======================================  =============
 Figure                              Value                                   Run
 ==================================  ======================================  =============
-Outline (LEF ``SIZE``, GDS extent)  2,596.24 x 1,738.08 um, origin 0 0      run 7
-Core (rows)                         10.12 10.88 to 2,586.12 1,727.20 um     run 7
-Area                                4,512,494 um\ :sup:`2`                  run 7
-Layers used                         li1 to met4 (signals), met1, met4 and   run 7
-                                    met5 (grid)
+Outline (LEF ``SIZE``, GDS extent)  2,596.24 x 1,738.08 um, origin 0 0      run 8
+Core (floorplan)                    10.12 10.88 to 2,586.12 1,727.20 um     run 8
+Standard-cell rows                  10.12 54.40 to 2,586.12 1,683.68 um     run 8
+Area                                4,512,473 um\ :sup:`2`                  run 8
+Layers used                         met1 to met4 (signal routing, li1       run 8
+                                    inside the cells only), met1, met4
+                                    and met5 (grid)
 ==================================  ======================================  =============
 
 ``clk_dsp`` enters at the southwest corner of each block, and the trunk
@@ -63,7 +63,9 @@ south  met2   93    AHB port, ``irq``, ``hclk``                          x 1,242
 north         0     none
 =====  =====  ====  ===================================================  =====================
 
-The figures are pin centres from the LEF of run 7's hand-off. ``htrans[0]``
+The figures are pin centres from the LEF of run 8's hand-off. Every count
+and span is the same as on run 7's LEF, and so are the pin shapes and the
+eight inputs with diodes below. ``htrans[0]``
 has a pin but no load inside the block (the slave decodes ``htrans[1]``
 only). The antenna areas that the top's antenna check needs are in the LEF
 (``ANTENNAGATEAREA`` on inputs, ``ANTENNADIFFAREA`` on outputs and on the
@@ -72,7 +74,7 @@ eight inputs whose nets carry antenna diodes inside: ``hwdata[0]``,
 ``hwdata[11]``, ``hwdata[14]`` and ``scan_en``).
 
 Every signal pin is drawn in the GDS as metal of its net over the whole LEF
-pin shape, and ``make check-lef-gds`` passed on run 7's views.
+pin shape, and ``make check-lef-gds`` passed on run 8's views.
 
 Keep-outs and routing over the block
 ------------------------------------
@@ -89,7 +91,8 @@ met5        10.12 54.1 to 2,586.12 1,683.32          lay its supply straps over 
                                                      margins at both ends
 ==========  =======================================  =====================================
 
-No signal of the top may cross the block on any layer. Met5 inside the block
+The obstructions are those of run 8's LEF. No signal of the top may cross
+the block on any layer. Met5 inside the block
 carries power only, and the block's timing was extracted without any top
 wire above its met4, so a top signal on met5 over the block would add
 coupling that no view holds. The obstructions are checked against the GDS
@@ -98,7 +101,8 @@ on every layer (``make check-lef-gds``).
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the met5 straps of the block's grid, 63 of each,
+``VDD`` and ``VSS`` are the met5 straps of the block's grid, 63 of each in
+run 8's LEF,
 1.6 um high and running east to west from x = 10.12 to 2,586.12 um. The
 straps lie between y = 54.1 and 1,683.32 um at the pitch of the core grid,
 with a pair added along each SRAM's supply bars, so their spacing is not
@@ -110,22 +114,25 @@ wells and substrate are tied inside.
 =============================================  ======================  ==========================
 Figure                                         Value                   Run
 =============================================  ======================  ==========================
-Power at the typical corner, workload          121.0 mW                run 7 sign-off
-of it in the eight SRAMs                       75.6 mW                 run 7 sign-off
-of it in the clock network                     11.6 mW                 run 7 sign-off
-Supply current at 1.8 V                        about 67 mA             from the power above
-Static drop, ``VDD``                           0.232 mV (0.013%)       run 7 sign-off
-Static drop, ``VSS``                           0.241 mV (0.013%)       run 7 sign-off
+Power at the typical corner, workload          123.9 mW                run 8 sign-off
+of it in the eight SRAMs                       75.6 mW                 run 8 sign-off
+of it in the clock network                     11.6 mW                 run 8 sign-off
+Supply current at 1.8 V                        about 69 mA             from the power above
+Static drop, ``VDD``                           0.253 mV (0.014%)       run 8 sign-off
+Static drop, ``VSS``                           0.247 mV (0.014%)       run 8 sign-off
 =============================================  ======================  ==========================
 
-The static analysis places ideal sources at the 63 met5 pin shapes of each
-rail and draws the workload's power. The limit is 3% on each rail (48 mV at
-1.60 V, Honeyguide-RCH specification, Floorplan) for the block's share,
-from its met5 pins to its cells. The block uses 0.013% of it. Where the
-chip holds the same 3% from its pads to the cells, 2.99% of the rail (about
-47.8 mV at 1.60 V) is left for the top's grid up to the block's straps. The
-top's own analysis must include both instances (about 134 mA together at
-1.8 V).
+The power is that of the workload test at the typical corner, with its
+activity from a simulation without cell delays, so glitch power is left
+out. The SRAMs' share is what their Liberty view states, so the SRAM power
+and the drop are estimates. The static analysis places ideal sources at the
+63 met5 pin shapes of each rail and draws the workload's power. The limit is
+3% on each rail (48 mV at 1.60 V, Honeyguide-RCH specification, Floorplan)
+for the block's share, from its met5 pins to its cells, and the block's
+drop is 0.014% of the rail on run 8. Where the chip holds the same 3% from
+its pads to the cells, 2.99% of the rail (about 47.8 mV at 1.60 V) is left
+for the top's grid up to the block's straps. The top's own analysis must
+include both instances (about 138 mA together at 1.8 V).
 
 Clocks
 ------
@@ -136,44 +143,47 @@ at 40 ns. The top's tree ends at each block's clock pin, and the block's
 own tree starts there.
 
 Insertion delay inside the block, from the clock pin to the earliest and
-latest register or SRAM clock pin, in ns (run 7 hand-off, ``make handoff``,
+latest register or SRAM clock pin, in ns (run 8 hand-off, ``make handoff``,
 trunk report on the kit's RC sets, with the SDC's 5% derates and a
 ``sky130_fd_sc_hd__buf_4`` driving each clock pin):
 
 =========  ================  =================  ================
 Clock      slow (``max``)    typical (``nom``)  fast (``min``)
 =========  ================  =================  ================
-clk_dsp    2.966 to 3.406    1.662 to 1.917     1.113 to 1.284
-hclk       0.995 to 1.014    0.564 to 0.577     0.383 to 0.392
-clk_xport  1.584 to 1.600    0.904 to 0.915     0.594 to 0.602
+clk_dsp    2.991 to 3.442    1.674 to 1.947     1.122 to 1.303
+hclk       0.997 to 1.019    0.566 to 0.579     0.384 to 0.394
+clk_xport  1.644 to 1.662    0.934 to 0.946     0.613 to 0.621
 =========  ================  =================  ================
 
 The mean clock arrival at the port registers, from which the port budgets
 count (Honeyguide-RCH interface, Port timing), and in parentheses the
 earliest and latest arrival as the Liberty models hold them
 (``min_clock_tree_path`` and ``max_clock_tree_path``), both with no driver
-and no derate, in ns (run 7 hand-off, ``make check-liberty`` and the
-models, rising edge):
+and no derate, in ns (run 8 hand-off, rising edge). The mean is the one
+that ``make check-liberty`` measured on the flat block and printed for each
+corner, and the earliest and latest are the rise values of the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin
+in the three models:
 
 =========  =================  =================  =================
 Clock      slow               typical            fast
 =========  =================  =================  =================
-clk_dsp    2.801 (2.592 to    1.567 (1.452 to    1.050 (0.969 to
-           3.010)             1.695)             1.133)
-hclk       0.851 (0.840 to    0.486 (0.479 to    0.332 (0.327 to
-           0.859)             0.491)             0.335)
-clk_xport  1.421 (1.415 to    0.815 (0.811 to    0.537 (0.533 to
-           1.431)             0.821)             0.541)
+clk_dsp    2.822 (2.614 to    1.579 (1.464 to    1.057 (0.978 to
+           3.043)             1.724)             1.150)
+hclk       0.853 (0.841 to    0.487 (0.479 to    0.332 (0.326 to
+           0.861)             0.492)             0.336)
+clk_xport  1.486 (1.479 to    0.847 (0.843 to    0.557 (0.554 to
+           1.496)             0.854)             0.562)
 =========  =================  =================  =================
 
-Clock pin capacitance in the models, in fF (run 7 hand-off):
+Clock pin capacitance in the models, in fF (run 8 hand-off):
 
 =========  =====  =======  =====
 Clock      slow   typical  fast
 =========  =====  =======  =====
 clk_dsp    42.8   42.3     41.8
-hclk       16.6   16.4     16.1
-clk_xport  13.8   13.6     12.9
+hclk       16.9   16.8     16.4
+clk_xport  12.5   12.3     11.9
 =========  =====  =======  =====
 
 A ``clkbuf_16`` stands at the ``hclk`` and ``clk_xport`` pins, so those
@@ -276,8 +286,9 @@ Chain  Clock      Flops   Ports
 7      clk_xport  91      ``scan_in[7]``, ``scan_out[7]``
 =====  =========  ======  ===================================
 
-The lengths are run 7's chain report (9,119 flops), and ``make scan-shift``
-shifted every chain on run 7's final netlist. Each ``scan_out`` is an AND
+The lengths are run 8's chain report (9,119 flops), the same as run 7's,
+and ``make scan-shift`` shifted every chain on run 8's final netlist within
+its ``make signoff``. Each ``scan_out`` is an AND
 of the chain's last flop with ``scan_en``, so it is low whenever
 ``scan_en`` is low, in capture cycles too.
 
@@ -299,20 +310,26 @@ The chip's ATPG must know that:
 Known limits
 ------------
 
-- The block is not signed off. Run 7's sign-off ended SIGNOFF FAIL on the
-  electrical check alone, and that item stays open (``signoff/pending``):
-
-  ==========  ==============================================================
-  Item        Run 7
-  ==========  ==============================================================
-  electrical  29 pins over the 0.75 ns slew limit at the slow corner, on two
-              internal nets loaded with antenna diodes (0.910 and
-              0.779 ns); no port net and no clock net is among them
-  ==========  ==============================================================
-
-  Every other check passed on run 7, the clock targets included
-  (Honeyguide-RCH clock distribution, Targets): ``clk_dsp`` insertion
-  3.295 ns and skew 0.451 ns at the slow corner on the flow's extraction.
+- The block is signed off by run 8. Its sign-off passed 29 checks, and no
+  item is open (``signoff/pending`` is empty). Five checks did not apply:
+  the configuration freezes nothing, lists no rebuilt view and no fault,
+  has no hardened macro without a netlist, and the record's figures are
+  written, not compared. The electrical item that kept run 7 open passed,
+  with no pin over the 0.75 ns slew limit at the slow corner (worst
+  0.462 ns). The clock targets passed too (Honeyguide-RCH clock
+  distribution, Targets): ``clk_dsp`` insertion 3.304 ns and skew 0.422 ns
+  at the slow corner on the flow's extraction, and 3.442 ns and 0.451 ns on
+  the kit's ``max`` RC set in the hand-off's trunk report, against 3.5 and
+  0.6 ns.
+- The router's own report on run 8 ended with eight markers (four Metal
+  Spacing, four NS Metal) on met4 at four ``addr1`` pins on the east edge of
+  S0, on the macro's outline at x = 1,913 um. The sign-off's routing check
+  found no violation there and its KLayout deck no marker in the GDS, so
+  they were not counted as errors. Their cause was not traced. The
+  sign-off does not check inside the SRAMs, so the chip's DRC should look
+  at that edge of S0.
+- The sign-off's DRC ran 236 KLayout rules without the density rules, and
+  the SRAMs were black boxes to DRC and LVS. Density is left to the chip.
 - The SRAM has a typical Liberty view only (TT, 1.8 V, 25 C). It is used at
   every corner, and the block's sign-off gives SRAM cells a 10% derate
   instead of the 5% of other cells. The slow and fast models carry the
