@@ -223,7 +223,7 @@ inputs carry ``ANTENNAGATEAREA``                       ``hsel`` without ``ANTENN
 pin metal joins the net's wire                         ``hsel``'s met2 wire removed at its pin
 =====================================================  ==========================================
 
-``make check-lef-gds-bad`` makes the three copies and requires each to fail
+``make check-lef-gds-bad`` makes the four copies and requires each to fail
 for its own reason.
 
 Yosys is used for the netlists because it rejects what OpenSTA accepts,
@@ -297,8 +297,8 @@ Known limits
   run 4's final stage (``do-6_report do-gds`` from run 4's ``6_1_fill.odb``).
   On the GDS without it the check reports 176 LEF pins drawn only in part
   (``htrans[0]`` without any metal), and on the GDS with it the pin metal
-  failure is gone. The sign-off's lvs passed on the GDS with the fix, and
-  its drc had not finished when this was written.
+  failure is gone. Run 8's sign-off passed lvs and drc on its GDS, which
+  has the fix.
 
 Results
 -------
@@ -306,7 +306,8 @@ Results
 The targets were first run as trials on placed and clock-tree databases,
 with placement estimates for the parasitics, and then on the routed
 database of run 3, first with the platform's single RC set and then with
-the kit's three.
+the kit's three. The views handed off are those of run 8, the signed-off
+database.
 
 =========================================  ==================  ===================  ===============================
 Database                                   ``make handoff``    ``handoff-check``    ``handoff-check-bad``
@@ -316,18 +317,36 @@ run 2, clock tree (``4_cts``)              4 min 34 s          passed           
 run 3, routed (``6_final``)                8 min 42 s          passed               all five copies failed, 8 min
 run 3, routed, three RC sets               13 min 48 s         passed               all five copies failed, 7 min
 run 7, routed, three RC sets               18 min 26 s         passed               not run on run 7
+run 8, routed, three RC sets               7 min 47 s          passed               all five copies failed, 4 min
 =========================================  ==================  ===================  ===============================
 
-On run 7's database (four threads, after its ``make signoff`` in the same
-build folder) all three checks passed: ``check-lef-gds`` with 176 signal
-and 2 supply pins and 0 failures, every pin drawn in metal of its net and
-63 met5 straps on each supply, and ``check-liberty`` with 304 figures on
-each instance and corner and a largest difference of 0.0047 ns (slow),
-0.0041 ns (typical) and 0.0041 ns (fast). The run 3 rows below are kept
-as the record of the fault that the pin metal fixed.
+Run 7's row was made with four threads and run 8's with six, each after
+the run's ``make signoff`` in the same build folder. The run 8 time is
+taken from file times, because the target prints none. The views folder
+and the target's log were created at its first command, and ``MANIFEST``,
+its last output, was written 7 min 47 s later. The views took 6 min 14 s
+of that, up to the trunk report, and the three checks the remaining
+1 min 33 s. On run 8's database all three checks passed:
+``check-lef-gds`` with 176 signal and 2 supply pins and 0 failures, every
+pin drawn in metal of its net and 63 met5 straps on each supply, and
+``check-liberty`` with 304 figures on each instance and corner and a
+largest difference of 0.0088 ns (slow), 0.0066 ns (typical) and
+0.0050 ns (fast). ``MANIFEST`` names the commit as 5aa1d81-dirty, because
+the sign-off's record had written its figures into ``runs/signoff.csv`` of
+the same clone before the views were made. No other file of the clone
+differed.
 
-The last row was made on a copy of run 3's database with two threads, with
-``check-lef-gds`` and ``check-liberty`` inside the 13 min 48 s. The target
+The bad copies of run 8 were checked afterwards on a copy of its views
+folder, with two threads, since ``make handoff`` does not run them. Each
+failed for its own reason. ``handoff-check-bad`` took 4 min 1 s,
+``check-lef-gds-bad`` failed all four copies in 18 s, and
+``check-liberty-bad`` failed the changed ``hsel`` setup on both instances
+(2.990 ns against 2.890 ns flat) in 20 s. The run 3 rows below are kept as the
+record of the fault that the pin metal fixed.
+
+The second run 3 row was made on a copy of run 3's database with two
+threads, with ``check-lef-gds`` and ``check-liberty`` inside the
+13 min 48 s. The target
 ended with an error, because ``check-lef-gds`` failed, and ``MANIFEST``
 records that. The two checks gave:
 
@@ -344,11 +363,12 @@ Check                Result on run 3                                            
 ===================  ==========================================================  =================================
 
 On every database the LEF has 178 pins (176 signal bits, ``VDD`` and
-``VSS``), each supply with its 64 met5 straps, and the Liberty files have
-the same 178 ports. On the routed database the views are the GDS copy with
-its checksum (122 MB), the three SPEFs (84 to 86 MB), both netlists, the
-three Liberty models, both mode SDCs and the trunk report, listed with their
-sizes and checksums in ``MANIFEST``. On the unrouted clock-tree database
+``VSS``), each supply with its met5 straps (64 on run 3, 63 on runs 7 and
+8), and the Liberty files have the same 178 ports. On run 8's routed
+database the views are the GDS copy with its checksum (121 MB), the three
+SPEFs (85 to 87 MB), both netlists, the three Liberty models, both mode
+SDCs and the trunk report, listed with their sizes and checksums in
+``MANIFEST``. On the unrouted clock-tree database
 OpenRCX extracted nothing and wrote no file, and ``view-spef`` stopped
 there, as it must.
 
@@ -394,4 +414,4 @@ The change follows the load on each clock port: 0.357 pF on ``clk_xport``,
 is placed at x = 1,004 um while the port is on the east edge at
 x = 2,595 um, so the port net is about 1.6 mm long. The flow now puts a
 ``clkbuf_16`` at the ``clk_xport`` and ``hclk`` pins before the tree is built,
-and run 7's models give those pins 13.8 and 16.6 fF at the slow corner.
+and run 8's models give those pins 12.5 and 16.9 fF at the slow corner.
