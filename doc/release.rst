@@ -31,8 +31,15 @@ Manifest    ``MANIFEST``: size and SHA-256 of every view and report, the
             database's SHA-256 and the commit
 ==========  ==========================================================================
 
-The views are not committed. ``make signoff`` and ``make handoff`` make them
-again from the commit. The routed database has SHA-256
+The views and reports under 1 MB are committed in ``release/1.0`` as
+``make handoff`` wrote them from run 8's database (LEF, the three Liberty
+models, both SDC files, the trunk report, the two check reports, the check
+results, the GDS checksum and ``MANIFEST``). They are generated files, made
+by the hand-off targets of the Makefile and the ``scripts/handoff_*``
+scripts, and each equals the SHA-256 that ``MANIFEST`` gives for it. The
+GDS (121 MB), the SPEF files (85 to 87 MB each) and the netlists (19 and
+53 MB) are too large to commit: ``make signoff`` and ``make handoff`` make
+them again from the commit, and ``MANIFEST`` holds their SHA-256. The routed database has SHA-256
 ``366dfdbf58538693c0df82e8af64994bb83dd1f5a0bf02862d3d9b5a3acd23a0`` and the
 GDS ``c21c4ef148b00b931db008f8c027ae73ca317455942aac424da575d6a4c1e8bf``.
 The manifest gives the commit as ``5aa1d81-dirty``, because the sign-off's

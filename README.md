@@ -105,6 +105,7 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, verification plan, clock distribution, hand-off views, integration notes, release notes |
 | `runs/` | run table and run records |
+| `release/1.0/` | the release's smaller hand-off views and reports as `make handoff` wrote them from run 8 (generated; `doc/release.rst`) |
 
 ## Open items and known weaknesses
 
