@@ -39,6 +39,12 @@ def main():
         f"# parasitics {args.parasitics}",
         f"# commit {commit.stdout.strip() if commit.returncode == 0 else 'unknown (git failed)'}",
     ]
+    # a sign-off run with --record leaves runs/signoff.csv changed in the clone, so name what differs
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
+    if changed.returncode != 0:
+        lines.append("# changed since the commit: unknown (git failed)")
+    else:
+        lines += [f"# changed since the commit: {line[3:]}" for line in changed.stdout.splitlines()]
     lines += [f"# not made: {reason}" for reason in args.left_out]
     if args.checks:
         results = args.checks.read_text().splitlines()
