@@ -9,8 +9,8 @@ written to ``build/flow/views_out`` (``HANDOFF``), which is not committed,
 and each is made again when the database, its script or the constraints
 change. ``make handoff`` makes them all, runs every check below and then
 writes ``MANIFEST``, which gives the size and SHA-256 of every view and
-check report together with the database, its SHA-256, the commit and the
-result of each check. A failed check is recorded there and fails the
+check report together with the database, its SHA-256, the commit, each
+file that differs from the commit, and the result of each check. A failed check is recorded there and fails the
 target.
 
 A database kept outside the flow's results folder is named with

@@ -45,7 +45,8 @@ GDS ``c21c4ef148b00b931db008f8c027ae73ca317455942aac424da575d6a4c1e8bf``.
 The manifest gives the commit as ``5aa1d81-dirty``, because the sign-off's
 ``--record`` had written its figures to ``runs/signoff.csv`` in the clone
 before the views were made. That file is the only one that differed from
-the commit, and it is read by no target of the build.
+the commit, and it is read by no target of the build. Since this release the
+manifest names each file that differs from its commit.
 
 The node top's team finds placement, supplies, clocks, resets and test in
 the Honeyguide-RCH integration notes.
