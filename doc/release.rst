@@ -4,7 +4,11 @@ Honeyguide-RCH release 1.0
 Release 1.0 is the Honeyguide-RCH block at commit 5aa1d81, laid out, signed
 off and handed off as one routed database. It was built by run 8 (runs,
 Run 8) from a clean clone of that commit, with an empty home folder and an
-empty build folder, on eight threads.
+empty build folder, on eight threads. The commits that follow it up to
+these notes add the run record, the documents, the committed views, the
+``framer_busy`` proof targets and a line of the hand-off manifest. None of
+them changes the RTL, the constraints, the flow configuration and hooks,
+the sign-off configuration or a target that ``make signoff`` runs.
 
 Contents
 --------
