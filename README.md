@@ -125,8 +125,8 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
   from a met3 track. The rule rests on three observed distances (0.16 and
   0.14 um clean, 0.04 um with 274 markers), not on a traced mechanism.
 - CI time depends on the machine. `.ci/run` took 12.0 minutes (722 s) and
-  passed on a clean clone of commit 1954fec with an empty home folder, beside
-  an ECO trial on four threads, within the aim of 20 minutes. CI's own run at
+  passed on a clean clone of commit 1954fec with an empty home folder,
+  within the aim of 20 minutes. CI's own run at
   the landing before took 28.5 minutes (1,709 s), and `make ci` took 30.5
   minutes at commit 95f3091, so the aim is not met on every machine.
 - The synthesized netlist has 63,200 cells against the planned 39,000. The
