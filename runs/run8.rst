@@ -81,13 +81,23 @@ flip-flop delay of stage 3 at the fast corner.
 What stays open
 ---------------
 
-The router's own report ended with eight markers (four Metal Spacing, four
-NS Metal) on met4 at four ``addr1`` pins of S0's east edge
-(``sram_input_429`` to ``432``, x = 1,913 um, the macro's outline). The
-sign-off's routing check found no violation there and the KLayout deck no
-marker in the GDS, so they were not counted as errors. The sign-off does
-not check inside the SRAMs, and the markers lie on their outline. Their
-cause was not traced, as for run 7's ten markers at D1. The DRC deck ran
+The router's own report ended with eight met4 markers at S0's ``addr1[4]``
+to ``addr1[7]`` (``sram_input_429`` to ``432``), four Metal Spacing and
+four NS Metal, all between x = 1,912.975 and 1,913.2 um. The sign-off's
+routing check found no violation there and its KLayout deck no marker in
+the GDS. Each marker box matches a via3 whose 0.33 um met4 pad is centred
+where the met4 track at x = 1,913.14 um crosses the met3 track 0.16 um
+below the pin's centre line. Such a pad would overlap its pin by only
+0.225 by 0.195 um and would lie 0.165 um from the pin below it or, at
+``addr1[5]``, from the obstruction strip that the pre-route hook ends at
+y = 465.81 um. The routed database and the GDS hold no such pads. In both,
+the four via3 sit on the pin centre lines, as at the other 623 connected
+turned pins of the nine SRAMs, and the met4 gaps measured in the GDS in a
+window around the pins are 0.325 um from a pad to the next pin and 0.350 um
+between pads, against the 0.30 um rule. The markers therefore describe a
+routing state that was not written out. Why the router's final marker list
+differs from its written routes was not traced, and run 7's markers at D1
+were not examined, because that build no longer exists. The DRC deck ran
 without its density rules.
 
 .. image:: images/run8_routed.png

@@ -118,8 +118,11 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
   register clock pins to; the sign-off does not count gate pins.
 - The router's own report kept ten markers at four D1 input pins in run 7,
   and eight on met4 at four `addr1` pins on S0's outline in run 8, which
-  neither the sign-off's router check nor the KLayout deck found. The
-  cause was not traced, and the sign-off does not check inside the SRAMs.
+  neither the sign-off's router check nor the KLayout deck found. Run 8's
+  markers match via3 pads off the pin centre lines that the routed database
+  and the GDS do not hold (their vias sit on the centre lines, with met4
+  gaps of 0.325 um or more, runs/run8.rst). Why the router reports a state
+  that it did not write out was not traced.
 - The sign-off's DRC deck ran without its density rules.
 - The north SRAM row stands where its long-edge pins lie at least 0.1 um
   from a met3 track. The rule rests on three observed distances (0.16 and
