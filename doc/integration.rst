@@ -325,9 +325,11 @@ Known limits
   Spacing, four NS Metal) on met4 at four ``addr1`` pins on the east edge of
   S0, on the macro's outline at x = 1,913 um. The sign-off's routing check
   found no violation there and its KLayout deck no marker in the GDS, so
-  they were not counted as errors. Their cause was not traced. The
-  sign-off does not check inside the SRAMs, so the chip's DRC should look
-  at that edge of S0.
+  they were not counted as errors. The markers match via3 pads off the
+  pin centre lines that the routed database and the GDS do not hold, and
+  the met4 gaps measured in the GDS there are 0.325 um or more (runs,
+  Run 8). Why the router reports them was not traced. The sign-off does not
+  check inside the SRAMs, so the chip's DRC should look at that edge of S0.
 - The sign-off's DRC ran 236 KLayout rules without the density rules, and
   the SRAMs were black boxes to DRC and LVS. Density is left to the chip.
 - The SRAM has a typical Liberty view only (TT, 1.8 V, 25 C). It is used at

@@ -88,7 +88,9 @@ in the README and its run record:
 
 - The router's own report of run 8 ended with eight markers on met4 at four
   ``addr1`` pins on S0's outline. The sign-off's routing check and the
-  KLayout deck found none, and the cause was not traced.
+  KLayout deck found none. The markers match via3 pads that the routed
+  database and the GDS do not hold, and why the router reports them was
+  not traced.
 - The SRAMs have a typical Liberty view only, which the sign-off uses at
   every corner with a 10% derate, so slow-corner paths through them are
   estimates.
