@@ -338,6 +338,28 @@ prove-framer-busy:
 	$(PYTHON) scripts/prove_mutant.py framer_busy_cover --work $(PROOFS)/framer_busy_cover --timeout 120
 	$(PYTHON) scripts/prove_mutant.py framer_busy --work $(PROOFS)/framer_busy --timeout 120
 
+# the blanker's latency from the port registers to the multiplexer output, by a checker bound
+# into the design and built with the bench, in every run of design.json
+PROBE_JOBS ?= 4
+BENCH_PROBE = $(PYTHON) scripts/bench_probe.py --jobs $(PROBE_JOBS)
+BLANK_LATENCY = --add tb/blank_latency_check.sv --summary '^blank latency: [1-9][0-9]* marked pairs' \
+	--error '%Error.*blank latency'
+
+.PHONY: blank-latency blank-latency-bad
+blank-latency:
+	$(BENCH_PROBE) --design design.json $(BLANK_LATENCY) --work build/blank_latency
+
+# the blanker with one more delay stage: the workload run must fail on the latency
+blank-latency-bad:
+	mkdir -p build/blank_latency_bad
+	sed 's/localparam int STAGES = BLANK_PRE_PAIRS + 1;/localparam int STAGES = BLANK_PRE_PAIRS + 2;/' rtl/blanker.sv \
+	  > build/blank_latency_bad/blanker.sv
+	! cmp -s rtl/blanker.sv build/blank_latency_bad/blanker.sv
+	$(BENCH_PROBE) --design design.json $(BLANK_LATENCY) --replace rtl/blanker.sv=build/blank_latency_bad/blanker.sv \
+	  --work build/blank_latency_bad --run +test=workload --expect-fail \
+	  --says 'blank latency: pair [0-9a-f]+ reached the multiplexer output 7 cycles after the port registers, limit 6'
+	@echo "blank-latency-bad: the checker failed the blanker with one more stage, as it must"
+
 # sign-off: the flow to the GDS from whatever is missing, the sign-off command, then the project's
 # own checks on the routed design; every part runs even if one before it fails
 SIGNOFF_ARGS ?=
