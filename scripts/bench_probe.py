@@ -40,7 +40,7 @@ def main():
     parser.add_argument("--add", action="append", default=[], help="checker file built after the bench")
     parser.add_argument("--work", required=True)
     parser.add_argument("--run", action="append", default=[], help="plusargs of one run; default every run of the design")
-    parser.add_argument("--summary", help="every run must print a line that matches")
+    parser.add_argument("--summary", action="append", default=[], help="a line that every run must print")
     parser.add_argument("--error", help="a line that matches fails a run")
     parser.add_argument("--expect-fail", action="store_true", help="every run must fail and print each --says")
     parser.add_argument("--says", action="append", default=[], help="with --expect-fail, a line that each run must print")
@@ -92,7 +92,8 @@ def main():
         lines = output.splitlines()
         verdicts = [line for line in lines if line.strip() in ("BENCH PASS", "BENCH FAIL")]
         bench = verdicts[-1].strip() if verdicts else "no verdict"
-        summary = [line for line in lines if args.summary and re.search(args.summary, line)]
+        summary = [line for line in lines if any(re.search(pattern, line) for pattern in args.summary)]
+        unsummarised = [pattern for pattern in args.summary if not any(re.search(pattern, line) for line in lines)]
         errors = [line for line in lines if args.error and re.search(args.error, line)]
         for line in summary + errors[:5]:
             print(f"  {name}: {line.strip()}")
@@ -106,8 +107,8 @@ def main():
                 problem = "failed without " + ", ".join(f"'{pattern}'" for pattern in missing)
             else:
                 problem = None
-        elif args.summary and not summary:
-            problem = "printed no summary"
+        elif unsummarised:
+            problem = "printed no line matching " + ", ".join(f"'{pattern}'" for pattern in unsummarised)
         elif errors:
             problem = f"{len(errors)} checker errors"
         else:
