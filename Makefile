@@ -15,7 +15,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 CHECK_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 FAST_CHECK_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 
-.PHONY: ci ci-function function model-test help views synth floorplan place detail-place cts global-route detail-route finish flow ci-flow ci-checks ci-checks-bad signoff-early \
+.PHONY: ci ci-function function function-eco model-test help views synth floorplan place detail-place cts global-route detail-route finish flow ci-flow ci-checks ci-checks-bad signoff-early \
 	check-floorplan check-floorplan-bad clock-picture scan-enable-check scan-enable-check-bad images \
 	handoff handoff-check handoff-check-bad view-gds view-lef view-lib view-lib-slow view-lib-typical view-lib-fast \
 	view-netlist view-spef view-sdc view-trunk check-lef-gds check-lef-gds-bad check-liberty check-liberty-bad \
@@ -33,7 +33,10 @@ ci: model-test
 	test $$flow_status -eq 0 && test $$function_status -eq 0
 
 ci-function: function
+	$(MAKE) --no-print-directory function-eco
 	$(MAKE) --no-print-directory prove-mutants
+	$(MAKE) --no-print-directory blank-latency blank-latency-bad
+	$(MAKE) --no-print-directory eco-monitor eco-bench-base-bad
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -73,6 +76,13 @@ help:
 	@echo "                      proved different"
 	@echo "  make prove-framer-busy   framer_busy stuck at 0 proved unseen on the packet region, a gap copy and a"
 	@echo "                      full-queue cover that must give traces"
+	@echo "  make blank-latency  blanker port registers to multiplexer output, at most 6 cycles, in every bench run"
+	@echo "  make blank-latency-bad   the same on a blanker with one more delay stage, which must fail"
+	@echo "release 1.1 (eco/honeyguide_rch_1_1.patch):"
+	@echo "  make eco-source     rtl/ and tb/ copied to build/eco/src and patched"
+	@echo "  make function-eco   eco-source, then signoff's lock, design and bench checks of signoff/honeyguide_rch_eco.toml"
+	@echo "  make eco-monitor    the patched bench with the bridge access monitor and the latency checker, every run"
+	@echo "  make eco-bench-base-bad   the patched bench on release 1.0's RTL, which must fail on I-1 and I-2"
 
 	@echo "hand-off views, from FINAL_ODB (default $(RESULTS)/6_final.odb) into $(HANDOFF):"
 	@echo "  make view-gds       the flow's GDS with its sha256"
@@ -359,6 +369,44 @@ blank-latency-bad:
 	  --work build/blank_latency_bad --run +test=workload --expect-fail \
 	  --says 'blank latency: pair [0-9a-f]+ reached the multiplexer output 7 cycles after the port registers, limit 6'
 	@echo "blank-latency-bad: the checker failed the blanker with one more stage, as it must"
+
+# release 1.1: rtl/ and tb/ copied to build/eco/src with eco/honeyguide_rch_1_1.patch applied; a hunk
+# that needs an offset or fuzz fails the target, since the patch was made against these files
+ECO_SRC = build/eco/src
+ECO_PATCH = eco/honeyguide_rch_1_1.patch
+
+.PHONY: eco-source function-eco eco-monitor eco-bench-base-bad
+eco-source:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch --forward --fuzz=0 < $(CURDIR)/$(ECO_PATCH) > ../patch.log 2>&1 || \
+	  { cat ../patch.log; echo "eco-source: $(ECO_PATCH) does not apply"; exit 1; }
+	cat build/eco/patch.log
+	! grep -i -E "hunk|offset|fuzz|reversed" build/eco/patch.log || { echo "eco-source: $(ECO_PATCH) does not apply cleanly"; exit 1; }
+
+function-eco:
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/honeyguide_rch_eco.toml --only lock,design,bench -j 4 --out build/signoff/function_eco
+
+# the bridge access monitor and the blanker latency checker bound into the patched copy, in every run
+ECO_MONITOR = --add $(ECO_SRC)/tb/bridge_access_monitor.sv --summary '^bridge access monitor: [1-9][0-9]* accesses'
+eco-monitor: eco-source
+	$(BENCH_PROBE) --design eco/design.json $(ECO_MONITOR) --add $(ECO_SRC)/tb/blank_latency_check.sv \
+	  --summary '^blank latency: [1-9][0-9]* marked pairs' --error '%Error.*(bridge access monitor|blank latency)' \
+	  --work build/eco/monitor
+
+# The patched bench and the monitor on release 1.0's RTL: reset_ahb must fail on the STATUS polls after
+# hresetn (I-1) and on the short hresetn with a write in flight (I-2). The error limits are raised so
+# that the run goes on past the first failures to the later checks.
+eco-bench-base-bad: eco-source
+	$(BENCH_PROBE) --design design.json $(ECO_MONITOR) --replace tb/honeyguide_rch_tb.sv=$(ECO_SRC)/tb/honeyguide_rch_tb.sv \
+	  --work build/eco/base_bad --run '+test=reset_ahb +error_limit=200 +verilator+error+limit+100' --expect-fail \
+	  --says 'STATUS read in hclk cycle 1 after hresetn \(clk_dsp idle\) shows dsp_reset 0' \
+	  --says 'STATUS read in hclk cycle 1 after hresetn shows dsp_reset 0 while rst_dsp_n is asserted' \
+	  --says 'bridged write in the first cycle after a short hresetn \(attempt 0\) ended with OKAY, ERROR expected' \
+	  --says 'bridge access monitor: clk_dsp performed a write of [0-9a-f]+ with a5c30000 that the host did not issue'
+	@echo "eco-bench-base-bad: the patched bench failed release 1.0 on I-1 and I-2, as it must"
 
 # sign-off: the flow to the GDS from whatever is missing, the sign-off command, then the project's
 # own checks on the routed design; every part runs even if one before it fails
