@@ -136,19 +136,26 @@ Interface reading
 
 The interface document was read against the RTL as an integrator would,
 port by port and register by register, with a short simulation at the
-nominal clocks for the reset and interrupt timing. Two findings remain in
-the design as weaknesses. Neither has a test.
+nominal clocks for the reset and interrupt timing. Both findings are fixed
+in release 1.1, a patch of ``rtl/ahb.sv`` and ``rtl/bridge.sv`` that
+``make eco-source`` applies to a copy, and the bench run of the patched copy
+covers each. ``make eco-bench-base-bad`` runs the same bench on release
+1.0's RTL, where both checks fail (Honeyguide-RCH verification, Release 1.1).
 
 =====  ==================================================  ========  ==============================================  ===========================
 Item   Failing case                                        Severity  Fix                                             Covered by
 =====  ==================================================  ========  ==============================================  ===========================
-I-1    ``STATUS`` reads 0 in the first two ``hclk``        minor     none in the RTL; the interface document states  simulation at nominal
-       cycles after ``hresetn``, also while ``clk_dsp``              it, and software must not poll ``dsp_reset``    clocks only, not in the
-       is in reset, so a poll there sees ``dsp_reset``               before the third cycle                          bench
-       low
-I-2    the slave's held address and write data have no     minor     none in the RTL; the interface document now     found by reasoning, not
-       reset, so an ``hresetn`` pulse shorter than one               asks for ``hresetn`` low at one ``hclk``        simulated
-       ``hclk`` cycle might let a new transfer replace               edge at least
-       the address under a request already in the
-       bridge's synchroniser
+I-1    ``STATUS`` reads 0 in the first two ``hclk``        minor     release 1.1: after ``hresetn`` the bridge       bench ``reset_ahb`` of the
+       cycles after ``hresetn``, also while ``clk_dsp``              counts as in reset until the ``clk_dsp`` idle   patched copy (``make
+       is in reset, so a poll there sees ``dsp_reset``               level has read high in three successive         function-eco``), STATUS
+       low                                                           cycles, and ``STATUS.dsp_reset`` shows it, so   polls in cycles 1 to 16
+                                                                     it reads 1 in cycles 1 to 5 with ``clk_dsp``    with ``clk_dsp`` idle and
+                                                                     idle and throughout while ``clk_dsp`` is in     in reset; ``make
+                                                                     reset                                           eco-bench-base-bad``
+I-2    the slave's held address and write data have no     minor     release 1.1: a bridged transfer taken while     bench ``reset_ahb`` of the
+       reset, so an ``hresetn`` pulse shorter than one               ``STATUS.dsp_reset`` is set ends at once with   patched copy, four pulses
+       ``hclk`` cycle might let a new transfer replace               ERROR and loads none of the held registers,     of 2 ns with a write in
+       the address under a request already in the                    so the request taken in ``clk_dsp`` after a     flight; ``make
+       bridge's synchroniser                                         short pulse is the one the host issued; the     eco-monitor`` and ``make
+                                                                     interface drops the pulse-width rule            eco-bench-base-bad``
 =====  ==================================================  ========  ==============================================  ===========================

@@ -90,9 +90,12 @@ Ports                                                   Clock      Input delay  
 
 ``rst_dsp_n`` and ``rst_xport_n`` are asserted asynchronously and are bound
 only to reach every register within one period of their clock. Their
-release is synchronised inside the block. ``hresetn`` is synchronous to ``hclk`` and
-must be low at one ``hclk`` edge at least, since a shorter pulse is not
-defined for the slave's held address and data. The scan budgets apply in shift
+release is synchronised inside the block. ``hresetn`` is released
+synchronously to ``hclk`` and may be asserted at any time. A pulse shorter
+than one ``hclk`` cycle, with no ``hclk`` edge while it lasts, is defined: it
+clears the slave as a longer one does, and the held address, direction and
+write data of an access launched before it stay as the host issued them for
+as long as the ``clk_dsp`` side may still take them (Resets). The scan budgets apply in shift
 mode, in which every clock runs at 40 ns, and ``scan_en`` meets the budget
 of each clock, since it reaches the chains of all three. ``test_mode`` is
 held constant in each mode and has no budget.
@@ -213,8 +216,11 @@ bin is above its last maps nothing.
 
 ``STATUS.busy`` is set from a start until every region has drained after a
 stop. ``STATUS.running`` is the run bit as seen in ``clk_dsp``.
-``STATUS.dsp_reset`` is set while ``clk_dsp`` is in reset, as seen through a
-synchroniser.
+``STATUS.dsp_reset`` is set while the logic behind the bridge counts as in
+reset: while ``clk_dsp`` is in reset, as seen through a synchroniser, and
+after ``hresetn`` until the ``clk_dsp`` side's idle level has read high in
+three successive ``hclk`` cycles (Resets). A bridged access taken while it is
+set ends at once with the two-cycle ERROR response and changes nothing.
 
 Each ``IRQ_STATUS`` bit is set by its event and cleared by writing 1 (an
 event in the cycle of the clearing write keeps its bit set): dropped (a
@@ -345,7 +351,9 @@ Event at a count of 0xFFFF                          the count stays at 0xFFFF
                                                     of one read may come from different ``clk_dsp`` cycles
 Unmapped or misaligned address, other size          misaligned or other size: ERROR at once; unmapped: ERROR after
                                                     the crossing
-Access while ``clk_dsp`` is in reset                ERROR, except ID and STATUS
+Access while ``clk_dsp`` is in reset                ERROR at once, with no crossing, except ID and STATUS. The
+                                                    same holds after ``hresetn`` until ``STATUS.dsp_reset``
+                                                    reads 0
 Access pending when ``rst_dsp_n`` is asserted       ERROR, unless the ``clk_dsp`` side had already performed it.
                                                     It then ends with OKAY, a read with the word from before the
                                                     reset, and the reset clears what a write changed
@@ -356,9 +364,15 @@ Access pending when ``rst_dsp_n`` is asserted       ERROR, unless the ``clk_dsp`
                                                     its output register has moved (Resets)
 ``hresetn`` or ``rst_xport_n`` while running        the datapath runs on and ``CTRL.run`` keeps its value (Resets)
 ``hresetn`` during a bridged access                 see Resets, ``hresetn`` alone
-``STATUS`` read just after ``hresetn``              ``busy``, ``running`` and ``dsp_reset`` read 0 in the first
-                                                    two cycles, and ``irq`` (port and bit) stays low for three,
-                                                    whatever ``clk_dsp`` holds
+``STATUS`` read just after ``hresetn``              ``dsp_reset`` reads 1 in cycles 1 to 5 with ``clk_dsp`` idle
+                                                    and out of reset and 0 from cycle 6, and stays 1 while
+                                                    ``clk_dsp`` is in reset or still busy with an old access.
+                                                    ``busy`` and ``running`` read 0 in the first two cycles, and
+                                                    ``irq`` (port and bit) stays low for three, whatever
+                                                    ``clk_dsp`` holds
+``hresetn`` shorter than one ``hclk`` cycle         the access launched before it is performed in ``clk_dsp`` as
+                                                    the host issued it or not at all; a bridged access after it
+                                                    ends with ERROR until ``STATUS.dsp_reset`` reads 0 (Resets)
 ``rst_xport_n`` held while packets run              every frame that would start a packet meanwhile is dropped and
                                                     counted (Resets)
 ==================================================  ==============================================================
@@ -406,20 +420,46 @@ reset.
 ``hresetn`` alone
   Clears the AHB slave, the ``hclk`` side of the bridge and the ``hclk``
   synchronisers of the status bits. ``hreadyout`` is high while the reset
-  lasts. An access that the ``clk_dsp`` side had already taken is completed
-  or dropped there, and its response is discarded. The first access after
-  ``hresetn`` is taken in its first cycle and held in wait states until the
+  lasts. The slave's held address, direction and write data have no reset
+  and keep the last bridged access. An access that the ``clk_dsp`` side had
+  already taken, or takes from its synchroniser after the reset, is completed
+  or dropped there as the host issued it, and its response is discarded.
+
+  After the release the logic behind the bridge counts as in reset until the
   ``clk_dsp`` side's idle level has read high in three successive ``hclk``
-  cycles, by which time any old access has finished and its acknowledge
-  has fallen. That first bridged access waits about ten cycles at the
-  nominal clocks, against seven or eight for a later register access.
+  cycles, by which time any old access has finished and its acknowledge has
+  fallen. Until then ``STATUS.dsp_reset`` reads 1, and a bridged access ends
+  at once with the two-cycle ERROR response and loads none of the held
+  registers, the same rule as after ``rst_dsp_n``. With ``clk_dsp`` idle and
+  out of reset, a ``STATUS`` read whose address phase is in cycle 1 to 5
+  after the release reads ``dsp_reset`` as 1 and one in cycle 6 reads 0, so
+  the first bridged access can be taken in cycle 6. While ``clk_dsp`` is in
+  reset, ``dsp_reset`` stays 1 until the ``clk_dsp`` side is out of reset
+  and idle (``rst_dsp_n`` alone). Software polls ``STATUS`` until
+  ``dsp_reset`` reads 0 before its first bridged access.
+
+  The pulse may be shorter than one ``hclk`` cycle. A request launched
+  before such a pulse is still taken by the ``clk_dsp`` side two or three
+  ``clk_dsp`` cycles after the request rose, through its two-flop
+  synchroniser. Because no bridged access loads the held registers until
+  ``STATUS.dsp_reset`` reads 0, that side always reads the address, direction
+  and data that the host issued with the request.
 
   Because the synchronisers restart from zero, ``irq`` is low while the
   reset lasts and for three ``hclk`` cycles after it, and ``STATUS`` reads
-  ``busy``, ``running`` and ``dsp_reset`` as 0 in the first two cycles,
-  whatever ``clk_dsp`` holds. A ``STATUS`` read presented in those two
-  cycles must therefore not be taken as proof that ``clk_dsp`` is out of
-  reset. The datapath keeps running, and ``CTRL.run`` keeps its value.
+  ``busy`` and ``running`` as 0 in the first two cycles, whatever
+  ``clk_dsp`` holds. The datapath keeps running, and ``CTRL.run`` keeps its
+  value.
+
+  Release 1.0 behaves differently after ``hresetn``. ``STATUS.dsp_reset``
+  read 0 in the first two cycles whatever ``clk_dsp`` held, the first
+  bridged access was taken in its first cycle and held in wait states until
+  the idle level was trusted (about ten cycles at the nominal clocks), and
+  an access while ``clk_dsp`` was in reset ended with ERROR only after the
+  crossing. ``hresetn`` had to be low at one ``hclk`` edge at least, because
+  after a shorter pulse a new transfer could replace the held address and
+  data while the ``clk_dsp`` side was still taking a request launched before
+  the pulse.
 
 ``rst_xport_n`` alone
   Clears the stream outputs, the read pointer and the stream side's packet

@@ -240,7 +240,117 @@ R2-2   history,      H0 after the first update of a run equals ``history.hex`` w
 R2-3   reset_xport   first word after the reset is a header
 R2-4   mapping       group 2 with bins 16 to 19 mapped beside the unmapped carrier in bin 22
 R2-5   reset_dsp     no word outside a packet and no packet while the block is in reset or stopped
+I-1    reset_ahb     ``STATUS.dsp_reset`` read 1 in each of the first three cycles after ``hresetn``,
+       (1.1)         with ``clk_dsp`` idle and in reset (Release 1.1)
+I-2    reset_ahb     a bridged write after a 2 ns ``hresetn`` ends with ERROR and changes nothing;
+       (1.1)         every ``clk_dsp`` access equals a host transfer (Release 1.1)
 =====  ============  ================================================================================
+
+Bound checkers
+--------------
+
+Two limits inside the block are checked by modules bound into the design,
+because the sign-off's bench may reach nothing inside ``dut`` and also runs
+on flat netlists. ``scripts/bench_probe.py`` builds the testbench with the
+checker and the kit's cell and SRAM models by Verilator, runs the runs of a
+design description with ``+period_ns`` appended as the sign-off does, and
+judges each run on the checker's lines alone. A run passes when it prints
+the checker's summary line and no checker error. The bench's own verdict is
+printed for information, since the sign-off's bench check owns it. A missing
+summary, a build failure or a run over 300 s fails the target.
+
+``tb/blank_latency_check.sv`` is bound into ``u_blanker`` and holds the
+limit that the port register to the blanking multiplexer takes at most six
+cycles (Honeyguide-RCH specification, Blanker). It keeps the last 15 values
+of the port registers. A pair at the multiplexer output that is not zero
+and equals exactly one of them is a marked pair, and its age in cycles is
+its latency. A frame start is timed the same way from ``pair_sof`` to the
+output register. A latency above six cycles, or an output pair that matches
+no port value, stops the run with ``$error``.
+
+==========================  ======================================================================
+Target                      What it runs
+==========================  ======================================================================
+``make blank-latency``      the checker in all twelve runs of ``design.json``
+``make blank-latency-bad``  the checker on a copy of ``rtl/blanker.sv`` with ``STAGES`` one
+                            larger, made by ``sed`` in the build folder; the workload run must fail
+                            with the latency message
+==========================  ======================================================================
+
+At commit f34006d every run printed a latency of 6 cycles for every marked
+pair and every frame start, with 1,536 to 10,160 marked pairs a run
+(workload 9,216, 72 frame starts). The bad copy stopped the workload run at
+152,498 ns::
+
+   %Error: blank_latency_check.sv:48: Assertion failed in honeyguide_rch_tb.dut.u_blanker.
+   u_blank_latency_check.unnamedblk1: blank latency: pair f34124 reached the multiplexer output
+   7 cycles after the port registers, limit 6
+
+Release 1.1
+-----------
+
+Release 1.1 fixes the interface findings I-1 and I-2 (Design review,
+Interface reading). Its RTL and the bench changes that test it are one patch,
+which ``make eco-source`` applies to copies of ``rtl/`` and ``tb/`` in
+``build/eco/src``, so ``rtl/`` and ``tb/`` stay those of release 1.0.
+``signoff/honeyguide_rch_eco.toml`` judges the copy, with ``eco/design.json``
+naming its files. ``make function-eco`` runs its lock, design and bench
+checks, and ``make ci-function`` runs it after the base's function check.
+
+The patched bench keeps the twelve runs and changes reset_ahb alone:
+
+- each of the five ``hresetn`` pulses during history reads is followed by a
+  write in the first cycle, which must end with ERROR; ``STATUS`` is then
+  polled with an ``IRQ_ENABLE`` read behind each poll, and the read behind
+  the poll that shows ``dsp_reset`` clear must be taken and return the value
+  from before the reset, after which a write must land (R2-1);
+- after the pulse in a pipelined run of writes, a ``STATUS`` read in the
+  first cycle must show ``dsp_reset`` and the write behind it must end with
+  ERROR;
+- ``STATUS`` is read in each of the first 16 cycles after an ``hresetn``
+  pulse, once with ``clk_dsp`` idle and out of reset and once while
+  ``rst_dsp_n`` is asserted; ``dsp_reset`` must read 1 in the first three,
+  and in all 16 while ``clk_dsp`` is in reset (I-1);
+- with the block stopped, four ``hresetn`` pulses of 2 ns, each 1 ns after
+  the ``clk_dsp`` edge that first samples a bridged write to ``NOTCH``, two
+  ``hclk`` cycles after its address phase, and each followed by a bridged
+  write to another ``NOTCH`` register whose address phase is taken at the
+  first ``hclk`` edge after the pulse; the new write must end with ERROR
+  and leave its register unchanged, and the first register must hold its
+  old value or the write in flight (I-2).
+
+The bench master now ends its transfer list at the falling edge of
+``hresetn``, so that a pulse between two clock edges ends the list as a
+longer one does. ``tb/bridge_access_monitor.sv``, bound into the block,
+records every transfer taken at the AHB port with its write data and checks
+that each ``access_strobe`` of ``u_bridge`` carries the address, direction
+and, for a write, the data of a transfer issued after the one that the
+access before it matched. ``make eco-monitor`` runs it with the latency
+checker in all twelve runs of the patched copy.
+
+On the patched copy at the nominal clocks, ``STATUS.dsp_reset`` reads 1 in
+cycles 1 to 5 after ``hresetn`` and 0 in cycle 6 with ``clk_dsp`` idle, and 1
+in all 16 cycles with ``clk_dsp`` in reset. The same counts hold with
+``clk_dsp`` at 15 ns and ``hclk`` from 12.9 ns. In the short pulses the write
+in flight landed in all four attempts at the nominal clocks and in three of
+four at 15 ns, where it was dropped once. The new write ended with ERROR
+every time.
+
+``make eco-bench-base-bad`` runs the patched reset_ahb on release 1.0's RTL
+with the monitor. It must fail with the I-1 messages of both polls, the
+ERROR expected of the new write after the short pulse and the monitor's
+message. The run gave 24 bench errors and 4 monitor errors, among them::
+
+   STATUS read in hclk cycle 1 after hresetn (clk_dsp idle) shows dsp_reset 0
+   bridge access monitor: clk_dsp performed a write of 0048 with a5c30000 that the host did not issue
+   bridged write in the first cycle after a short hresetn (attempt 0) ended with OKAY, ERROR expected
+   short hresetn attempt 0: register 0048 reads 3c5a0000 after the write that ended with ERROR, 00002200 expected
+   STATUS read in hclk cycle 1 after hresetn shows dsp_reset 0 while rst_dsp_n is asserted
+
+The monitor's line is the fault of I-2 itself: release 1.0 loaded the new
+write's address into the held registers while the ``clk_dsp`` side was
+taking the old request, which then wrote the old data to the new address.
+It did so in all four attempts.
 
 Interpretations
 ---------------
