@@ -316,8 +316,10 @@ The patched bench keeps the twelve runs and changes reset_ahb alone:
   ``hclk`` cycles after its address phase, and each followed by a bridged
   write to another ``NOTCH`` register whose address phase is taken at the
   first ``hclk`` edge after the pulse; the new write must end with ERROR
-  and leave its register unchanged, and the first register must hold its
-  old value or the write in flight (I-2).
+  and leave its register unchanged, and the write in flight must land as
+  issued (I-2). Each write in flight follows eight idle cycles, so that the
+  acknowledge of the access before has fallen and the launch is not
+  delayed.
 
 The bench master now ends its transfer list at the falling edge of
 ``hresetn``, so that a pulse between two clock edges ends the list as a
@@ -331,10 +333,12 @@ checker in all twelve runs of the patched copy.
 On the patched copy at the nominal clocks, ``STATUS.dsp_reset`` reads 1 in
 cycles 1 to 5 after ``hresetn`` and 0 in cycle 6 with ``clk_dsp`` idle, and 1
 in all 16 cycles with ``clk_dsp`` in reset. The same counts hold with
-``clk_dsp`` at 15 ns and ``hclk`` from 12.9 ns. In the short pulses the write
-in flight landed in all four attempts at the nominal clocks and in three of
-four at 15 ns, where it was dropped once. The new write ended with ERROR
-every time.
+``clk_dsp`` at 10 ns and at 15 ns (``hclk`` from 12.9 ns), and with ``hclk``
+at 25 ns. In every short pulse of these four settings the write in flight
+landed and the new write ended with ERROR. A first form of the attempt,
+without the idle cycles, had the write dropped by the pulse once at
+``clk_dsp`` 15 ns, most likely because the acknowledge of the write before
+had not yet fallen and the write was still pending (not traced).
 
 ``make eco-bench-base-bad`` runs the patched reset_ahb on release 1.0's RTL
 with the monitor. It must fail with the I-1 messages of both polls, the

@@ -162,7 +162,7 @@ index 0000000..59caa50
 +  .access_wdata   (u_bridge.access_wdata)
 +);
 diff --git a/tb/honeyguide_rch_tb.sv b/tb/honeyguide_rch_tb.sv
-index c256adf..709fd7d 100644
+index c256adf..ae298a5 100644
 --- a/tb/honeyguide_rch_tb.sv
 +++ b/tb/honeyguide_rch_tb.sv
 @@ -397,6 +397,9 @@ module honeyguide_rch_tb;
@@ -205,7 +205,7 @@ index c256adf..709fd7d 100644
      end
    endtask
  
-@@ -1666,6 +1672,118 @@ module honeyguide_rch_tb;
+@@ -1666,6 +1672,115 @@ module honeyguide_rch_tb;
      reg_write(REG_IRQ_ENABLE, 32'h0);
    endtask
  
@@ -256,7 +256,7 @@ index c256adf..709fd7d 100644
 +  // at the first edge after the pulse (presented at the falling edge, or at once after it). The pulse starts 1 ns after the clk_dsp
 +  // edge that first samples the request, two hclk cycles after its address phase, so the clk_dsp side
 +  // takes the request two edges later. The new write must end with ERROR and change nothing, and the
-+  // old one lands whole or not at all.
++  // old one must land as it was issued.
 +  int short_pulses = 0;
 +
 +  task automatic short_hresetn_attempt(input int attempt);
@@ -276,6 +276,9 @@ index c256adf..709fd7d 100644
 +    new_kept = 32'h0000_2200 | 32'(attempt);
 +    reg_write(old_address, old_kept);
 +    reg_write(new_address, new_kept);
++
++    // the acknowledge of the write before must have fallen, or the launch waits for it
++    repeat (8) @(negedge hclk);
 +    wait_dsp_cycles(attempt);
 +    ahb_set(0, 0, 1'b1, old_address, old_data);
 +    pulsed = 1'b0;
@@ -311,20 +314,14 @@ index c256adf..709fd7d 100644
 +    if (data !== new_kept) fail($sformatf("short hresetn attempt %0d: register %h reads %h after the write that ended with ERROR, %h expected",
 +                                          attempt, new_address, data, new_kept));
 +    reg_read(old_address, data);
-+    if (data !== old_kept && data !== old_data) begin
-+      fail($sformatf("short hresetn attempt %0d: register %h reads %h, neither %h from before the pulse nor the write %h in flight",
-+                     attempt, old_address, data, old_kept, old_data));
-+    end else if (data === old_data) begin
-+      note($sformatf("short hresetn attempt %0d: the write in flight landed", attempt));
-+    end else begin
-+      note($sformatf("short hresetn attempt %0d: the write in flight was dropped", attempt));
-+    end
++    if (data !== old_data) fail($sformatf("short hresetn attempt %0d: register %h reads %h, the write %h in flight expected", attempt,
++                                          old_address, data, old_data));
 +  endtask
 +
    task automatic run_reset_ahb();
      logic [31:0] data;
      logic error;
-@@ -1678,6 +1796,7 @@ module honeyguide_rch_tb;
+@@ -1678,6 +1793,7 @@ module honeyguide_rch_tb;
  
      for (int attempt = 0; attempt < 5; attempt++) begin
        logic [31:0] value;
@@ -332,7 +329,7 @@ index c256adf..709fd7d 100644
        value = 32'h0000_0001 << attempt;
        if (attempt == 4) value = 32'h0000_0016;
        fork
-@@ -1694,19 +1813,26 @@ module honeyguide_rch_tb;
+@@ -1694,19 +1810,26 @@ module honeyguide_rch_tb;
        repeat (3) @(negedge hclk);
        if (hreadyout !== 1'b1) fail("hreadyout low while hresetn is asserted");
  
@@ -362,7 +359,7 @@ index c256adf..709fd7d 100644
      for (int n = 0; n < 8; n++) ahb_set(0, n, 1'b1, REG_IRQ_ENABLE, 32'(n));
      fork
        ahb_execute(0, 8);
-@@ -1721,14 +1847,38 @@ module honeyguide_rch_tb;
+@@ -1721,14 +1844,38 @@ module honeyguide_rch_tb;
      ahb_set(0, 0, 1'b0, REG_STATUS, '0);
      ahb_set(0, 1, 1'b1, REG_IRQ_ENABLE, 32'h0000_001B);
      ahb_execute(0, 2, 1'b1);
