@@ -343,18 +343,42 @@ had not yet fallen and the write was still pending (not traced).
 ``make eco-bench-base-bad`` runs the patched reset_ahb on release 1.0's RTL
 with the monitor. It must fail with the I-1 messages of both polls, the
 ERROR expected of the new write after the short pulse and the monitor's
-message. The run gave 24 bench errors and 4 monitor errors, among them::
+message. At commit 134d020 the run gave 28 bench errors and 4 monitor errors,
+among them::
 
    STATUS read in hclk cycle 1 after hresetn (clk_dsp idle) shows dsp_reset 0
    bridge access monitor: clk_dsp performed a write of 0048 with a5c30000 that the host did not issue
    bridged write in the first cycle after a short hresetn (attempt 0) ended with OKAY, ERROR expected
    short hresetn attempt 0: register 0048 reads 3c5a0000 after the write that ended with ERROR, 00002200 expected
+   short hresetn attempt 0: register 0040 reads 00001100, the write a5c30000 in flight expected
    STATUS read in hclk cycle 1 after hresetn shows dsp_reset 0 while rst_dsp_n is asserted
 
 The monitor's line is the fault of I-2 itself: release 1.0 loaded the new
 write's address into the held registers while the ``clk_dsp`` side was
 taking the old request, which then wrote the old data to the new address.
-It did so in all four attempts.
+It did so in all four attempts, and the write in flight was lost each time.
+
+The figures of the patched copy at commit 134d020 (``signoff run
+signoff/honeyguide_rch_eco.toml --only lock,design,bench,coverage,mutants
+-j 6 --out build/signoff/eco_function``, 229 s for the mutants check) are
+those of release 1.0:
+
+=====================  ==================  ===================
+Check                  Bar                 Release 1.1 copy
+=====================  ==================  ===================
+Bench                  all runs pass       17 of 17 items
+Lines                  90%                 99.83% (1205/1207)
+Branches               90%                 99.84% (634/635)
+Mutants, all modules   26 of 30            27 of 30
+Mutants, control       14 of 20            20 of 20
+=====================  ==================  ===================
+
+The uncovered branch is the ``WAKING`` stop of the sequencer (Coverage). The
+three survivors are those of release 1.0, with the reasons given in Status.
+Three mutants fell in the changed files and were caught: the ``dsp_reset``
+bit of ``STATUS`` and the trust condition of ``u_bridge.trusted_q`` by
+reset_ahb, and the settling count by reset_dsp. ``make eco-monitor`` passed
+all twelve runs at the same commit, with 565 to 2,201 accesses checked a run.
 
 Interpretations
 ---------------
