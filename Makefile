@@ -408,20 +408,137 @@ eco-bench-base-bad: eco-source
 	  --says 'bridge access monitor: clk_dsp performed a write of [0-9a-f]+ with a5c30000 that the host did not issue'
 	@echo "eco-bench-base-bad: the patched bench failed release 1.0 on I-1 and I-2, as it must"
 
-# sign-off: the flow to the GDS from whatever is missing, the sign-off command, then the project's
-# own checks on the routed design; every part runs even if one before it fails
+# Release 1.1, a functional ECO on release 1.0's routed database. The patch goes onto a copy of rtl/
+# and tb/ (build/eco/src), which is synthesised with the flow's own settings. scripts/eco_cones.py
+# compares the two synthesised netlists register pin by register pin and lists the changed pins'
+# new fan-in cones. flow/eco_place.tcl puts them into release 1.0's 6_final.odb, removes the released
+# logic that then drives nothing, legalises the new cells with every other cell locked and repairs
+# the touched nets alone. flow/eco_route.tcl routes them, and the final report and GDS run in the eco
+# variant with the ECO's own pin metal step (flow/eco_pin_metal.tcl), since release 1.0's hook would
+# draw a second segment over every port of an already finished database.
+ECO_SYNTH = build/eco/synth
+ECO_SYNTH_RESULTS = $(ECO_SYNTH)/results/sky130hd/honeyguide_rch/base
+ECO_WORK = build/eco/flow
+ECO_RESULTS = $(ECO_WORK)/results/sky130hd/honeyguide_rch/eco
+ECO_REPORTS = $(ECO_WORK)/reports/sky130hd/honeyguide_rch/eco
+ECO_LOGS = $(ECO_WORK)/logs/sky130hd/honeyguide_rch/eco
+ECO_BASE_ODB ?= $(RESULTS)/6_final.odb
+ECO_BASE_SDC ?= $(RESULTS)/6_final.sdc
+ECO_BASE_SYNTH ?= $(RESULTS)/1_2_yosys.v
+# placement estimates only see the new nets' wires roughly, so hold on the new paths gets a wider margin
+ECO_HOLD_MARGIN = 0.1
+# run 8's first ECO trial stopped on DRT-1231 a minute into detailed routing, at a flop's reset pin
+# whose net and neighbours were unchanged; the next attempt, with that net stripped as well, routed
+ECO_ROUTE_ATTEMPTS = 4
+ECO_ANTENNA_ROUNDS = 3
+ECO_STRIP_FILE = $(ECO_REPORTS)/eco_strip_pins.txt
+ECO_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(ECO_WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=eco
+ECO_STAGE = $(ECO_RUN) ECO_ODB=$(abspath $(ECO_BASE_ODB)) ECO_SDC=$(abspath $(ECO_BASE_SDC)) \
+	ECO_CHANGES=$(abspath $(ECO_REPORTS)/eco_changes.json) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_STRIP_FILE=$(abspath $(ECO_STRIP_FILE))
+
+.PHONY: eco-synth eco-cones eco eco-check-bad
+eco-synth: eco-source
+	rm -rf $(ECO_SYNTH)
+	$(MAKE) --no-print-directory synth WORK_HOME=$(ECO_SYNTH) VERILOG_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')"
+	test -s $(ECO_SYNTH_RESULTS)/1_2_yosys.v
+
+eco-cones: eco-synth
+	mkdir -p $(ECO_REPORTS)
+	$(PYTHON) scripts/eco_cones.py --old $(ECO_BASE_SYNTH) --new $(ECO_SYNTH_RESULTS)/1_2_yosys.v \
+	  --liberty $(SLOW_LIB) $(SRAM_LIB) --changed-rtl $$(sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_PATCH)) \
+	  --work $(ECO_REPORTS)/cones --out $(ECO_REPORTS)/eco_changes.json
+
+eco: eco-cones | $(ECO_BASE_ODB)
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	rm -f $(ECO_REPORTS)/eco_*.txt $(ECO_REPORTS)/eco_*.rpt $(ECO_REPORTS)/eco_*.log
+	$(PYTHON) scripts/macro_views.py $(ECO_WORK)/views
+	@start=$$(date +%s); \
+	$(ECO_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco_place.tcl RUN_LOG_NAME_STEM=eco_place || exit 1; \
+	test -s $(ECO_RESULTS)/eco_2_place.odb || exit 1; \
+	routed=0; \
+	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	  if $(ECO_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$attempt; then routed=1; break; fi; \
+	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/eco_route_$$attempt.log \
+	    > $(ECO_REPORTS)/eco_new_pins.txt; \
+	  test -s $(ECO_REPORTS)/eco_new_pins.txt || { echo "eco: routing attempt $$attempt failed, not on DRT-1231"; exit 1; }; \
+	  cat $(ECO_REPORTS)/eco_new_pins.txt >> $(ECO_STRIP_FILE); \
+	  echo "eco: routing attempt $$attempt stopped on pins without access point:"; cat $(ECO_REPORTS)/eco_new_pins.txt; \
+	done; \
+	test $$routed -eq 1 || { echo "eco: not routed after $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; }; \
+	$(ECO_RUN) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/eco_pin_metal.tcl do-6_report do-gds || exit 1; \
+	echo "eco: $$(( $$(date +%s) - start )) s at $(NUM_CORES) threads" >> $(ECO_REPORTS)/eco_summary.txt
+	test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.gds
+	cat $(ECO_REPORTS)/eco_summary.txt
+
+# the ECO's routing check on its result with one trunk net's wire removed: it must fail on that net
+eco-check-bad: | $(ECO_RESULTS)/6_final.odb
+	if ECO_CHECK_ODB=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/eco_check_bad.tcl > $(ECO_REPORTS)/eco_check_bad.log 2>&1; then \
+	  cat $(ECO_REPORTS)/eco_check_bad.log; echo "eco-check-bad: the check passed a trunk net without wire"; exit 1; \
+	fi
+	grep "eco check bad: wire of" $(ECO_REPORTS)/eco_check_bad.log
+	grep "FLW-7301" $(ECO_REPORTS)/eco_check_bad.log
+	@echo "eco-check-bad: the check failed the trunk net without wire, as it must"
+
+# sign-off: the flow to the GDS from whatever is missing, then release 1.0's sign-off and own checks
+# beside the ECO of release 1.1 and its own sign-off and checks on the ECO database. Every part runs
+# even if one before it fails. The two halves share the machine: the ECO needs only 6_final.odb.
 SIGNOFF_ARGS ?=
-.PHONY: signoff
+SIGNOFF_ECO_ARGS ?=
+.PHONY: signoff signoff-base signoff-eco eco-checks eco-final-netlist eco-picture
 signoff:
 	$(MAKE) --no-print-directory flow
+	mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base > build/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	wait $$base || status=1; \
+	echo "signoff-base log:"; cat build/signoff-base.log; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a part failed, see above"; fi; \
+	exit $$status
+
+signoff-base: | $(RESULTS)/6_final.odb
 	status=0; \
 	signoff run signoff/honeyguide_rch.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory trunk-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: a part failed, see above"; fi; \
+	if [ $$status -ne 0 ]; then echo "make signoff-base: a part failed, see above"; fi; \
 	exit $$status
+
+signoff-eco: | $(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory eco
+	status=0; \
+	signoff run signoff/honeyguide_rch_eco.toml -j 8 $(SIGNOFF_ECO_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff-eco: a part failed, see above"; fi; \
+	exit $$status
+
+# the project's own checks on the ECO database: scan shift and the four-state check on its netlist
+# (the chains are release 1.0's, since the ECO changes no scan connection), the trunk report on its
+# SPEF, the floorplan check, and the ECO's routing check on a bad copy
+ECO_NETLIST = $(ECO_WORK)/final.v
+eco-final-netlist: | $(ECO_RESULTS)/6_final.odb
+	FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_VERILOG=$(ECO_NETLIST) $(OPENROAD) scripts/write_final.tcl
+
+eco-checks: eco-final-netlist
+	status=0; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_NETLIST) GATESIM=$(ECO_WORK)/gatesim || status=1; \
+	$(MAKE) --no-print-directory xcheck NETLIST=$(ECO_NETLIST) GATESIM=$(ECO_WORK)/gatesim || status=1; \
+	$(MAKE) --no-print-directory trunk-report WORK_HOME=$(ECO_WORK) VIEWS=$(VIEWS) TRUNK_ODB=$(ECO_RESULTS)/6_final.odb \
+	  SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	openroad -python -exit scripts/check_floorplan.py $(ECO_RESULTS)/6_final.odb $(ECO_SYNTH_RESULTS)/1_synth.odb \
+	  flow/config.mk || status=1; \
+	$(MAKE) --no-print-directory eco-check-bad || status=1; \
+	if [ $$status -ne 0 ]; then echo "make eco-checks: a part failed, see above"; fi; \
+	exit $$status
+
+# the ECO database with the added cells highlighted: the whole block and the region around them
+eco-picture: | $(ECO_RESULTS)/6_final.odb
+	IMAGE_ODB=$(ECO_RESULTS)/6_final.odb IMAGE_CELLS=$(ECO_REPORTS)/eco_added_cells.txt IMAGE_PREFIX=$(ECO_WORK)/eco \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -gui scripts/eco_picture.tcl
 
 # hand-off views
 FINAL_ODB ?= $(RESULTS)/6_final.odb

@@ -92,7 +92,7 @@ below the pin's centre line. Such a pad would overlap its pin by only
 ``addr1[5]``, from the obstruction strip that the pre-route hook ends at
 y = 465.81 um. The routed database and the GDS hold no such pads. In both,
 the four via3 sit on the pin centre lines, as at the other 623 connected
-turned pins of the nine SRAMs, and the met4 gaps measured in the GDS in a
+turned pins of the eight SRAMs, and the met4 gaps measured in the GDS in a
 window around the pins are 0.325 um from a pad to the next pin and 0.350 um
 between pads, against the 0.30 um rule. The markers therefore describe a
 routing state that was not written out. Why the router's final marker list

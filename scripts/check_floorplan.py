@@ -227,13 +227,16 @@ for bterm in placed.getBTerms():
 for net in placed.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
         continue
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(net.getWire())
-    shape = odb.dbShape()
-    while shapes.next(shape):
-        layer = shape.getTechLayer()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    layers = set()
+    while decoder.next() != odb.dbWireDecoder.END_DECODE:
+        layer = decoder.getLayer()
         if layer is not None and layer.getType() == "ROUTING":
-            check(layer.getName() in SIGNAL_LAYERS, f"net {net.getName()} has wire on {layer.getName()}")
+            layers.add(layer.getName())
+    # li1 is the cells' local interconnect, which the router uses only to reach pins
+    for layer in sorted(layers - set(SIGNAL_LAYERS) - {"li1"}):
+        check(False, f"net {net.getName()} has wire on {layer}")
 
 # scan
 flops = {"scan": 0, "plain": []}

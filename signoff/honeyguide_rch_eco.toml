@@ -8,7 +8,38 @@ synth = "build/eco/synth/results/sky130hd/honeyguide_rch/base/1_2_yosys.v"
 odb = "build/eco/flow/results/sky130hd/honeyguide_rch/eco/6_final.odb"
 gds = "build/eco/flow/results/sky130hd/honeyguide_rch/eco/6_final.gds"
 
-# layout side of the ECO and its [frozen] table: to be added with the layout
+# Release 1.0's routed database is the start. The ECO keeps every pin, the pin order, the outline and
+# the place of every released cell; it removes the released cells listed below, which make eco writes
+# to eco_removed_cells.txt, as it does on each run of the same patch.
+[frozen]
+start = "build/flow/results/sky130hd/honeyguide_rch/base/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = [
+  "_0732_", "_0733_", "_0734_", "_0741_", "_0742_", "_0758_",
+  "_0759_", "_0760_", "_0761_", "_0762_", "_0763_", "_0764_",
+  "_0765_", "_0768_", "_0769_", "_0770_", "_0771_", "_0772_",
+  "_0773_", "_0774_", "_1372_", "_1387_", "_1388_", "_1389_",
+  "_1390_", "_1391_", "_1392_", "_1393_", "_1394_", "_1395_",
+  "_1396_", "_1397_", "_1398_", "_1399_", "_1404_", "max_cap18858",
+  "max_cap18871", "place11432", "place11433", "place11891", "place13119", "place13130",
+  "place16471", "wire18402", "wire18857",
+]
+reason = "the released logic of the changed register pins' fan-in cones and its buffers, which drive nothing once the new cones are in"
+
+# the ECO's own targets: at most 300 cells added, removed or resized, no released cell moved, and at
+# most 1,400 nets rerouted (2% of the nets)
+[[goal]]
+figure = "eco_cell_changes"
+value = "cells_added + cells_removed + cells_resized"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1400
 
 # the flow's run-time copy of the LEF, with antenna gate areas on the inputs
 [[macro]]
