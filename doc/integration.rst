@@ -248,7 +248,10 @@ After power-up:
 3. Poll ``STATUS`` until ``dsp_reset`` reads 0 (nine ``clk_dsp`` cycles
    after the synchroniser releases, about eight ``hclk`` cycles after
    ``rst_dsp_n`` rises at the nominal clocks). Until then every access other than ``ID``
-   and ``STATUS`` ends with ERROR.
+   and ``STATUS`` ends with ERROR. From release 1.1 the same holds after
+   ``hresetn`` alone: ``dsp_reset`` reads 1 for at least the first five
+   ``hclk`` cycles after it rises, and a bridged access meanwhile ends with
+   ERROR, where release 1.0 held it in wait states.
 4. Write the coefficients, thresholds, notches and channel map while the
    block is stopped, then set ``CTRL.run``.
 

@@ -48,7 +48,7 @@ save_image -area $area -width 2400 $::env(IMAGE_PREFIX)_routed.png
 set margin [expr {40 * $dbu}]
 set zoom [list [expr {double(max(0, $x1 - $margin)) / $dbu}] [expr {double(max(0, $y1 - $margin)) / $dbu}] \
   [expr {double(min([$die xMax], $x2 + $margin)) / $dbu}] [expr {double(min([$die yMax], $y2 + $margin)) / $dbu}]]
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Layers/met5" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
 save_image -area $zoom -width 1600 $::env(IMAGE_PREFIX)_cells.png
 exit
