@@ -197,9 +197,9 @@ signoff-early: | $(RESULTS)/3_3_place_gp.odb
 check-floorplan: | $(RESULTS)/3_3_place_gp.odb
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb $(RESULTS)/1_synth.odb flow/config.mk
 
-# D0 moved 30 um east narrows its channels, a die 2.76 um wider is not the fixed outline, and the north
-# row one 6.9 um step further north puts its pins 0.04 um from met3 tracks: the check must fail on
-# each, and say why
+# D0 moved 30 um east narrows its channels, a die 2.76 um wider is not the fixed outline, the north
+# row one 6.9 um step further north puts its pins 0.04 um from met3 tracks, and a signal wire on met5
+# breaks the layer rule: the check must fail on each, and say why
 check-floorplan-bad: | $(RESULTS)/3_3_place_gp.odb
 	BAD_SHIFT=30 BAD_IN=$(RESULTS)/3_3_place_gp.odb BAD_OUT=$(WORK_HOME)/bad_floorplan.odb $(OPENROAD) scripts/bad_floorplan.tcl
 	if openroad -python -exit scripts/check_floorplan.py $(WORK_HOME)/bad_floorplan.odb \
@@ -219,7 +219,13 @@ check-floorplan-bad: | $(RESULTS)/3_3_place_gp.odb
 	  cat $(WORK_HOME)/bad_pin_tracks.log; echo "check-floorplan-bad: the check passed pins near met3 tracks"; exit 1; \
 	fi
 	grep "FAIL: D0 pin centre lines stand" $(WORK_HOME)/bad_pin_tracks.log
-	@echo "check-floorplan-bad: the check failed the moved macro, the wider die and the pins near met3 tracks, as it must"
+	BAD_SHIFT=0 BAD_MET5_WIRE=1 BAD_IN=$(RESULTS)/3_3_place_gp.odb BAD_OUT=$(WORK_HOME)/bad_met5_wire.odb $(OPENROAD) scripts/bad_floorplan.tcl
+	if openroad -python -exit scripts/check_floorplan.py $(WORK_HOME)/bad_met5_wire.odb \
+	    $(RESULTS)/1_synth.odb flow/config.mk > $(WORK_HOME)/bad_met5_wire.log 2>&1; then \
+	  cat $(WORK_HOME)/bad_met5_wire.log; echo "check-floorplan-bad: the check passed a signal wire on met5"; exit 1; \
+	fi
+	grep "FAIL: net hsel has wire on met5" $(WORK_HOME)/bad_met5_wire.log
+	@echo "check-floorplan-bad: the check failed the moved macro, the wider die, the pins near met3 tracks and the met5 signal wire, as it must"
 
 # the flow checks on bad input: an SDC query that matches nothing, and D0 moved onto D1 off the grid
 ci-checks-bad: | $(RESULTS)/3_3_place_gp.odb

@@ -20,6 +20,19 @@ if {[info exists ::env(BAD_ROW_STEP)]} {
     }
   }
 }
+# with BAD_MET5_WIRE, the hsel net also gets a wire segment on met5, which carries power only
+if {[info exists ::env(BAD_MET5_WIRE)]} {
+  set block [ord::get_db_block]
+  set net [$block findNet hsel]
+  set met5 [[ord::get_db_tech] findLayer met5]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::new_dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath $met5 ROUTED
+  $encoder addPoint 100000 100000
+  $encoder addPoint 110000 100000
+  $encoder end
+}
 set shift [expr {round($::env(BAD_SHIFT) * [[ord::get_db_block] getDbUnitsPerMicron])}]
 set moved 0
 foreach inst [[ord::get_db_block] getInsts] {
