@@ -19,6 +19,12 @@ the macro views (``make views``). A database inside the results folder is
 taken only if the flow's earlier stages are there too, because the
 Makefile would otherwise run the flow to remake them.
 
+Release 1.1's views come from the ECO database, with their own folder:
+``make handoff FINAL_ODB=build/eco/flow/results/sky130hd/honeyguide_rch/eco/6_final.odb
+FINAL_GDS=build/eco/flow/results/sky130hd/honeyguide_rch/eco/6_final.gds
+HANDOFF=build/eco/flow/views_out``. The macro views and the constraints are
+release 1.0's, which the ECO does not change.
+
 Views
 -----
 

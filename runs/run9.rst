@@ -67,6 +67,16 @@ enable setup slack at the gates          8.189 ns          8.189 ns          0
 The sign-off's equivalence, frozen (pins, pin order, outline; placement
 failed only on the 45 removed cells, which the configuration now lists),
 electrical, slack (48 of 48), clocks, routing and antenna checks passed.
+The whole sign-off of the ECO configuration then passed 29 checks,
+gate-level simulation of the patched bench on both netlists (24 of 24),
+RTL comparison, LVS (10 of 10) and DRC among them, and failed the record
+check alone, since ``runs/signoff.csv`` had no row for the configuration
+yet::
+
+   SIGNOFF FAIL honeyguide_rch_eco (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
+
+The lock check was not applicable there because the trial's folder had no
+locked limits beside it.
 Scan shift (8 chains, 9,119 flops), the four-state reset check, the trunk
 report at three corners and the floorplan check passed on the ECO
 database, and the ECO routing check failed its bad copy as it must. The

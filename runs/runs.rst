@@ -47,8 +47,16 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
                    sign-off (PASS)    at GRT;                                                               a 50% margin: 0 pins over
                                       sign-off                                                              (worst 0.462 ns); release
                                       +2.089)                                                               1.0 database
+9      6d385d2     ECO to GDS on      0 (+2.089   0         met     0         0         66 added, 45        trunk rerouted in each
+       (ECO        run 8's            sign-off)                                         removed, 1          ECO (trial 1 left it
+       trials)     database, two                                                        resized; 183        open); trial 2 passes
+                   trials                                                               nets rerouted       all but the record
+10     b9ddad4     GDS and ECO,       0 (+2.089   0         met     0         0         1.0 rebuilt bit     release 1.1 database
+                   whole sign-off     sign-off,                                         for bit; ECO as
+                   of both (PASS)     both)                                             run 9
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run8.rst``. The sign-off figures of run 8
-are recorded in ``signoff.csv``.
+itself is in brackets. Records: ``run0.rst`` to ``run10.rst``. The sign-off figures of run 10,
+for release 1.0 (the same as run 8's) and for the ECO of release 1.1, are
+recorded in ``signoff.csv``.

@@ -11,26 +11,56 @@ history. The block is one flat level in sky130hd, timed at the slow corner
 (ss, 1.60 V, 100 C), with eight 256x32 SRAMs and a regionally gated
 `clk_dsp`.
 
-![routed layout](runs/images/run8_routed.png)
+![routed layout](runs/images/run10_eco_routed.png)
 
-The picture is the routed database of run 8 (run records, `runs/`), the
-database of release 1.0 (`doc/release.rst`): the
-delay-line and FFT macros in the north row, the coefficient, reorder and
-history macros in the south row, and the logic band between them.
+The picture is the routed database of release 1.1 (`doc/release.rst`), the
+ECO database of run 10 (run records, `runs/`), with the cells that the ECO
+added highlighted: the delay-line and FFT macros in the north row, the
+coefficient, reorder and history macros in the south row, and the logic
+band between them.
 
 ## Targets and results
 
-The figures come from run 8, one `make signoff SIGNOFF_ARGS=--record` from
-a clean clone of commit 5aa1d81 with an empty home and build folder, unless
-a row names another source. Its sign-off printed
+Release 1.1 is release 1.0 with the interface findings I-1 and I-2 fixed,
+made as a functional ECO on release 1.0's routed database
+(`doc/eco.rst`). Both come from run 10, one
+`make signoff SIGNOFF_ARGS=--record SIGNOFF_ECO_ARGS=--record` from a clean
+clone of commit b9ddad4 with an empty home and build folder. It rebuilt
+release 1.0's database bit for bit (the SHA-256 of its manifest) and printed
 
     SIGNOFF PASS honeyguide_rch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS honeyguide_rch_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-so the block is signed off at commit 5aa1d81, and `signoff/pending` is
-empty. The project's own checks in the same run (trunk report, scan shift,
-four-state reset check, floorplan check) passed. `runs/signoff.csv` holds
-run 8's figures. `make handoff` and `signoff run --release` then ran on the
-same build (`doc/release.rst`).
+The project's own checks (trunk report, scan shift, four-state reset check,
+floorplan check) passed on both databases, and `signoff/pending` is empty.
+`make handoff` and `signoff run signoff/honeyguide_rch_eco.toml --release`
+then ran on the same build (`doc/release.rst`).
+
+### Release 1.1
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| I-1, I-2 fixed | a test each, failing on release 1.0 | patched reset_ahb passes; on release 1.0's RTL it fails on both (`make eco-bench-base-bad`) | run 10 sign-off, CI |
+| Bench runs, RTL and gate level | all pass | 12 of 12 on the patched RTL; 24 of 24 on the resynthesised and ECO netlists from four starts | run 10 ECO sign-off |
+| Mutants, coverage | 85% and 70% control; 90% lines and branches | 27 of 30, 20 of 20; 99.8% and 99.8% | run 10 ECO sign-off |
+| Equivalence | ECO database against the resynthesised netlist | 9,122 register next states, 70 outputs, 456 macro inputs proved | run 10 ECO sign-off |
+| Cells added, removed, resized | at most 300 | 66, 45, 1 (112) | run 10 ECO sign-off, frozen |
+| Released cells moved; pins, pin order, outline | none; unchanged | 0; unchanged | run 10 ECO sign-off, frozen |
+| Nets rerouted | at most 1,400 | 183 | run 10 ECO sign-off, frozen |
+| Setup and hold, every mode and corner | no negative slack | met (48 of 48); worst setup +2.089 ns, worst hold +0.052 ns | run 10 ECO sign-off |
+| Clock targets | every one met | insertion 3.305 ns (typical 1.956, fast 1.401), skew 0.424 ns, gate pins within 0.001 ns, 91.8% behind a gate, 4 gates with 0 cells from their enable flops and 8.189 ns of setup | run 10, `make eco-checks` |
+| Port-register skew, clock slew at typical | sign-off clocks check | passed: `clk_dsp` 0.189 ns (0.5), worst clock pin 143.7 ps (150) | run 10 ECO sign-off |
+| Routing, DRC, LVS, antennas | clean | 0 router markers, 0 DRC markers (236 rules, density not checked), LVS 10 of 10, 0 antenna nets | run 10 ECO sign-off |
+| Slew and load | at most 0.75 ns, each pin's limit | 0 pins over; worst 0.462 ns | run 10 ECO sign-off |
+| IR drop, power | 3% per rail; reported | 0.014% on each rail; 123.8 mW at the typical corner | run 10 ECO sign-off, workload |
+| Scan chains, control outputs after reset | 8 shift; never X | 8 chains, 9,119 flops shift; none X or Z | run 10, `make eco-checks` |
+| Hand-off views | checked | `handoff-check`, `check-liberty` and `check-lef-gds` passed | run 10, `make handoff` |
+
+### Release 1.0
+
+The figures below are run 8's, the sign-off of release 1.0 at commit
+5aa1d81, unless a row names another source. Run 10 gave the same recorded
+figures on its rebuilt database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -74,11 +104,17 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, then `signoff run --only lock,design,bench,coverage,mutants` and `make prove-mutants` in the background beside `make ci-flow`; the log of the first half is printed at the end |
+| `make ci` | the test command: model self-test, then `signoff run --only lock,design,bench,coverage,mutants`, the release 1.1 configuration's lock, design and bench checks (`make function-eco`), `make prove-mutants`, the blanker latency checks and the release 1.1 bench checks in the background beside `make ci-flow`; the log of the first half is printed at the end |
 | `make ci-flow` | synthesis to global placement, the flow checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and their bad-input copies, the floorplan check and its bad-input copy, the `scan_en` shift check and its bad-input copy, `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow`; `global-route` adds rounds of a second session (`flow/grt_repair.tcl`) that repair slews at a 50% margin with the antenna diodes in place, until no estimated slew is above 80% of its limit (at most three) |
 | `make flow` | every missing stage up to the GDS |
-| `make signoff` | `make flow`, then the whole `signoff run`, `scan-shift`, `xcheck`, `trunk-report` and `check-floorplan` on the routed design; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | `make flow`, then release 1.0's whole `signoff run`, `scan-shift`, `xcheck`, `trunk-report` and `check-floorplan` beside `make eco`, the whole `signoff run` of `signoff/honeyguide_rch_eco.toml` and `make eco-checks`; `SIGNOFF_ARGS=--record` and `SIGNOFF_ECO_ARGS=--record` renew `runs/signoff.csv` |
+| `make eco-source`, `eco-synth` | `rtl/` and `tb/` copied to `build/eco/src` with `eco/honeyguide_rch_1_1.patch` applied; the copy synthesised with the flow's own settings |
+| `make eco` | release 1.1's functional ECO on release 1.0's `6_final.odb` (`doc/eco.rst`): changed cones (`scripts/eco_cones.py`), edit, placement and repair (`flow/eco_place.tcl`), routing (`flow/eco_route.tcl`), final report and GDS in `build/eco/flow` |
+| `make eco-checks` | scan shift, four-state reset check, trunk report and floorplan check on the ECO database, and `eco-check-bad` (the ECO routing check on a copy without a trunk wire, which must fail) |
+| `make eco-monitor`, `eco-bench-base-bad` | the patched bench with the bound bridge access monitor and the latency checker in every run; the patched bench on release 1.0's RTL, which must fail on I-1 and I-2 |
+| `make blank-latency`, `blank-latency-bad` | the bound check that the port register to the blanking multiplexer takes at most six cycles, in every run; the same on a blanker with one more stage, which must fail |
+| `make eco-picture` | the ECO database with the added cells highlighted |
 | `make scan-shift`, `xcheck` | the scan shift simulation of every chain and the four-state reset check on the final netlist (Icarus), with `scan-shift-bad`, `xcheck-bad` and `xcheck-gate-bad` |
 | `make prove-mutants` | `make prove-framer-busy`, then the F0 read-enable mutant proved equal to the RTL and two real changes proved different (Yosys, ABC) |
 | `make scan-enable-check` | `scan_en` in the shift mode on a placed database (`SCAN_ENABLE_ODB`, default `3_3_place_gp.odb`): setup and hold into every sink and the slews of its tree at the slow and fast corners; `scan-enable-check-bad` must fail |
@@ -106,8 +142,39 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `doc/` | specification, interface, design review, verification plan, clock distribution, hand-off views, integration notes, release notes |
 | `runs/` | run table and run records |
 | `release/1.0/` | the release's smaller hand-off views and reports as `make handoff` wrote them from run 8 (generated; `doc/release.rst`) |
+| `release/1.1/` | the same for release 1.1, from the ECO database of run 10 (generated; `doc/release.rst`) |
+| `eco/` | the patch of release 1.1 and its design description |
 
 ## Open items and known weaknesses
+
+Release 1.1:
+
+- The limit that the port register to the blanking multiplexer takes at
+  most six cycles, and the check that every `clk_dsp` access equals a host
+  transfer, are modules bound into the design and run by `make
+  blank-latency` and `make eco-monitor` (in CI), not by the sign-off's
+  bench, which may reach nothing inside the design and also runs on flat
+  netlists.
+- The short `hresetn` case of I-2 is tried at one pulse position (2 ns,
+  starting 1 ns after the `clk_dsp` edge that first samples the request),
+  in four attempts of the reset_ahb run.
+- The ECO repairs its touched nets on placement estimates, with the rest of
+  the design held. Hold on the new paths is repaired to a 0.1 ns margin;
+  the extracted figures come only from the sign-off.
+- Every ECO routing attempt so far first stopped on DRT-1231 at
+  `u_detector/flags[54]`'s reset pin, whose net the ECO does not touch, and
+  routed once that net was stripped too. The cause was not traced.
+- The router left the three `clk_dsp` trunk nets open after patching them
+  beside the changed cells, without a report (run 9), so the ECO reroutes
+  them whole. Why the patch opened them was not traced.
+- `scripts/eco_cones.py` handles changed register pins only. A changed
+  input of a kept module or an output port, a new or removed register, a
+  register of another cell type or a constant in a new cone stops it with a
+  message.
+- The documents describe release 1.1's behaviour, while `rtl/` and `tb/`
+  hold release 1.0's; the differences are listed in the interface document.
+
+Release 1.0:
 
 - Run 6 had an `hclk` leaf buffer of the tree builder 309 um from its 13
   sinks (156 ps at the typical corner). Run 7's and run 8's trees have none,
@@ -127,11 +194,13 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 - The north SRAM row stands where its long-edge pins lie at least 0.1 um
   from a met3 track. The rule rests on three observed distances (0.16 and
   0.14 um clean, 0.04 um with 274 markers), not on a traced mechanism.
-- CI time depends on the machine. `.ci/run` took 12.0 minutes (722 s) and
-  passed on a clean clone of commit 1954fec with an empty home folder,
-  within the aim of 20 minutes. CI's own run at
-  the landing before took 28.5 minutes (1,709 s), and `make ci` took 30.5
-  minutes at commit 95f3091, so the aim is not met on every machine.
+- CI time depends on the machine. With release 1.1's checks added,
+  `.ci/run` took 14.8 minutes (890 s) and passed on a clean clone of commit
+  6d385d2 with an empty home folder, while a sign-off run of six jobs shared
+  the machine, within the aim of 20 minutes. Before them it took 12.0
+  minutes at commit 1954fec, CI's own run at an earlier landing took 28.5
+  minutes (1,709 s), and `make ci` took 30.5 minutes at commit 95f3091, so
+  the aim is not met on every machine.
 - The synthesized netlist has 63,200 cells against the planned 39,000. The
   26 pipelined multipliers, the FFT's flip-flop delays and the compressor are
   larger than the plan's estimates (run record 0).
