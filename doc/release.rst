@@ -1,5 +1,94 @@
-Honeyguide-RCH release 1.0
-==========================
+Honeyguide-RCH releases
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the interface findings I-1 and I-2 fixed
+(Honeyguide-RCH design review, Interface reading), made as a functional ECO
+on release 1.0's routed database (Honeyguide-RCH release 1.1 engineering
+change). It is the ECO database of run 10 (runs, Run 10), built by one
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_ECO_ARGS=--record`` from a clean
+clone of commit b9ddad4 with an empty home folder and an empty build folder, on
+eight threads. The same run rebuilt release 1.0's database and signed it off
+again.
+
+What changed
+~~~~~~~~~~~~
+
+After ``hresetn`` the bridge now counts the ``clk_dsp`` side as in reset
+until it has read the ``clk_dsp`` idle level high in three successive
+``hclk`` cycles, and ``STATUS.dsp_reset`` shows that, so a poll in the first
+cycles after ``hresetn`` no longer reads 0 while ``clk_dsp`` may be in reset
+(I-1). A bridged transfer taken while ``STATUS.dsp_reset`` reads 1 ends at
+once with ERROR and loads none of the slave's held registers, so an
+``hresetn`` pulse shorter than one ``hclk`` cycle can no longer replace the
+address or data of a request that the ``clk_dsp`` side is still taking
+(I-2). In release 1.0 the first access after ``hresetn`` was held in wait
+states instead. Software that starts bridged accesses after ``hresetn``
+must now poll ``STATUS`` until ``dsp_reset`` reads 0, as it already must
+after ``rst_dsp_n`` (Honeyguide-RCH integration notes, Resets).
+
+The ECO added 66 cells, removed 45 and resized one, moved no released
+cell, and rerouted 183 nets, the three ``clk_dsp`` trunk nets among them.
+Pins, pin order and outline are unchanged. The ECO database has SHA-256
+``4cb6a2af3deb7693db58d52010e153a4ac4d0bfe88179c066cc028caf9d9a0cb`` and
+its GDS ``2f5bd636d2057973d10b78c4bf87cfff27ef6136ac42e52cb4e10cc121d7c1d5``.
+
+Verdicts
+~~~~~~~~
+
+=========================================================================  =======  ================================================================
+Command                                                                    Time     Verdict
+=========================================================================  =======  ================================================================
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_ECO_ARGS=--record``           140 min  ``SIGNOFF PASS honeyguide_rch: 29 passed; not applicable:
+                                                                                    frozen, rebuilt, levels, faults, record`` and
+                                                                                    ``SIGNOFF PASS honeyguide_rch_eco: 30 passed; not applicable:
+                                                                                    rebuilt, levels, faults, record``; the own checks passed on
+                                                                                    both databases
+``make handoff`` on the ECO database, four threads                         10 min   ``handoff-check``, ``check-liberty`` and ``check-lef-gds``
+                                                                                    passed
+``signoff run signoff/honeyguide_rch_eco.toml --release``, six threads     25 min   ``SIGNOFF PASS honeyguide_rch_eco: 31 passed; not applicable:
+                                                                                    rebuilt, levels, faults``; its record check found the 17
+                                                                                    recorded figures of the ECO within 2%
+=========================================================================  =======  ================================================================
+
+Release 1.0's database of the same run has the SHA-256 of its manifest.
+Its GDS differs from release 1.0's only in the dates of the header records
+of the library and its structures (runs, Run 10).
+
+What the node top takes again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views are committed in ``release/1.1`` as for release 1.0, from
+``make handoff`` on the ECO database, and each equals the SHA-256 that its
+``MANIFEST`` gives. Against release 1.0's manifest, the LEF and the LEF
+against GDS report are unchanged, so the node top's floorplan and pin
+access stand. The GDS, both netlists, the three SPEF files, the three
+Liberty models, both SDC files (whose port budgets count from a reference register's clock pin, another one now that the trunk was rerouted), the trunk
+report and the Liberty check report are new, and the node top takes them
+again. The node's software must poll ``STATUS`` after ``hresetn`` before a
+bridged access, as described above.
+
+Open items
+~~~~~~~~~~
+
+No item is open in either sign-off. Release 1.0's weaknesses stand, and
+the ECO adds these, each described in the README and in runs, Run 9 and
+Run 10:
+
+- The blanker latency limit and the check of every ``clk_dsp`` access
+  against the host's transfers run as checkers bound into the design, by
+  the project's own targets, not in the sign-off's bench.
+- The ECO repairs on placement estimates, and its own end-of-session
+  timing on global-route estimates read a hold slack of -0.34 ns that was
+  not traced. The sign-off's extracted hold slack is +0.052 ns.
+- Each ECO routing first stops on DRT-1231 at an untouched pin, and the
+  router opened the trunk nets when it patched them, so the ECO reroutes
+  them whole. Neither cause was traced.
+
+Release 1.0
+-----------
 
 Release 1.0 is the Honeyguide-RCH block at commit 5aa1d81, laid out, signed
 off and handed off as one routed database. It was built by run 8 (runs,
@@ -11,7 +100,7 @@ them changes the RTL, the constraints, the flow configuration and hooks,
 the sign-off configuration or a target that ``make signoff`` runs.
 
 Contents
---------
+~~~~~~~~
 
 The release holds the design sources at commit 5aa1d81 and the views that
 ``make handoff`` wrote from run 8's routed database
@@ -56,7 +145,7 @@ The node top's team finds placement, supplies, clocks, resets and test in
 the Honeyguide-RCH integration notes.
 
 Verdicts
---------
+~~~~~~~~
 
 The three commands ran on the same build folder, the second and third side
 by side after the first.
@@ -81,7 +170,7 @@ bench does not count, and compared its figures with those that the
 sign-off had just recorded.
 
 Open items
-----------
+~~~~~~~~~~
 
 No item is open in the sign-off. These weaknesses stand, each described
 in the README and its run record:

@@ -92,7 +92,14 @@ wire length                              2,986,978 um      2,990,401 um
 Release 1.0's column is this run's rebuilt database, whose figures equal
 run 8's. The whole target took 140 minutes (8,407 s), the ECO's sign-off
 running beside release 1.0's. ``make handoff`` on the ECO database took
-10 minutes on four threads, and all three of its checks passed.
+10 minutes on four threads, and all three of its checks passed. The
+release run of the ECO configuration, with its own output folder and six
+jobs, took 25 minutes and printed::
+
+   SIGNOFF PASS honeyguide_rch_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its record check found the 17 figures that run 10 had recorded for the ECO
+within 2%.
 
 .. image:: images/run10_eco_routed.png
 

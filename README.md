@@ -33,7 +33,9 @@ release 1.0's database bit for bit (the SHA-256 of its manifest) and printed
 
 The project's own checks (trunk report, scan shift, four-state reset check,
 floorplan check) passed on both databases, and `signoff/pending` is empty.
-`make handoff` and `signoff run signoff/honeyguide_rch_eco.toml --release`
+`make handoff` (its three checks passed) and
+`signoff run signoff/honeyguide_rch_eco.toml --release` (`SIGNOFF PASS
+honeyguide_rch_eco: 31 passed; not applicable: rebuilt, levels, faults`)
 then ran on the same build (`doc/release.rst`).
 
 ### Release 1.1
