@@ -11,7 +11,11 @@ change). It is the ECO database of run 10 (runs, Run 10), built by one
 ``make signoff SIGNOFF_ARGS=--record SIGNOFF_ECO_ARGS=--record`` from a clean
 clone of commit b9ddad4 with an empty home folder and an empty build folder, on
 eight threads. The same run rebuilt release 1.0's database and signed it off
-again.
+again. The commits after b9ddad4 add the run record, the recorded figures
+that the run wrote to ``runs/signoff.csv``, the committed views and the
+documents, and none changes the RTL, the patch, the constraints, the flow or
+ECO scripts, the sign-off configurations or a target that ``make signoff``
+runs.
 
 What changed
 ~~~~~~~~~~~~
