@@ -197,9 +197,10 @@ Release 1.0:
   from a met3 track. The rule rests on three observed distances (0.16 and
   0.14 um clean, 0.04 um with 274 markers), not on a traced mechanism.
 - CI time depends on the machine. With release 1.1's checks added,
-  `.ci/run` took 14.8 minutes (890 s) and passed on a clean clone of commit
-  6d385d2 with an empty home folder, while a sign-off run of six jobs shared
-  the machine, within the aim of 20 minutes. Before them it took 12.0
+  `.ci/run` took 14.3 minutes (855 s) and passed on a clean clone of commit
+  aee2828 with an empty home folder, and 14.8 minutes (890 s) at commit
+  6d385d2 while a sign-off run of six jobs shared the machine, within the
+  aim of 20 minutes. Before them it took 12.0
   minutes at commit 1954fec, CI's own run at an earlier landing took 28.5
   minutes (1,709 s), and `make ci` took 30.5 minutes at commit 95f3091, so
   the aim is not met on every machine.
