@@ -15,8 +15,8 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 CHECK_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 FAST_CHECK_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 
-.PHONY: ci ci-function function function-eco model-test help views synth floorplan place detail-place cts global-route detail-route finish flow ci-flow ci-checks ci-checks-bad signoff-early \
-	check-floorplan check-floorplan-bad clock-picture scan-enable-check scan-enable-check-bad images \
+.PHONY: ci ci-function function model-test help views synth floorplan place detail-place cts global-route detail-route finish flow ci-flow ci-checks ci-checks-bad signoff-early \
+	check-floorplan check-floorplan-final check-floorplan-bad clock-picture scan-enable-check scan-enable-check-bad images \
 	handoff handoff-check handoff-check-bad view-gds view-lef view-lib view-lib-slow view-lib-typical view-lib-fast \
 	view-netlist view-spef view-sdc view-trunk check-lef-gds check-lef-gds-bad check-liberty check-liberty-bad \
 	trunk-report trunk-report-bad
@@ -33,10 +33,9 @@ ci: model-test
 	test $$flow_status -eq 0 && test $$function_status -eq 0
 
 ci-function: function
-	$(MAKE) --no-print-directory function-eco
 	$(MAKE) --no-print-directory prove-mutants
 	$(MAKE) --no-print-directory blank-latency blank-latency-bad
-	$(MAKE) --no-print-directory eco-monitor eco-bench-base-bad
+	$(MAKE) --no-print-directory bridge-monitor bridge-monitor-bad
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -56,7 +55,8 @@ help:
 	@echo "  make detail-route   detailed route, filler cells: 5_route.odb"
 	@echo "  make finish         final report, GDS: 6_final.odb, 6_final.gds"
 	@echo "  make flow           every stage that is missing, up to the GDS"
-	@echo "  make signoff        make flow, the whole signoff run, scan-shift, xcheck, trunk-report, check-floorplan"
+	@echo "  make signoff        make flow, the whole signoff run beside own-checks: scan-shift, xcheck, trunk-report,"
+	@echo "                      check-floorplan-final"
 	@echo "checks:"
 	@echo "  make ci-flow        synth to global placement, ci-checks, check-floorplan, signoff-early"
 	@echo "  make ci-checks-bad, check-floorplan-bad   the checks on bad copies, which must fail"
@@ -78,11 +78,10 @@ help:
 	@echo "                      full-queue cover that must give traces"
 	@echo "  make blank-latency  blanker port registers to multiplexer output, at most 6 cycles, in every bench run"
 	@echo "  make blank-latency-bad   the same on a blanker with one more delay stage, which must fail"
-	@echo "release 1.1 (eco/honeyguide_rch_1_1.patch):"
-	@echo "  make eco-source     rtl/ and tb/ copied to build/eco/src and patched"
-	@echo "  make function-eco   eco-source, then signoff's lock, design and bench checks of signoff/honeyguide_rch_eco.toml"
-	@echo "  make eco-monitor    the patched bench with the bridge access monitor and the latency checker, every run"
-	@echo "  make eco-bench-base-bad   the patched bench on release 1.0's RTL, which must fail on I-1 and I-2"
+	@echo "  make bridge-monitor the bridge access monitor and the latency checker bound into the bench, every run"
+	@echo "  make bridge-monitor-bad   the bench and the monitor on release 1.0's bridge and slave, which must fail"
+	@echo "functional ECO on the signed-off database (doc/eco.rst), with ECO_PATCH=eco/NAME.patch:"
+	@echo "  make eco-source, eco-synth, eco-cones, eco   patched copy, its synthesis, changed cones, ECO stage"
 
 	@echo "hand-off views, from FINAL_ODB (default $(RESULTS)/6_final.odb) into $(HANDOFF):"
 	@echo "  make view-gds       the flow's GDS with its sha256"
@@ -196,6 +195,10 @@ signoff-early: | $(RESULTS)/3_3_place_gp.odb
 
 check-floorplan: | $(RESULTS)/3_3_place_gp.odb
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb $(RESULTS)/1_synth.odb flow/config.mk
+
+# the same on the routed database, with its wires
+check-floorplan-final: | $(RESULTS)/6_final.odb
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb $(RESULTS)/1_synth.odb flow/config.mk
 
 # D0 moved 30 um east narrows its channels, a die 2.76 um wider is not the fixed outline, the north
 # row one 6.9 um step further north puts its pins 0.04 um from met3 tracks, and a signal wire on met5
@@ -376,13 +379,42 @@ blank-latency-bad:
 	  --says 'blank latency: pair [0-9a-f]+ reached the multiplexer output 7 cycles after the port registers, limit 6'
 	@echo "blank-latency-bad: the checker failed the blanker with one more stage, as it must"
 
-# release 1.1: rtl/ and tb/ copied to build/eco/src with eco/honeyguide_rch_1_1.patch applied; a hunk
-# that needs an offset or fuzz fails the target, since the patch was made against these files
-ECO_SRC = build/eco/src
-ECO_PATCH = eco/honeyguide_rch_1_1.patch
+# the bridge access monitor and the blanker latency checker bound into the bench, in every run
+BRIDGE_MONITOR = --add tb/bridge_access_monitor.sv --summary '^bridge access monitor: [1-9][0-9]* accesses'
 
-.PHONY: eco-source function-eco eco-monitor eco-bench-base-bad
+.PHONY: bridge-monitor bridge-monitor-bad
+bridge-monitor:
+	$(BENCH_PROBE) --design design.json $(BRIDGE_MONITOR) --add tb/blank_latency_check.sv \
+	  --summary '^blank latency: [1-9][0-9]* marked pairs' --error '%Error.*(bridge access monitor|blank latency)' \
+	  --work build/bridge_monitor
+
+# The bench and the monitor on release 1.0's bridge and slave (tests/bad/bridge_release_1_0.patch on a
+# copy): reset_ahb must fail on the STATUS polls after hresetn (I-1) and on the short hresetn with a
+# write in flight (I-2). The error limits are raised so that the run goes on to the later checks.
+BAD_BRIDGE = build/bridge_monitor_bad
+bridge-monitor-bad:
+	rm -rf $(BAD_BRIDGE)
+	mkdir -p $(BAD_BRIDGE)
+	cp -r rtl $(BAD_BRIDGE)/
+	cd $(BAD_BRIDGE) && patch -p1 --no-backup-if-mismatch --forward --fuzz=0 < $(CURDIR)/tests/bad/bridge_release_1_0.patch
+	! cmp -s rtl/bridge.sv $(BAD_BRIDGE)/rtl/bridge.sv
+	$(BENCH_PROBE) --design design.json $(BRIDGE_MONITOR) \
+	  --replace rtl/ahb.sv=$(BAD_BRIDGE)/rtl/ahb.sv --replace rtl/bridge.sv=$(BAD_BRIDGE)/rtl/bridge.sv \
+	  --work $(BAD_BRIDGE)/run --run '+test=reset_ahb +error_limit=200 +verilator+error+limit+100' --expect-fail \
+	  --says 'STATUS read in hclk cycle 1 after hresetn \(clk_dsp idle\) shows dsp_reset 0' \
+	  --says 'STATUS read in hclk cycle 1 after hresetn shows dsp_reset 0 while rst_dsp_n is asserted' \
+	  --says 'bridged write in the first cycle after a short hresetn \(attempt 0\) ended with OKAY, ERROR expected' \
+	  --says 'bridge access monitor: clk_dsp performed a write of [0-9a-f]+ with a5c30000 that the host did not issue'
+	@echo "bridge-monitor-bad: the bench and the monitor failed release 1.0's bridge on I-1 and I-2, as they must"
+
+# A functional ECO: ECO_PATCH (a patch of rtl/, made against this commit) goes onto a copy of rtl/ and
+# tb/ in build/eco/src; a hunk that needs an offset or fuzz fails the target.
+ECO_SRC = build/eco/src
+ECO_PATCH ?=
+
+.PHONY: eco-source
 eco-source:
+	@test -n "$(ECO_PATCH)" || { echo "eco-source: name the change, make eco ECO_PATCH=eco/NAME.patch"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
@@ -391,31 +423,8 @@ eco-source:
 	cat build/eco/patch.log
 	! grep -i -E "hunk|offset|fuzz|reversed" build/eco/patch.log || { echo "eco-source: $(ECO_PATCH) does not apply cleanly"; exit 1; }
 
-function-eco:
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/honeyguide_rch_eco.toml --only lock,design,bench -j 4 --out build/signoff/function_eco
-
-# the bridge access monitor and the blanker latency checker bound into the patched copy, in every run
-ECO_MONITOR = --add $(ECO_SRC)/tb/bridge_access_monitor.sv --summary '^bridge access monitor: [1-9][0-9]* accesses'
-eco-monitor: eco-source
-	$(BENCH_PROBE) --design eco/design.json $(ECO_MONITOR) --add $(ECO_SRC)/tb/blank_latency_check.sv \
-	  --summary '^blank latency: [1-9][0-9]* marked pairs' --error '%Error.*(bridge access monitor|blank latency)' \
-	  --work build/eco/monitor
-
-# The patched bench and the monitor on release 1.0's RTL: reset_ahb must fail on the STATUS polls after
-# hresetn (I-1) and on the short hresetn with a write in flight (I-2). The error limits are raised so
-# that the run goes on past the first failures to the later checks.
-eco-bench-base-bad: eco-source
-	$(BENCH_PROBE) --design design.json $(ECO_MONITOR) --replace tb/honeyguide_rch_tb.sv=$(ECO_SRC)/tb/honeyguide_rch_tb.sv \
-	  --work build/eco/base_bad --run '+test=reset_ahb +error_limit=200 +verilator+error+limit+100' --expect-fail \
-	  --says 'STATUS read in hclk cycle 1 after hresetn \(clk_dsp idle\) shows dsp_reset 0' \
-	  --says 'STATUS read in hclk cycle 1 after hresetn shows dsp_reset 0 while rst_dsp_n is asserted' \
-	  --says 'bridged write in the first cycle after a short hresetn \(attempt 0\) ended with OKAY, ERROR expected' \
-	  --says 'bridge access monitor: clk_dsp performed a write of [0-9a-f]+ with a5c30000 that the host did not issue'
-	@echo "eco-bench-base-bad: the patched bench failed release 1.0 on I-1 and I-2, as it must"
-
-# Release 1.1, a functional ECO on release 1.0's routed database. The patch goes onto a copy of rtl/
-# and tb/ (build/eco/src), which is synthesised with the flow's own settings. scripts/eco_cones.py
+# A functional ECO on the signed-off routed database (release 1.1 was made so on release 1.0's,
+# doc/eco.rst). The patch goes onto a copy of rtl/ and tb/ (build/eco/src), which is synthesised with the flow's own settings. scripts/eco_cones.py
 # compares the two synthesised netlists register pin by register pin and lists the changed pins'
 # new fan-in cones. flow/eco_place.tcl puts them into release 1.0's 6_final.odb, removes the released
 # logic that then drives nothing, legalises the new cells with every other cell locked and repairs
@@ -487,39 +496,29 @@ eco-check-bad: | $(ECO_RESULTS)/6_final.odb
 	grep "FLW-7301" $(ECO_REPORTS)/eco_check_bad.log
 	@echo "eco-check-bad: the check failed the trunk net without wire, as it must"
 
-# sign-off: the flow to the GDS from whatever is missing, then release 1.0's sign-off and own checks
-# beside the ECO of release 1.1 and its own sign-off and checks on the ECO database. Every part runs
-# even if one before it fails. The two halves share the machine: the ECO needs only 6_final.odb.
+# sign-off: the flow to the GDS from whatever is missing, then the sign-off run beside the project's
+# own checks on the routed database (build/own-checks.log). Every part runs even if one before it
+# fails, and the target fails if any part failed.
 SIGNOFF_ARGS ?=
-SIGNOFF_ECO_ARGS ?=
-.PHONY: signoff signoff-base signoff-eco eco-checks eco-final-netlist eco-picture
+.PHONY: signoff own-checks eco-checks eco-final-netlist eco-picture
 signoff:
 	$(MAKE) --no-print-directory flow
 	mkdir -p build
 	status=0; \
-	$(MAKE) --no-print-directory signoff-base > build/signoff-base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	wait $$base || status=1; \
-	echo "signoff-base log:"; cat build/signoff-base.log; \
+	$(MAKE) --no-print-directory own-checks > build/own-checks.log 2>&1 & own=$$!; \
+	signoff run signoff/honeyguide_rch.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || status=1; \
+	echo "own-checks log:"; cat build/own-checks.log; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed, see above"; fi; \
 	exit $$status
 
-signoff-base: | $(RESULTS)/6_final.odb
+own-checks: | $(RESULTS)/6_final.odb
 	status=0; \
-	signoff run signoff/honeyguide_rch.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory trunk-report || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff-base: a part failed, see above"; fi; \
-	exit $$status
-
-signoff-eco: | $(RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory eco
-	status=0; \
-	signoff run signoff/honeyguide_rch_eco.toml -j 8 $(SIGNOFF_ECO_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff-eco: a part failed, see above"; fi; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	if [ $$status -ne 0 ]; then echo "make own-checks: a part failed, see above"; fi; \
 	exit $$status
 
 # the project's own checks on the ECO database: scan shift and the four-state check on its netlist

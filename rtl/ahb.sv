@@ -67,7 +67,7 @@ module ahb
   assign size_error = (hsize != 3'b010) | (haddr[1:0] != 2'b00);
   assign local_hit = (haddr == REG_ID) | (haddr == REG_STATUS);
   assign load_local = take & ~size_error & local_hit;
-  assign start_bridge = take & ~size_error & ~local_hit;
+  assign start_bridge = take & ~size_error & ~local_hit & ~dsp_in_reset;
   assign local_value = (haddr == REG_ID) ? ID_VALUE : {28'd0, irq_q, dsp_in_reset, running_seen, busy_seen};
 
   always_comb begin
@@ -87,7 +87,9 @@ module ahb
         state_next = STATE_ERROR_LAST;
       end
       default: begin
-        if (take && size_error) begin
+        // a bridged transfer while the clk_dsp side counts as in reset ends with ERROR and leaves
+        // the held request as it is, since an access taken before a short hresetn may still read it
+        if (take && (size_error || (!local_hit && dsp_in_reset))) begin
           state_next = STATE_ERROR_FIRST;
         end else if (start_bridge) begin
           state_next = STATE_CAPTURE;

@@ -37,6 +37,7 @@ module bridge (
   logic       req_q;
   logic       trusted_q;
   logic [1:0] idle_count_q;
+  logic       dsp_reset_seen;
   logic       ack_seen;
   logic       idle_seen;
   logic       launch;
@@ -66,11 +67,15 @@ module bridge (
     .clk      (hclk),
     .rst_n    (hresetn),
     .async_in ({~seen_low_q, ack_q, idle_q}),
-    .sync_out ({dsp_in_reset, ack_seen, idle_seen})
+    .sync_out ({dsp_reset_seen, ack_seen, idle_seen})
   );
 
+  // until the idle level is trusted after hresetn, the clk_dsp side may still take an access
+  // launched before the reset, with the held address and data, so it counts as in reset
+  assign dsp_in_reset = dsp_reset_seen | ~trusted_q;
+
   // after hresetn the acknowledge reads low in hclk for two cycles even when an old one is up,
-  // so the first request waits until the clk_dsp idle level has read high in IDLE_SAMPLES
+  // so no request is launched until the clk_dsp idle level has read high in IDLE_SAMPLES
   // consecutive samples, the last at least 50 ns after the reset was asserted, by which time a
   // request caught in the clk_dsp synchroniser at the reset has already pulled idle low
   always_ff @(posedge hclk or negedge hresetn) begin
@@ -90,7 +95,7 @@ module bridge (
   end
 
   // four-phase request
-  assign launch = (pending_q | request) & trusted_q & ~ack_seen & ~dsp_in_reset & ~req_q;
+  assign launch = (pending_q | request) & ~ack_seen & ~dsp_in_reset & ~req_q;
   assign abort = (pending_q | req_q) & dsp_in_reset;
   assign complete = req_q & ack_seen & ~dsp_in_reset;
 
