@@ -117,12 +117,12 @@ detail-place: | $(RESULTS)/3_3_place_gp.odb
 cts: | $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
-# the stage's own session, then rounds of a second (flow/grt_repair.tcl) that repairs slews with the
-# diodes in place, until a round reports its slews settled or GRT_REPAIR_ROUNDS have run. A round that
-# does not finish at the 50% slew margin runs again at 30% from the same database (run 5's placement
-# repair stopped on signal 11 at 50%). If both fail the stage's database goes, so that the next make
-# runs the stage again. Unsettled slews after the last round are printed and left to the sign-off.
-GRT_REPAIR_ROUNDS = 3
+# the stage's own session, then rounds of a second (flow/grt_repair.tcl) that repairs the slews that
+# the stage's diodes pushed past the repair margin, with the diodes in place, until a round reports
+# its slews settled or GRT_REPAIR_ROUNDS have run. A failed round removes the stage's database, so
+# that the next make runs the stage again. Unsettled slews after the last round are printed and left
+# to the sign-off.
+GRT_REPAIR_ROUNDS = 5
 GRT_REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl
 GRT_REPORTS = $(WORK_HOME)/reports/sky130hd/honeyguide_rch/base
 global-route: | $(RESULTS)/4_cts.odb
@@ -130,9 +130,8 @@ global-route: | $(RESULTS)/4_cts.odb
 	@settled=0; \
 	for round in $$(seq 1 $(GRT_REPAIR_ROUNDS)); do \
 	  rm -f $(GRT_REPORTS)/grt_repair_$$round.txt; \
-	  if GRT_REPAIR_ROUND=$$round GRT_REPAIR_SLEW_MARGIN=50 $(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_grt_repair_$$round; then :; \
-	  elif GRT_REPAIR_ROUND=$$round GRT_REPAIR_SLEW_MARGIN=30 $(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_grt_repair_$${round}_m30; then :; \
-	  else rm -f $(RESULTS)/5_1_grt.odb; echo "global-route: round $$round failed at both margins"; exit 1; fi; \
+	  GRT_REPAIR_ROUND=$$round $(GRT_REPAIR) RUN_LOG_NAME_STEM=5_1_grt_repair_$$round || \
+	    { rm -f $(RESULTS)/5_1_grt.odb; echo "global-route: round $$round failed"; exit 1; }; \
 	  cat $(GRT_REPORTS)/grt_repair_$$round.txt || { rm -f $(RESULTS)/5_1_grt.odb; exit 1; }; \
 	  if grep -q '^grt_repair: settled' $(GRT_REPORTS)/grt_repair_$$round.txt; then settled=1; break; fi; \
 	done; \
@@ -141,9 +140,12 @@ global-route: | $(RESULTS)/4_cts.odb
 detail-route: | $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# the GDS writer stamps the time of the run into the stream; with the dates at zero a rebuild at the
+# same commit and thread count writes the same bytes
 finish: | $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+	$(PYTHON) scripts/gds_dates.py $(RESULTS)/6_final.gds
 
 flow: | $(RESULTS)/6_final.gds
 
@@ -500,6 +502,7 @@ eco-check-bad: | $(ECO_RESULTS)/6_final.odb
 # own checks on the routed database (build/own-checks.log). Every part runs even if one before it
 # fails, and the target fails if any part failed.
 SIGNOFF_ARGS ?=
+.PHONY: gds-repeat gds-repeat-bad lef-unchanged lef-unchanged-bad
 .PHONY: signoff own-checks eco-checks eco-final-netlist eco-picture
 signoff:
 	$(MAKE) --no-print-directory flow
@@ -518,6 +521,7 @@ own-checks: | $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory trunk-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory lef-unchanged lef-unchanged-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "make own-checks: a part failed, see above"; fi; \
 	exit $$status
 
@@ -626,6 +630,7 @@ HANDOFF_CHECKS = handoff-check check-liberty
 CHECK_REPORTS = $(LIBERTY_REPORT)
 ifeq ($(PARASITICS),rcx)
 HANDOFF_CHECKS += check-lef-gds
+HANDOFF_CHECKS += lef-unchanged
 CHECK_REPORTS += $(LEF_GDS_REPORT)
 endif
 
@@ -773,6 +778,40 @@ check-lef-gds-bad: $(LEF_VIEW) $(GDS_VIEW) $(PORT_PINS)
 	$(call expect_failure,$(GDS_VIEW),$(BAD)/loose_hsel.gds,$(PYTHON_EXE) scripts/check_lef_gds.py \
 	  --lef $(LEF_VIEW) --gds $(BAD)/loose_hsel.gds --port-pins $(PORT_PINS),FAIL: PIN hsel: the drawn met2)
 	@echo "check-lef-gds-bad: the check failed all four bad copies, as it must"
+
+# The GDS of this build against the SHA-256 in a release's MANIFEST, for a rebuild at that release's
+# commit and thread count
+GDS_MANIFEST ?= release/1.2/MANIFEST
+gds-repeat: | $(FINAL_GDS)
+	@expected=$$(awk '$$1 == "honeyguide_rch.gds" { print $$3 }' $(GDS_MANIFEST)); \
+	test -n "$$expected" || { echo "gds-repeat: FAIL: no GDS line in $(GDS_MANIFEST)"; exit 1; }; \
+	built=$$(sha256sum $(FINAL_GDS) | cut -d' ' -f1); \
+	if [ "$$built" = "$$expected" ]; then echo "gds-repeat: $(FINAL_GDS) has the SHA-256 of $(GDS_MANIFEST), $$built"; \
+	else echo "gds-repeat: FAIL: $(FINAL_GDS) has $$built, $(GDS_MANIFEST) gives $$expected"; exit 1; fi
+
+# release 1.1's MANIFEST names another GDS: the comparison must fail on it
+gds-repeat-bad: | $(FINAL_GDS)
+	if $(MAKE) --no-print-directory gds-repeat GDS_MANIFEST=release/1.1/MANIFEST > $(WORK_HOME)/gds_repeat_bad.log 2>&1; then \
+	  cat $(WORK_HOME)/gds_repeat_bad.log; echo "gds-repeat-bad: the comparison passed another release's GDS"; exit 1; fi
+	grep "gds-repeat: FAIL: .* gives 2f5bd636" $(WORK_HOME)/gds_repeat_bad.log
+	@echo "gds-repeat-bad: the comparison failed on release 1.1's GDS, as it must"
+
+# The abstract of this release against the one that the node top holds (release 1.1's, equal to
+# release 1.0's): pins, pin order, outline, met5 straps and obstructions must not change
+LEF_RELEASED = release/1.1/honeyguide_rch.lef
+LEF_COMPARE = (if diff -u $(LEF_RELEASED) $(1) > $(2); then echo "lef-unchanged: $(1) equals $(LEF_RELEASED)"; \
+	else head -n 40 $(2); echo "lef-unchanged: FAIL: $(1) differs from $(LEF_RELEASED), see $(2)"; exit 1; fi)
+lef-unchanged: $(LEF_VIEW)
+	@$(call LEF_COMPARE,$(LEF_VIEW),$(HANDOFF_LOGS)/lef_unchanged.diff)
+
+# hsel moved by one met2 track in a copy of the built LEF: the comparison must fail on it
+lef-unchanged-bad: $(LEF_VIEW)
+	mkdir -p $(BAD)
+	awk '/^  PIN hsel$$/ { pin = 1 } pin && /^ *RECT / && !done { $$2 += 0.46; $$4 += 0.46; print "        " $$0; done = 1; next } \
+	  /^  END hsel$$/ { pin = 0 } { print }' $(LEF_VIEW) > $(BAD)/moved_hsel_abstract.lef
+	$(call expect_failure,$(LEF_VIEW),$(BAD)/moved_hsel_abstract.lef,$(call LEF_COMPARE,$(BAD)/moved_hsel_abstract.lef,$(BAD)/moved_hsel_abstract.diff),lef-unchanged: FAIL)
+	grep -q "hsel" $(BAD)/moved_hsel_abstract.diff
+	@echo "lef-unchanged-bad: the comparison failed the moved hsel, as it must"
 
 # The models in a top of two instances with the port budgets, against the flat netlist with the SPEF of each
 # corner. The tolerance covers the interpolation of the output-load tables.

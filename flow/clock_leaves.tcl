@@ -13,6 +13,7 @@ set ::leaf_step 0.25
 # buffers carry names of the same pattern
 set ::leaf_second {}
 set ::leaf_nodes {}
+set ::leaf_leaves {}
 
 # macros with a margin for their halo, which no tree buffer may enter
 set ::leaf_keepouts {}
@@ -155,6 +156,7 @@ proc leaf_tree {net} {
   foreach cluster $clusters {
     lassign [leaf_centre $cluster] x y
     set buffer [leaf_buffer "${::leaf_tree}_buf_3_[expr {[llength $leaves] + 1}]" $x $y "" 3]
+    lappend ::leaf_leaves [$buffer getName]
     foreach item $cluster {
       [lindex $item 2] connect [[clock_output $buffer] getNet]
     }
@@ -224,4 +226,30 @@ proc leaf_balance {} {
     }
   }
   unset_propagated_clock [all_clocks]
+}
+
+# Leaf buffers whose sinks stay below leaf_slew_limit with a clkbuf_8 take one, since a clkbuf_16
+# spends about twice the internal power on every edge. The limit is the 150 ps clock slew target at
+# the typical corner less 20% for the routed wires, times 1.5 for the slow corner of these estimates
+# (0.204 against 0.137 ns on run 11's fullest leaf).
+set ::leaf_slew_limit 0.18
+proc leaf_size_down {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set sized 0
+  foreach name $::leaf_leaves {
+    set net [get_nets -of_objects [get_pins $name/X]]
+    replace_cell $name sky130_fd_sc_hd__clkbuf_8
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $::leaf_slew_limit} {
+      incr sized
+    } else {
+      replace_cell $name [[dict get $::leaf_masters 3] getName]
+    }
+  }
+  unset_propagated_clock [all_clocks]
+  puts "clock leaves: $sized of [llength $::leaf_leaves] leaf buffers sized down to clkbuf_8"
 }

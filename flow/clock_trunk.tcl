@@ -174,6 +174,7 @@ detailed_placement
 foreach inst $::trunk_placed {
   $inst setPlacementStatus FIRM
 }
+leaf_size_down
 leaf_balance
 
 # double width and spacing on met3 and met4

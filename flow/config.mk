@@ -64,12 +64,19 @@ export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = flow/conb_padding.tcl
 export POST_DETAIL_PLACE_TCL = flow/global_connect.tcl
 
-# design-rule repair: run 2's routed nets came out slower than the placement estimate (897 slow-corner
-# pins over the 0.75 ns limit), so every repair_design aims 20% inside the slew and load limits.
-# A 50% slew margin, meant to leave room for the antenna diodes, stopped the placement-stage
-# repair_design with signal 11 after 24,000 of 70,000 nets (run 5).
+# design-rule repair: the sign-off's extraction read run 6's worst net 17% slower than its global-route
+# estimate (1.146 ns against 0.98 ns), so a global-route estimate must stay within 1 / 1.17 = 85% of
+# its limit. Every repair_design aims at 80%, which leaves the rest for the legalisation and for the
+# diodes of the router's own antenna rounds. The global-route rounds stop once the estimates, with
+# that gap added, are inside the limits (GRT_SLEW_GAP).
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+export GRT_SLEW_GAP = 17
+export GRT_DIODE_SLEW_MARGIN = 40
+# power recovery in the global-route stage (flow/post_global_route.tcl): every path with slack may be
+# slowed, and 0.3 ns of setup slack are kept for the gap to the extracted timing
+export GRT_RECOVER_POWER ?= 100
+export GRT_RECOVER_SETUP_MARGIN ?= 0.3
 
 # clock tree
 export PRE_CTS_TCL = flow/clock_trunk.tcl

@@ -12,16 +12,48 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_check_types -max_slew -violators -max_count 100000 > $::env(REPORTS_DIR)/grt_slews_rerouted.rpt
 
-# The sign-off's extraction read run 6's worst net 17% slower than these estimates (1.146 ns
-# against 0.98 ns), and the antenna round below adds diodes. At a 30% margin run 7 still kept two
-# nets over the limit at sign-off (0.910 and 0.779 ns), both loaded by this session's own diodes;
-# the margin is 50% now (GRT_REPAIR_SLEW_MARGIN; the target falls back to 30% if a round at 50%
-# does not finish).
-set slew_margin 50
+# The first session repaired every net to 80% of its slew limit before its antenna round, so the
+# nets over that mark now are mostly the ones its diodes loaded, and those are where the later
+# antenna rounds add more. In run 11's first trial a round's diodes raised the worst net from 80% to
+# 90% of its limit, so the nets that carry diodes are repaired first to 60%, two such rounds below
+# the limit (GRT_DIODE_SLEW_MARGIN), with every other net held. Then every net is repaired at the
+# flow's own margin (GRT_REPAIR_SLEW_MARGIN, SLEW_MARGIN by default).
+set slew_margin $::env(SLEW_MARGIN)
 if {[info exists ::env(GRT_REPAIR_SLEW_MARGIN)]} {
   set slew_margin $::env(GRT_REPAIR_SLEW_MARGIN)
 }
-puts "grt_repair: round [expr {[info exists ::env(GRT_REPAIR_ROUND)] ? $::env(GRT_REPAIR_ROUND) : 1}], slew margin $slew_margin%"
+set round 1
+if {[info exists ::env(GRT_REPAIR_ROUND)]} {
+  set round $::env(GRT_REPAIR_ROUND)
+}
+set worst_before [expr {1.0 - [sta::max_slew_check_slack_limit]}]
+puts "grt_repair: round $round, worst slew [format %.3f $worst_before] of its limit"
+
+set block [ord::get_db_block]
+set diode_nets {}
+foreach inst [$block getInsts] {
+  if {[string match *__diode_* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set diode_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] && ![dict exists $diode_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "grt_repair: [dict size $diode_nets] nets with diodes, slew margin $::env(GRT_DIODE_SLEW_MARGIN)%"
+repair_design -verbose -slew_margin $::env(GRT_DIODE_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
+puts "grt_repair: every net, slew margin $slew_margin%"
 repair_design -verbose -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -39,20 +71,18 @@ report_check_types -max_slew -max_capacitance -violators -max_count 100000 > $::
 report_worst_slack -max
 report_worst_slack -min
 
-# Settled: after the diodes, no slew on these estimates above 80% of its limit, so that the
-# extraction's larger reading (17% in run 6) stays inside it. Otherwise the target runs another
-# round, which routes the design again with the new diodes and repairs what they load.
-set round 1
-if {[info exists ::env(GRT_REPAIR_ROUND)]} {
-  set round $::env(GRT_REPAIR_ROUND)
-}
-set slew_slack_ratio [sta::max_slew_check_slack_limit]
-set verdict [expr {$slew_slack_ratio >= 0.2 ? "settled" : "not settled"}]
+# Settled: after the diodes, every estimated slew stays inside its limit once the extraction's larger
+# reading is added (GRT_SLEW_GAP, the gap between global-route estimates and extracted slews, 17% on
+# run 6's worst net). Otherwise the target runs another round on the new diodes.
+set gap [expr {$::env(GRT_SLEW_GAP) / 100.0}]
+set worst_ratio [expr {1.0 - [sta::max_slew_check_slack_limit]}]
+set verdict [expr {$worst_ratio * (1.0 + $gap) <= 1.0 ? "settled" : "not settled"}]
 set summary [open $::env(REPORTS_DIR)/grt_repair_$round.txt w]
 puts $summary "grt_repair: $verdict: round $round, slew margin $slew_margin%,\
- worst slew slack [format %.4f $slew_slack_ratio] of its limit, [sta::max_slew_violation_count] pins over the limit"
+ worst slew [format %.4f $worst_ratio] of its limit ([format %.4f [expr {$worst_ratio * (1.0 + $gap)}]] with the\
+ extraction gap of $::env(GRT_SLEW_GAP)%), [sta::max_slew_violation_count] pins over the limit"
 close $summary
-puts "grt_repair: $verdict: worst slew slack [format %.4f $slew_slack_ratio] of its limit"
+puts "grt_repair: $verdict: worst slew [format %.4f $worst_ratio] of its limit"
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
