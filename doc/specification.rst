@@ -595,6 +595,102 @@ met5 pins comes on top of it. Eight SRAMs draw 64 mW, about 40 mA at
 block's supply pins and are fed along their whole length by the top, so
 the drop is mostly in met4 and the vias across the 780 um logic band.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells for metal-only changes are added at the start of the clock tree
+stage (``flow/spare_cells.tcl``), on the detailed placement and before the
+trunk is built. They are placed in clusters, and each cluster contains these
+cells:
+
+==========  ===================  =========================================
+Cells       Cell                 Inputs
+==========  ===================  =========================================
+2           ``nand2_2``          A, B on LO
+2           ``nor2_2``           A, B on LO
+2           ``inv_2``            A on LO
+1           ``mux2_2``           A0, A1, S on LO
+1           ``buf_4``            A on LO
+2           ``dfrtp_1``          D, CLK and RESET_B on LO
+1           ``conb_1``           none, LO drives the cluster's inputs
+==========  ===================  =========================================
+
+Every input is tied to the tie cell's LO output, so nothing floats. With
+RESET_B low the flip-flops are held in reset with Q at 0, whatever their
+clock and data pins do, so they need no clock. The HI output is left open
+and can serve a change that needs a constant 1. No output of a spare cell
+is connected, and the flip-flops are not scan flops, so scan stitching,
+which runs earlier, never sees them.
+
+The number of clusters is 1% of the standard cells of the placement
+(taps excepted), divided by 11 and rounded up. The regions are found in the
+database. The logic band is the space between the top of the south macro row
+and the bottom of the north row. Targets keep out of the 10 um macro halo and
+of the soft channel blockages, which reach 30 um into the band. The band is
+split into bins of about 200 um (13 by 3 on this floorplan). Every bin gets
+one cluster, and the remaining band clusters go to the bins in proportion to
+their standard-cell area, largest remainder first. Two further clusters stand
+at the area-weighted centroid of the cells of each of ``u_regs``,
+``u_detector``, ``u_compressor`` and ``u_framer`` (cells named
+``u_detector/...``), clipped into the band.
+
+Each cell is put on the free stretch of a row nearest its cluster's target
+with a site free on either side. Detailed placement then legalizes the
+block with the ``conb_1`` padding in force, followed by ``check_placement``
+and ``global_connect``. The spare cells and their tie nets are then marked
+dont_touch, so that repair neither sizes nor removes them. Instances are
+named ``spare_<cluster>_<cell>``, with clusters ``band<column>_<row>_<n>``
+and ``regs0``, ``detector1`` and so on, and cells ``nand0``, ``nor1``,
+``inv0``, ``mux0``, ``buf0``, ``flop0``, ``flop1`` and ``tie``. The tie net
+is ``spare_<cluster>_lo``.
+
+The spare stage gave these counts on two placements:
+
+===================================  ===========  ========  ======  ==========  =================
+Placement (``3_place``)              Logic cells  Clusters  Cells   Area (um2)  Cells moved (max)
+===================================  ===========  ========  ======  ==========  =================
+release 1.0                          70,065       64        704     6,726.5     201 (6.15 um)
+release 1.2, first placement         69,647       64        704     6,726.5     210 (5.52 um)
+===================================  ===========  ========  ======  ==========  =================
+
+Of the 64 clusters, 56 are in the band and 8 at the modules. The floorplan
+check counts them by region when it is given ``--spares`` with the planned
+minimum of 630 cells (``make check-floorplan-final``). It fails when the
+total is lower, when a bin of the band has no spare cell, when no spare
+cell lies within 100 um (Manhattan) of one of the four centroids, or when a
+spare cell lies outside the targets' part of the band or over a channel
+blockage. A spare flip-flop whose CLK is on a tie net is counted apart from
+the scan flops. ``make check-floorplan-spares-bad`` runs the check on a copy
+of ``4_cts.odb`` without its spare cells, where it must fail.
+
+In a metal-only change a spare flip-flop is clocked by cutting its CLK from
+the tie net and joining it to a leaf net (``<net>_buf_3_<n>_clk``,
+Honeyguide-RCH clock distribution, Leaf trees). The region is the one that
+clocks the logic the flip-flop joins (Data flow), because a flip-flop on another
+region's clock would keep running while that region is gated off. The
+flip-flop's position decides which leaf of that region it takes: the
+nearest one, so that the new wire stays short. RESET_B is moved from LO to
+the region's reset, and D to its new driver. Such a flip-flop is no longer
+a spare and not a scan flop, so the floorplan check's scan rule fails on the
+changed database until the flip-flop is named there. On release 1.0's
+placement after the clock tree stage, the nearest leaf of the module's own
+region lay within 73 um of each module cluster:
+
+===============  ==============  ===================  ===============
+Clusters         Region          Distance to leaf     Sinks on leaf
+===============  ==============  ===================  ===============
+``regs*``        root            21 um                23
+``detector*``    detector        55 to 73 um          21
+``compressor*``  packet          56 to 67 um          20
+``framer*``      packet          6 to 17 um           19
+===============  ==============  ===================  ===============
+
+A band cluster can join any region. The nearest leaf of all was an fft leaf
+for 24 of the 64 clusters, a filter, packet or root leaf for 11 each, and a
+detector leaf for 7. For ``compressor*`` a root leaf lay 3 um nearer than the
+packet leaf, which shows that the nearest leaf is not always of the right
+region.
+
 Timing budget
 -------------
 

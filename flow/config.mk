@@ -79,7 +79,7 @@ export GRT_RECOVER_POWER ?= 100
 export GRT_RECOVER_SETUP_MARGIN ?= 0.3
 
 # clock tree
-export PRE_CTS_TCL = flow/clock_trunk.tcl
+export PRE_CTS_TCL = flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

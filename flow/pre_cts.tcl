@@ -1,0 +1,2 @@
+source flow/spare_cells.tcl
+source flow/clock_trunk.tcl
