@@ -16,7 +16,7 @@ CHECK_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/sky130_sram_
 FAST_CHECK_LIBS = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 
 .PHONY: ci ci-function function model-test help views synth floorplan place detail-place cts global-route detail-route finish flow ci-flow ci-checks ci-checks-bad signoff-early \
-	check-floorplan check-floorplan-final check-floorplan-bad clock-picture scan-enable-check scan-enable-check-bad images \
+	check-floorplan check-floorplan-final check-floorplan-bad check-floorplan-spares-bad clock-picture scan-enable-check scan-enable-check-bad images \
 	handoff handoff-check handoff-check-bad view-gds view-lef view-lib view-lib-slow view-lib-typical view-lib-fast \
 	view-netlist view-spef view-sdc view-trunk check-lef-gds check-lef-gds-bad check-liberty check-liberty-bad \
 	trunk-report trunk-report-bad
@@ -60,6 +60,7 @@ help:
 	@echo "checks:"
 	@echo "  make ci-flow        synth to global placement, ci-checks, check-floorplan, signoff-early"
 	@echo "  make ci-checks-bad, check-floorplan-bad   the checks on bad copies, which must fail"
+	@echo "  make check-floorplan-spares-bad   the spare count on SPARES_ODB (default 4_cts.odb) without its spares"
 	@echo "  make scan-enable-check   scan_en shift timing and tree slews, slow and fast (SCAN_ENABLE_ODB)"
 	@echo "  make scan-enable-check-bad   the same with every sink on the port's net, which must fail"
 	@echo "  make trunk-report   clk_dsp trunk, regions and gates at three corners, judged at slow"
@@ -198,9 +199,22 @@ signoff-early: | $(RESULTS)/3_3_place_gp.odb
 check-floorplan: | $(RESULTS)/3_3_place_gp.odb
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb $(RESULTS)/1_synth.odb flow/config.mk
 
-# the same on the routed database, with its wires
+# the same on the routed database, with its wires and the spare cells of the clock tree stage
+SPARE_CELLS_MIN = 630
 check-floorplan-final: | $(RESULTS)/6_final.odb
-	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb $(RESULTS)/1_synth.odb flow/config.mk
+	openroad -python -exit scripts/check_floorplan.py --spares $(SPARE_CELLS_MIN) $(RESULTS)/6_final.odb \
+	  $(RESULTS)/1_synth.odb flow/config.mk
+
+# a database of the spare stage with every spare cell taken out: the spare count must fail
+SPARES_ODB ?= $(RESULTS)/4_cts.odb
+check-floorplan-spares-bad: | $(SPARES_ODB)
+	BAD_IN=$(SPARES_ODB) BAD_OUT=$(WORK_HOME)/bad_spares.odb $(OPENROAD) scripts/remove_spares.tcl
+	if openroad -python -exit scripts/check_floorplan.py --spares $(SPARE_CELLS_MIN) $(WORK_HOME)/bad_spares.odb \
+	    $(RESULTS)/1_synth.odb flow/config.mk > $(WORK_HOME)/bad_spares.log 2>&1; then \
+	  cat $(WORK_HOME)/bad_spares.log; echo "check-floorplan-spares-bad: the check passed a database without spares"; exit 1; \
+	fi
+	grep "FAIL: 0 spare cells, under the plan's $(SPARE_CELLS_MIN)" $(WORK_HOME)/bad_spares.log
+	grep "FAIL: spare bin 0,0 of the logic band has no spare cells" $(WORK_HOME)/bad_spares.log
 
 # D0 moved 30 um east narrows its channels, a die 2.76 um wider is not the fixed outline, the north
 # row one 6.9 um step further north puts its pins 0.04 um from met3 tracks, and a signal wire on met5

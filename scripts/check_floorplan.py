@@ -52,8 +52,18 @@ def flow_setting(config, name):
     return found.group(1) if found else None
 
 
-if len(sys.argv) != 4:
-    sys.exit("usage: check_floorplan.py PLACED.odb SYNTH.odb CONFIG.mk")
+# with --spares, the database has passed the spare stage and holds at least that many spare cells
+arguments = sys.argv[1:]
+spare_minimum = None
+if "--spares" in arguments:
+    position = arguments.index("--spares")
+    if position + 1 >= len(arguments) or not arguments[position + 1].isdigit():
+        sys.exit("check_floorplan: FAIL: --spares needs a cell count")
+    spare_minimum = int(arguments[position + 1])
+    del arguments[position:position + 2]
+if len(arguments) != 3:
+    sys.exit("usage: check_floorplan.py [--spares MIN_TOTAL] PLACED.odb SYNTH.odb CONFIG.mk")
+sys.argv[1:] = arguments
 
 # D2, the third delay line, exists only with four taps
 with open("rtl/honeyguide_rch_pkg.sv") as handle:
@@ -238,17 +248,95 @@ for net in placed.getNets():
     for layer in sorted(layers - set(SIGNAL_LAYERS) - {"li1"}):
         check(False, f"net {net.getName()} has wire on {layer}")
 
-# scan
-flops = {"scan": 0, "plain": []}
+
+
+def tied(term):
+    net = term.getNet() if term is not None else None
+    return net is not None and any(driver.getInst().getMaster().getName() == "sky130_fd_sc_hd__conb_1"
+                                   for driver in net.getITerms() if driver.isOutputSignal())
+
+
+# scan; a spare flop with its clock on a tie cell is no scan flop and is counted apart
+flops = {"scan": 0, "plain": [], "spare": 0}
 for inst in placed.getInsts():
     master = inst.getMaster().getName()
     if re.match(r"sky130_fd_sc_hd__s(e)?df", master):
         flops["scan"] += 1
     elif re.match(r"sky130_fd_sc_hd__(e)?df", master):
-        flops["plain"].append(inst.getName())
-print(f"scan: {flops['scan']} scan flops, {len(flops['plain'])} plain flops")
+        if inst.getName().startswith("spare_") and tied(inst.findITerm("CLK")):
+            flops["spare"] += 1
+        else:
+            flops["plain"].append(inst.getName())
+print(f"scan: {flops['scan']} scan flops, {len(flops['plain'])} plain flops, {flops['spare']} spare flops")
 check(flops["scan"] > 0, "no scan flops")
 check(not flops["plain"], f"{len(flops['plain'])} flops are not scan flops, such as {flops['plain'][:3]}")
+
+# spare cells by region: bins of about 200 um over the logic band, and the centroids of four modules
+SPARE_BIN = 200.0
+SPARE_MODULES = ["u_regs", "u_detector", "u_compressor", "u_framer"]
+SPARE_RADIUS = 100.0
+if spare_minimum is not None and check(not missing, "spare regions need every SRAM"):
+    halo = re.search(r"^export\s+MACRO_PLACE_HALO\s*\??=\s*(\S+)\s+(\S+)", config, re.M)
+    halo = float(halo.group(2)) if halo else 10.0
+    bottom = max(boxes[label][3] for label in SOUTH_ROW)
+    top = min(boxes[label][1] for label in NORTH_ROW)
+    inner_bottom, inner_top = bottom + halo, top - halo
+    soft = [microns(placed, blockage.getBBox()) for blockage in placed.getBlockages() if blockage.isSoft()]
+    for box in soft:
+        if box[1] < inner_bottom < box[3]:
+            inner_bottom = box[3]
+        if box[1] < inner_top < box[3]:
+            inner_top = box[1]
+    columns = max(1, round((core[2] - core[0]) / SPARE_BIN))
+    rows = max(1, round((top - bottom) / SPARE_BIN))
+    bin_width = (core[2] - core[0]) / columns
+    bin_height = (top - bottom) / rows
+    row_height = placed.getRows()[0].getSite().getHeight() / placed.getDbUnitsPerMicron()
+
+    sums = {module: [0.0, 0.0, 0.0] for module in SPARE_MODULES}
+    spares = []
+    for inst in placed.getInsts():
+        name = inst.getName()
+        if name.startswith("spare_"):
+            spares.append(inst)
+            continue
+        found = re.match(r"(u_[a-z_]+)[/.]", name)
+        if found and found.group(1) in sums and inst.getMaster().getType() == "CORE":
+            x1, y1, x2, y2 = microns(placed, inst.getBBox())
+            area = master_area(placed, inst.getMaster())
+            sums[found.group(1)][0] += area
+            sums[found.group(1)][1] += area * (x1 + x2) / 2
+            sums[found.group(1)][2] += area * (y1 + y2) / 2
+    centres = {}
+    for module, (area, x, y) in sums.items():
+        if check(area > 0, f"no cells of {module}"):
+            centres[module] = (x / area, max(inner_bottom, min(inner_top - row_height, y / area)))
+
+    counts = {(column, row): 0 for column in range(columns) for row in range(rows)}
+    near = {module: 0 for module in centres}
+    outside = []
+    for inst in spares:
+        x1, y1, x2, y2 = microns(placed, inst.getBBox())
+        x, y = (x1 + x2) / 2, (y1 + y2) / 2
+        if y1 < inner_bottom or y2 > inner_top or any(x2 > b[0] and x1 < b[2] and y2 > b[1] and y1 < b[3] for b in soft):
+            outside.append(f"{inst.getName()} at {x1:.2f} {y1:.2f}")
+        if bottom <= y < top:
+            counts[(min(columns - 1, int((x - core[0]) / bin_width)), min(rows - 1, int((y - bottom) / bin_height)))] += 1
+        for module, (cx, cy) in centres.items():
+            if abs(x - cx) + abs(y - cy) <= SPARE_RADIUS:
+                near[module] += 1
+    print(f"spares: {len(spares)} cells, band {bottom:.2f} to {top:.2f} um, inner band {inner_bottom:.2f} to {inner_top:.2f} um, "
+          f"{columns} x {rows} bins of {bin_width:.1f} x {bin_height:.1f} um")
+    for row in reversed(range(rows)):
+        print(f"spares: bin row {row}: {' '.join(f'{counts[(column, row)]:3d}' for column in range(columns))}")
+    for module, (cx, cy) in centres.items():
+        print(f"spares: {module} centroid at {cx:.1f} {cy:.1f} um, {near[module]} cells within {SPARE_RADIUS:.0f} um")
+    check(len(spares) >= spare_minimum, f"{len(spares)} spare cells, under the plan's {spare_minimum}")
+    for (column, row), count in sorted(counts.items()):
+        check(count > 0, f"spare bin {column},{row} of the logic band has no spare cells")
+    for module, count in near.items():
+        check(count > 0, f"no spare cells within {SPARE_RADIUS:.0f} um of {module}")
+    check(not outside, f"{len(outside)} spare cells lie outside the logic band or in a halo or channel, such as {outside[:3]}")
 
 for message in failures:
     print(f"check_floorplan: FAIL: {message}")
