@@ -534,7 +534,7 @@ own-checks: | $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory trunk-report || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final check-floorplan-spares-bad || status=1; \
 	$(MAKE) --no-print-directory lef-unchanged lef-unchanged-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "make own-checks: a part failed, see above"; fi; \
 	exit $$status

@@ -73,10 +73,6 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export GRT_SLEW_GAP = 17
 export GRT_DIODE_SLEW_MARGIN = 40
-# power recovery in the global-route stage (flow/post_global_route.tcl): every path with slack may be
-# slowed, and 0.3 ns of setup slack are kept for the gap to the extracted timing
-export GRT_RECOVER_POWER ?= 100
-export GRT_RECOVER_SETUP_MARGIN ?= 0.3
 
 # clock tree
 export PRE_CTS_TCL = flow/pre_cts.tcl

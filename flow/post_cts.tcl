@@ -17,6 +17,11 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 foreach net [$block getNets] {
   if {[string match clk_dsp_trunk_* [$net getName]] || [$net getName] in {clk_dsp clk_dsp_root}} {
     $net setDoNotTouch 1

@@ -1,18 +1,3 @@
-# power recovery
-# Cells on paths with slack are sized down, on global-route estimates, before the antenna round. The
-# flow's own step (RECOVER_POWER) stops on STA-0103 in its power report with two corners loaded. The
-# setup margin keeps the gap to the extracted slack that the sign-off reads.
-if {$::env(GRT_RECOVER_POWER) > 0} {
-  estimate_parasitics -global_routing
-  report_worst_slack -max
-  global_route -start_incremental
-  repair_timing -recover_power $::env(GRT_RECOVER_POWER) -setup_margin $::env(GRT_RECOVER_SETUP_MARGIN) -verbose
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  report_worst_slack -max
-  report_worst_slack -min
-}
-
 # the router's own repair leaves ratios close to the limit; a margin keeps later reroutes clean.
 # Run 2 used a 30% margin: about 4,300 diodes in both rounds, and 717 diode pins over the 0.75 ns
 # slew limit on the long nets that they loaded. The margin is 15% now, and every repair before it

@@ -231,6 +231,8 @@ foreach {cluster region x y} $targets {
       set mterm [$iterm getMTerm]
       if {$kind eq "tie" && [$mterm getName] eq "LO"} {
         $iterm connect $tie_net
+      } elseif {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
+        continue
       } elseif {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
         $iterm connect $tie_net
       }
@@ -244,9 +246,54 @@ foreach {cluster region x y} $targets {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
-global_connect
+
+# Each spare flop takes the clock of the nearest register, so that it joins the region of the logic
+# around it and the tree builder hangs it on a leaf there. With its clock on the tie net the timer
+# counts it as an unclocked register, which the sign-off's constraint check fails. D and RESET_B stay
+# on LO, so it holds 0 whatever the clock does.
+set registers {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || ![string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] rx ry
+  lappend registers [list $rx $ry [$clock getNet]]
+}
+set clocked 0
+set clock_nets {}
 foreach inst $::spare_insts {
-  $inst setDoNotTouch 1
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] sx sy
+  set best ""
+  foreach register $registers {
+    lassign $register rx ry net
+    set distance [expr {abs($rx - $sx) + abs($ry - $sy)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 7305 "spare cells: no clocked register for [$inst getName]"
+  }
+  $clock connect $best
+  dict incr clock_nets [$best getName]
+  incr clocked
+}
+puts "spare cells: $clocked spare flops clocked from the nearest register, by clock net: $clock_nets"
+global_connect
+# the flops follow after the tree, whose builder moves their clock pins onto leaves
+foreach inst $::spare_insts {
+  if {[$inst findITerm CLK] eq "NULL"} {
+    $inst setDoNotTouch 1
+  }
 }
 foreach net $::spare_nets {
   $net setDoNotTouch 1

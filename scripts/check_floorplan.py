@@ -256,14 +256,14 @@ def tied(term):
                                    for driver in net.getITerms() if driver.isOutputSignal())
 
 
-# scan; a spare flop with its clock on a tie cell is no scan flop and is counted apart
+# scan; a spare flop held in reset with its D on a tie cell is no scan flop and is counted apart
 flops = {"scan": 0, "plain": [], "spare": 0}
 for inst in placed.getInsts():
     master = inst.getMaster().getName()
     if re.match(r"sky130_fd_sc_hd__s(e)?df", master):
         flops["scan"] += 1
     elif re.match(r"sky130_fd_sc_hd__(e)?df", master):
-        if inst.getName().startswith("spare_") and tied(inst.findITerm("CLK")):
+        if inst.getName().startswith("spare_") and tied(inst.findITerm("D")) and tied(inst.findITerm("RESET_B")):
             flops["spare"] += 1
         else:
             flops["plain"].append(inst.getName())

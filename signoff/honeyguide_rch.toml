@@ -34,6 +34,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches the scan chains by location after synthesis; scan_out is tied low in the RTL until then"
 
+# release 1.2: area and power recovered from release 1.1 (732,762 um2 and 123.8 mW), spare cells included
+[[goal]]
+figure = "cell_area_um2"
+max = 680000
+
+[[goal]]
+figure = "power_mw"
+max = 117.5
+
 [[allow]]
 what = "unread_input"
 names = ["htrans[0]"]
