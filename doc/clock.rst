@@ -80,6 +80,19 @@ second       ``<net>_buf_2_<n>``         ``clkinv_16``    centre of its sinks   
 leaf         ``<net>_buf_3_<n>``         ``clkbuf_16``    centre of its sinks             at most 30 sinks
 ===========  ==========================  ===============  ==============================  ===========================
 
+A leaf cell whose sinks stay within 0.18 ns of slew at the slow corner on
+placement estimates with a ``clkbuf_8`` takes one, before the balance
+buffers are added. A ``clkbuf_16`` spends about twice the internal energy of
+a ``clkbuf_8`` on each edge (0.083 against 0.041 pJ at light load, typical
+corner). The bound is the 150 ps clock slew target at the typical corner
+less 20% for the routed wires, times 1.5 for the slow corner: the fullest
+leaf of run 11 read 0.204 ns at the slow corner and 0.137 ns at the typical
+one, and 0.214 ns at the typical corner with a ``clkbuf_8``. In run 11's
+trial 164 of 512 leaf cells took a ``clkbuf_8``, which lowered the clock
+network's power by 0.5 mW on placement estimates with the workload's
+activity. The 30-sink leaves themselves stay, because with a ``clkbuf_8``
+their slew is over the target.
+
 The second level lies on the bisection depth that leaves about eight leaf
 cells to each node, and the first level two depths above it, but never
 above depth two. Each first-level cell has a driver of its own beside the

@@ -141,6 +141,8 @@ in release 1.1, a patch of ``rtl/ahb.sv`` and ``rtl/bridge.sv`` that
 ``make eco-source`` applies to a copy, and the bench run of the patched copy
 covers each. ``make eco-bench-base-bad`` runs the same bench on release
 1.0's RTL, where both checks fail (Honeyguide-RCH verification, Release 1.1).
+From commit 96f60e0 the fix is in ``rtl/`` and that run is ``make
+bridge-monitor-bad``.
 
 =====  ==================================================  ========  ==============================================  ===========================
 Item   Failing case                                        Severity  Fix                                             Covered by

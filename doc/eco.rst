@@ -11,6 +11,15 @@ its database. The change itself is the patch
 ``eco/honeyguide_rch_1_1.patch``, which holds the RTL fix and the bench
 changes that test it (Honeyguide-RCH verification, Release 1.1).
 
+This document describes the ECO as it was made at commit b9ddad4, where the
+patch and the ECO's sign-off configuration are kept (Honeyguide-RCH
+releases, Rebuilding a release). From commit 96f60e0 the fix is part of
+``rtl/``. The ECO targets stay for the next change, which names its patch
+(``make eco ECO_PATCH=eco/NAME.patch``) and starts from the signed-off
+database given by ``ECO_BASE_ODB``. Release 1.2's spare cells then allow a
+change in metal alone (Honeyguide-RCH specification, Spare cells), which
+these targets do not yet make.
+
 The base has no spare cells, so this is an all-layer ECO. New cells are
 placed in the free sites of the released rows, and their nets are routed
 on every signal layer, met1 to met4. Every released cell keeps its master

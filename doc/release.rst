@@ -1,6 +1,38 @@
 Honeyguide-RCH releases
 =======================
 
+Rebuilding a release
+--------------------
+
+Each release is rebuilt from a clean clone of its commit, with an empty
+build folder, on eight threads (the Makefile's default). Release 1.1 is an
+ECO on release 1.0's database, and its commit rebuilds both.
+
+=======  ========  ===============================================  =====================================================
+Release  Commit    Command                                          Result
+=======  ========  ===============================================  =====================================================
+1.0      5aa1d81   ``make signoff``                                 ``build/flow/results/sky130hd/honeyguide_rch/base/``
+                                                                    ``6_final.odb`` with the SHA-256 of
+                                                                    ``release/1.0/MANIFEST``, and its sign-off
+1.1      b9ddad4   ``make signoff``                                 release 1.0's database as above, and release 1.1's
+                                                                    in ``build/eco/flow/results/sky130hd/honeyguide_rch/``
+                                                                    ``eco/6_final.odb`` with the SHA-256 of
+                                                                    ``release/1.1/MANIFEST``, each with its sign-off
+=======  ========  ===============================================  =====================================================
+
+``make handoff`` then writes a release's views from that database
+(``FINAL_ODB=build/eco/flow/results/sky130hd/honeyguide_rch/eco/6_final.odb``
+and ``FINAL_GDS`` beside it for release 1.1). Both releases write their
+GDS with the date of the run in its header records, so a rebuilt GDS
+differs from the manifest's in those records alone (run 10). From release
+1.2 on, the flow sets them to zero and a rebuild repeats the GDS bit for bit
+(``make gds-repeat``).
+
+Since commit 96f60e0, ``rtl/`` holds release 1.1's function and ``tb/``
+and ``tests/cases/`` the locked testbench, and ``make signoff`` builds the
+re-implementation of release 1.2. Release 1.1's patch and its sign-off
+configuration are at commit b9ddad4 only.
+
 Release 1.1
 -----------
 

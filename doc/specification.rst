@@ -611,13 +611,18 @@ Cells       Cell                 Inputs
 2           ``inv_2``            A on LO
 1           ``mux2_2``           A0, A1, S on LO
 1           ``buf_4``            A on LO
-2           ``dfrtp_1``          D, CLK and RESET_B on LO
+2           ``dfrtp_1``          D and RESET_B on LO, CLK on the nearest
+                                 register's clock net
 1           ``conb_1``           none, LO drives the cluster's inputs
 ==========  ===================  =========================================
 
-Every input is tied to the tie cell's LO output, so nothing floats. With
-RESET_B low the flip-flops are held in reset with Q at 0, whatever their
-clock and data pins do, so they need no clock. The HI output is left open
+Every input but the flip-flops' clock is tied to the tie cell's LO output,
+so nothing floats. With RESET_B low the flip-flops are held in reset with Q
+at 0, whatever their clock and data pins do. Each flip-flop's CLK joins the
+clock net of the nearest register, so it belongs to the region of the
+logic around it, and the leaf trees of the clock tree stage take it as a
+sink. On a tie net the timer would count it as an unclocked register, which
+the sign-off's constraint check fails. The HI output is left open
 and can serve a change that needs a constant 1. No output of a spare cell
 is connected, and the flip-flops are not scan flops, so scan stitching,
 which runs earlier, never sees them.
@@ -637,8 +642,10 @@ at the area-weighted centroid of the cells of each of ``u_regs``,
 Each cell is put on the free stretch of a row nearest its cluster's target
 with a site free on either side. Detailed placement then legalizes the
 block with the ``conb_1`` padding in force, followed by ``check_placement``
-and ``global_connect``. The spare cells and their tie nets are then marked
-dont_touch, so that repair neither sizes nor removes them. Instances are
+and ``global_connect``. The tie nets and the spare cells other than the
+flip-flops are then marked dont_touch, so that repair neither sizes nor
+removes them. The flip-flops follow in the tree stage's own hook, because the
+leaf trees move their clock pins. Instances are
 named ``spare_<cluster>_<cell>``, with clusters ``band<column>_<row>_<n>``
 and ``regs0``, ``detector1`` and so on, and cells ``nand0``, ``nor1``,
 ``inv0``, ``mux0``, ``buf0``, ``flop0``, ``flop1`` and ``tie``. The tie net
@@ -659,18 +666,18 @@ minimum of 630 cells (``make check-floorplan-final``). It fails when the
 total is lower, when a bin of the band has no spare cell, when no spare
 cell lies within 100 um (Manhattan) of one of the four centroids, or when a
 spare cell lies outside the targets' part of the band or over a channel
-blockage. A spare flip-flop whose CLK is on a tie net is counted apart from
-the scan flops. ``make check-floorplan-spares-bad`` runs the check on a copy
+blockage. A spare flip-flop whose D and RESET_B are on a tie net is counted
+apart from the scan flops. ``make check-floorplan-spares-bad`` runs the check on a copy
 of ``4_cts.odb`` without its spare cells, where it must fail.
 
-In a metal-only change a spare flip-flop is clocked by cutting its CLK from
-the tie net and joining it to a leaf net (``<net>_buf_3_<n>_clk``,
-Honeyguide-RCH clock distribution, Leaf trees). The region is the one that
-clocks the logic the flip-flop joins (Data flow), because a flip-flop on another
-region's clock would keep running while that region is gated off. The
-flip-flop's position decides which leaf of that region it takes: the
-nearest one, so that the new wire stays short. RESET_B is moved from LO to
-the region's reset, and D to its new driver. Such a flip-flop is no longer
+A spare flip-flop is already clocked, by a leaf of the region of the
+register nearest to it. In a metal-only change it keeps that clock when the
+logic it joins is in the same region. Otherwise its CLK is cut from that leaf
+and joined to the nearest leaf net (``<net>_buf_3_<n>_clk``,
+Honeyguide-RCH clock distribution, Leaf trees) of the region that clocks the
+logic it joins (Data flow), because a flip-flop on another region's clock
+would keep running while that region is gated off. RESET_B is moved from LO
+to the region's reset, and D to its new driver. Such a flip-flop is no longer
 a spare and not a scan flop, so the floorplan check's scan rule fails on the
 changed database until the flip-flop is named there. On release 1.0's
 placement after the clock tree stage, the nearest leaf of the module's own

@@ -289,6 +289,18 @@ pair and every frame start, with 1,536 to 10,160 marked pairs a run
 Release 1.1
 -----------
 
+This section describes release 1.1 as it was verified at commit b9ddad4.
+From commit 96f60e0, ``rtl/`` holds the fix and ``tb/`` the patched bench
+with both bound checkers, as locked copies that are not edited. The base
+function check then runs the patched bench, ``make bridge-monitor`` runs the
+bridge access monitor and the latency checker in every run of the base
+(the former ``make eco-monitor``), and ``make bridge-monitor-bad`` runs
+reset_ahb on release 1.0's bridge and slave, made by
+``tests/bad/bridge_release_1_0.patch`` on a copy (the former ``make
+eco-bench-base-bad``). At commit 96f60e0 the function check passed its lock,
+design, bench, coverage and mutant checks, and ``bridge-monitor-bad``
+failed on all four expected messages.
+
 Release 1.1 fixes the interface findings I-1 and I-2 (Design review,
 Interface reading). Its RTL and the bench changes that test it are one patch,
 which ``make eco-source`` applies to copies of ``rtl/`` and ``tb/`` in

@@ -54,9 +54,12 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
 10     b9ddad4     GDS and ECO,       0 (+2.089   0         met     0         0         1.0 rebuilt bit     release 1.1 database
                    whole sign-off     sign-off,                                         for bit; ECO as
                    of both (PASS)     both)                                             run 9
+11     96f60e0     global route,      0 (+0.73    0         n/a     n/a       n/a       652,239 um2 at      slews at their cause;
+       (trials)    four trials        at GRT)                                           GRT (trial C),      power recovery dropped;
+                                                                                        about 120 mW est.   leaves sized, spares
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run10.rst``. The sign-off figures of run 10,
+itself is in brackets. Records: ``run0.rst`` to ``run11.rst``. The sign-off figures of run 10,
 for release 1.0 (the same as run 8's) and for the ECO of release 1.1, are
 recorded in ``signoff.csv``.

@@ -1,16 +1,25 @@
-Power and cell area of release 1.1
-----------------------------------
+Run 11: power and area of release 1.1, recovery trials for release 1.2
+=====================================================================
 
-The figures below are of run 10's build of release 1.1: the routed ECO
-database, the sign-off's power run at tt_025C_1v80 with the workload
-activity (123.8 mW), and the release 1.0 stage databases and logs that the
-ECO started from. They were made by ``scripts/power_area_breakdown.py``
-(database queries in ``scripts/power_area_query.py``), which reads the
-power run's per-instance table and adds the fixed 8.0 mW per SRAM of the
-locked limits.
+Run 11 measured where release 1.1's power and cell area go, and tried the
+recovery steps of release 1.2 up to the global-route stage. Every trial
+started from one synthesis and placement of commit 96f60e0 (release 1.1's
+function in ``rtl/``) on eight threads; the global-route trials ran on four
+threads each, two side by side, from one clock tree database. No trial
+was routed, so the figures of the trials are estimates: cell area as the
+sign-off counts it (standard cells without fillers and tap cells), and
+power at the typical corner on placement parasitics with the workload's
+activity of run 10's sign-off, which named 92% of the trials' pins (the
+rest take the default activity). On the same measure run 10's own
+global-route database reads 58.9 mW of cell power where its sign-off read
+59.8 mW with extracted parasitics, 123.8 mW with the SRAMs' fixed 64 mW.
 
-Power by group (run 10, release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+A release run of commit 956d761 (``make signoff SIGNOFF_ARGS=--record``
+from a clean clone) was started and stopped during placement, because it
+could not end within the session, so release 1.2 has no sign-off yet.
+
+Power of release 1.1 by group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ================================  ======  ===========  ============  ==========  ========  =======
 Group                             Cells   Internal mW  Switching mW  Leakage mW  Total mW  Share %
@@ -159,3 +168,71 @@ the area percentages that repair_design printed (one decimal), not the
 database. The first session's diode count (1,973) and the stage's 2,722
 diodes in the database differ because later rounds remove and replace
 some diodes, which was not traced.
+
+Recovery trials
+---------------
+
+=============================================  ==========  ============  =========  ===========================================
+Trial (global-route database unless named)     Cell area   Cell power    Setup      Slews at the end of the stage
+                                               (um2)       (mW, est.)    (ns, GRT)
+=============================================  ==========  ============  =========  ===========================================
+run 10, release 1.0's database, 50% margin     732,499     58.9          n/a        settled in round 2
+A: rounds at 20% on every net                  650,719     55.6          n/a        not settled after 3 rounds: 108.8%, 90.0%,
+                                                                                    85.9% of the limit (100.5% with the gap)
+B: A with the flow's ``RECOVER_POWER = 100``   n/a         n/a           n/a        stopped on STA-0103 in the step's power
+                                                                                    report (two corners loaded)
+C: diode nets at 40%, then every net at 20%    652,239     55.7          +0.73      settled in round 3 at 81.0% (94.8% with
+                                                                                    the gap)
+D: C with ``repair_timing -recover_power       656,939     55.8          +0.70      round 1 began at 773% of the limit;
+   100`` and 0.3 ns of setup kept                                                   settled in round 2 at 82.2%
+clock tree stage, run 10's leaves              639,432     55.5          +1.77      n/a
+clock tree stage, leaves sized, spare cells    644,574     55.2          +1.70      n/a
+=============================================  ==========  ============  =========  ===========================================
+
+The 50% margin's cost is confirmed: at the flow's own 20% the rounds left
+about 80,000 um2 out (trial A). The diodes of each round's antenna repair
+push the nets that they load above the margin again, so at 20% alone the
+worst estimate fell only slowly. Repairing the nets that carry diodes to
+60% first (trial C) settled the slews in three rounds for 1,500 um2 more.
+
+Power recovery on global-route estimates resized 6,841 cells and lowered
+the worst setup slack from +0.89 to +0.45 ns, but it also left a net at
+7.7 times its slew limit, and the rounds that repaired the slews gave back
+more area than the recovery had taken (trial D). It was dropped.
+
+The leaf sizing turned 164 of 512 leaf cells into ``clkbuf_8`` and lowered
+the clock network by 0.5 mW on these estimates, while the registers rose by
+0.2 mW (slower clock edges at their pins and the 128 spare flip-flops).
+The 704 spare cells add 6,727 um2.
+
+From trial C and the clock tree stage, release 1.2 is expected at about
+657,000 um2 of cell area (goal 680,000) and about 120 mW (goal 117.5), with
+the same offset between these estimates and the sign-off as run 10. The
+power goal is therefore listed in the sign-off's pending list after three
+attempts. The registers (18.9 mW, most of it the internal power of their
+clock pins), the clock networks (11.6 mW) and the SRAMs' fixed 64 mW are
+what the flow cannot reduce further without fewer clocked registers.
+
+Spare cells
+-----------
+
+.. image:: images/run11_spares.png
+
+The picture is the clock tree database with the 704 spare cells
+highlighted: 56 clusters over 13 by 3 bins of the logic band and two at
+each of ``u_regs``, ``u_detector``, ``u_compressor`` and ``u_framer``. The
+four bins at the west and east ends of the band hold a cluster each
+although no logic lies there, because every bin gets one. The floorplan
+check with ``--spares 630`` passed on this database, and
+``check-floorplan-spares-bad`` failed on a copy without the spares, with
+``FAIL: 0 spare cells, under the plan's 630``. ``check_setup`` reported no
+unclocked register once the spare flip-flops took the clock of their
+nearest register (with their clocks on the tie net it listed all 128).
+
+Not run
+-------
+
+Detailed routing, extraction and the sign-off of the recovery flow. The
+power estimates use placement parasitics and an activity file of another
+netlist, so they compare the trials with each other and with run 10, and
+are not sign-off figures.

@@ -106,15 +106,17 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, then `signoff run --only lock,design,bench,coverage,mutants`, the release 1.1 configuration's lock, design and bench checks (`make function-eco`), `make prove-mutants`, the blanker latency checks and the release 1.1 bench checks in the background beside `make ci-flow`; the log of the first half is printed at the end |
+| `make ci` | the test command: model self-test, then `signoff run --only lock,design,bench,coverage,mutants`, `make prove-mutants`, the blanker latency checks and the bridge access monitor with their bad copies in the background beside `make ci-flow`; the log of the first half is printed at the end |
 | `make ci-flow` | synthesis to global placement, the flow checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and their bad-input copies, the floorplan check and its bad-input copy, the `scan_en` shift check and its bad-input copy, `signoff run --early` on the placed database |
-| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow`; `global-route` adds rounds of a second session (`flow/grt_repair.tcl`) that repair slews at a 50% margin with the antenna diodes in place, until no estimated slew is above 80% of its limit (at most three) |
+| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow`; `cts` starts with the spare cells (`flow/spare_cells.tcl`); `global-route` adds rounds of a second session (`flow/grt_repair.tcl`) that repair the nets with antenna diodes to 60% of the slew limit and every net to 80%, until the estimates plus the 17% extraction gap are inside the limits (at most five); `finish` sets the GDS dates to zero (`scripts/gds_dates.py`) |
 | `make flow` | every missing stage up to the GDS |
-| `make signoff` | `make flow`, then release 1.0's whole `signoff run`, `scan-shift`, `xcheck`, `trunk-report` and `check-floorplan` beside `make eco`, the whole `signoff run` of `signoff/honeyguide_rch_eco.toml` and `make eco-checks`; `SIGNOFF_ARGS=--record` and `SIGNOFF_ECO_ARGS=--record` renew `runs/signoff.csv` |
-| `make eco-source`, `eco-synth` | `rtl/` and `tb/` copied to `build/eco/src` with `eco/honeyguide_rch_1_1.patch` applied; the copy synthesised with the flow's own settings |
-| `make eco` | release 1.1's functional ECO on release 1.0's `6_final.odb` (`doc/eco.rst`): changed cones (`scripts/eco_cones.py`), edit, placement and repair (`flow/eco_place.tcl`), routing (`flow/eco_route.tcl`), final report and GDS in `build/eco/flow` |
+| `make signoff` | `make flow`, then the whole `signoff run` beside `make own-checks`: `scan-shift`, `xcheck`, `trunk-report`, `check-floorplan-final` (with the spare count) and `check-floorplan-spares-bad`, `lef-unchanged` and `lef-unchanged-bad`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make lef-unchanged`, `lef-unchanged-bad` | the built abstract against release 1.1's LEF, which must be equal; a copy with `hsel` moved must fail |
+| `make gds-repeat`, `gds-repeat-bad` | the built GDS against the SHA-256 in `GDS_MANIFEST` (default `release/1.2/MANIFEST`); against release 1.1's it must fail |
+| `make eco-source`, `eco-synth` | `rtl/` and `tb/` copied to `build/eco/src` with `ECO_PATCH` applied; the copy synthesised with the flow's own settings |
+| `make eco ECO_PATCH=eco/NAME.patch` | a functional ECO on the signed-off `6_final.odb` (`doc/eco.rst`, made so for release 1.1 at b9ddad4): changed cones (`scripts/eco_cones.py`), edit, placement and repair (`flow/eco_place.tcl`), routing (`flow/eco_route.tcl`), final report and GDS in `build/eco/flow` |
 | `make eco-checks` | scan shift, four-state reset check, trunk report and floorplan check on the ECO database, and `eco-check-bad` (the ECO routing check on a copy without a trunk wire, which must fail) |
-| `make eco-monitor`, `eco-bench-base-bad` | the patched bench with the bound bridge access monitor and the latency checker in every run; the patched bench on release 1.0's RTL, which must fail on I-1 and I-2 |
+| `make bridge-monitor`, `bridge-monitor-bad` | the bench with the bound bridge access monitor and the latency checker in every run; the bench on release 1.0's bridge and slave (`tests/bad/bridge_release_1_0.patch`), which must fail on I-1 and I-2 |
 | `make blank-latency`, `blank-latency-bad` | the bound check that the port register to the blanking multiplexer takes at most six cycles, in every run; the same on a blanker with one more stage, which must fail |
 | `make eco-picture` | the ECO database with the added cells highlighted |
 | `make scan-shift`, `xcheck` | the scan shift simulation of every chain and the four-state reset check on the final netlist (Icarus), with `scan-shift-bad`, `xcheck-bad` and `xcheck-gate-bad` |
@@ -123,6 +125,7 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `make prove-framer-busy` | `framer_busy` stuck at 0 proved never to differ on a harness of the packet region (ABC's BDD reachability), with a copy with gaps in the bins and a full-queue cover that must each give a trace |
 | `make trunk-report` | `clk_dsp` trunk, region and gate figures at three corners, judged at the slow corner against the clock targets (`doc/clock.rst`); `TRUNK_PARASITICS=estimate TRUNK_ODB=...` for a database without SPEF |
 | `make trunk-report-bad` | the trunk report on three faulty copies and a one-net SPEF, each of which must fail |
+| `python3 scripts/power_area_breakdown.py` | power by group and unit and cell area by stage and kind of a signed-off build (run 11) |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 | `make handoff` | the hand-off views from the routed database (`FINAL_ODB`, `FINAL_GDS`), the view checks with `check-lef-gds` and `check-liberty`, and a manifest of views and check results (Honeyguide-RCH hand-off views) |
 | `signoff run signoff/honeyguide_rch.toml` | the whole sign-off of `build/flow`; `-D work=build/run2` judges another flow folder |
@@ -134,9 +137,10 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; the package holds `TAPS` and the register map |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench and its bound checkers, a locked copy |
 | `model/` | the bit-exact reference model, its self-test and the case generator |
-| `tests/cases/` | generated bench cases |
+| `tests/cases/` | generated bench cases, a locked copy |
+| `tests/bad/` | deliberate faults for the project's own checks |
 | `constraints/` | one SDC for each mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
 | `scripts/` | macro view copies, flow checks, floorplan check, pictures, hand-off views and their checks |
@@ -145,16 +149,30 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `runs/` | run table and run records |
 | `release/1.0/` | the release's smaller hand-off views and reports as `make handoff` wrote them from run 8 (generated; `doc/release.rst`) |
 | `release/1.1/` | the same for release 1.1, from the ECO database of run 10 (generated; `doc/release.rst`) |
-| `eco/` | the patch of release 1.1 and its design description |
 
 ## Open items and known weaknesses
+
+Release 1.2 (in progress):
+
+- Release 1.2 is not built yet. Its flow is at commit 956d761: the slew
+  repair at its cause, clock leaves sized by slew, 704 spare cells, GDS
+  dates at zero, and the sign-off goals of at most 680,000 um2 of cell area
+  and 117.5 mW. Run 11's trials estimate about 657,000 um2 and 120 mW, so the
+  power goal stands in `signoff/pending` after three attempts, and a release
+  run (`make signoff SIGNOFF_ARGS=--record`, then `make handoff` and
+  `signoff run --release`) has not been made. The sign-off's release bars
+  fail while that row stands.
+- Power recovery on global-route estimates was tried and dropped (run 11,
+  trial D).
+- The spare bins at the west and east ends of the logic band hold a
+  cluster each where no logic lies.
 
 Release 1.1:
 
 - The limit that the port register to the blanking multiplexer takes at
   most six cycles, and the check that every `clk_dsp` access equals a host
   transfer, are modules bound into the design and run by `make
-  blank-latency` and `make eco-monitor` (in CI), not by the sign-off's
+  blank-latency` and `make bridge-monitor` (in CI), not by the sign-off's
   bench, which may reach nothing inside the design and also runs on flat
   netlists.
 - The short `hresetn` case of I-2 is tried at one pulse position (2 ns,
@@ -173,8 +191,6 @@ Release 1.1:
   input of a kept module or an output port, a new or removed register, a
   register of another cell type or a constant in a new cone stops it with a
   message.
-- The documents describe release 1.1's behaviour, while `rtl/` and `tb/`
-  hold release 1.0's; the differences are listed in the interface document.
 
 Release 1.0:
 
