@@ -187,6 +187,8 @@ D: C with ``repair_timing -recover_power       656,939     55.8          +0.70  
    100`` and 0.3 ns of setup kept                                                   settled in round 2 at 82.2%
 clock tree stage, run 10's leaves              639,432     55.5          +1.77      n/a
 clock tree stage, leaves sized, spare cells    644,574     55.2          +1.70      n/a
+E: the flow of commit 956d761, clean clone,    658,087     55.5          +1.06      settled in round 3 at 81.0% (94.8% with
+   eight threads                                                                    the gap); hold +0.03 ns
 =============================================  ==========  ============  =========  ===========================================
 
 The 50% margin's cost is confirmed: at the flow's own 20% the rounds left
@@ -205,9 +207,11 @@ the clock network by 0.5 mW on these estimates, while the registers rose by
 0.2 mW (slower clock edges at their pins and the 128 spare flip-flops).
 The 704 spare cells add 6,727 um2.
 
-From trial C and the clock tree stage, release 1.2 is expected at about
-657,000 um2 of cell area (goal 680,000) and about 120 mW (goal 117.5), with
-the same offset between these estimates and the sign-off as run 10. The
+Trial E is the whole recovery flow of commit 956d761 to the global-route
+stage, from a clean clone (its ``make flow`` was stopped there at the end
+of the session). With the same offset between these estimates and the
+sign-off as run 10, release 1.2 is expected at about 658,000 um2 of cell
+area (goal 680,000) and about 120 mW (goal 117.5). The
 power goal is therefore listed in the sign-off's pending list after three
 attempts. The registers (18.9 mW, most of it the internal power of their
 clock pins), the clock networks (11.6 mW) and the SRAMs' fixed 64 mW are
