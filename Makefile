@@ -68,6 +68,7 @@ help:
 	@echo "  make trunk-report-bad   the report on three faulty copies and a one-net SPEF, each of which must fail"
 	@echo "  make images         layout pictures of the floorplan and the placement"
 	@echo "  make clock-picture  clk_dsp nets of the routed database, one colour per region"
+	@echo "  make spare-picture  the routed database with the spare cells highlighted"
 	@echo "gate-level checks, on NETLIST (default the routed netlist) and CHAINS (the chain report):"
 	@echo "  make scan-shift     shift simulation of every scan chain against the chain report"
 	@echo "  make xcheck         four-state reset check of the control outputs, regional clocks in reset"
@@ -517,7 +518,7 @@ eco-check-bad: | $(ECO_RESULTS)/6_final.odb
 # fails, and the target fails if any part failed.
 SIGNOFF_ARGS ?=
 .PHONY: gds-repeat gds-repeat-bad lef-unchanged lef-unchanged-bad
-.PHONY: signoff own-checks eco-checks eco-final-netlist eco-picture
+.PHONY: signoff own-checks eco-checks eco-final-netlist eco-picture spare-picture
 signoff:
 	$(MAKE) --no-print-directory flow
 	mkdir -p build
@@ -561,6 +562,12 @@ eco-checks: eco-final-netlist
 # the ECO database with the added cells highlighted: the whole block and the region around them
 eco-picture: | $(ECO_RESULTS)/6_final.odb
 	IMAGE_ODB=$(ECO_RESULTS)/6_final.odb IMAGE_CELLS=$(ECO_REPORTS)/eco_added_cells.txt IMAGE_PREFIX=$(ECO_WORK)/eco \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -gui scripts/eco_picture.tcl
+
+# the routed database with the spare cells highlighted: the whole block and the region around them
+spare-picture: | $(RESULTS)/6_final.odb
+	IMAGE_ODB=$(RESULTS)/6_final.odb SPARE_LIST=$(WORK_HOME)/spare_cells.txt $(OPENROAD) scripts/spare_list.tcl
+	IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_CELLS=$(WORK_HOME)/spare_cells.txt IMAGE_PREFIX=$(WORK_HOME)/spares \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -gui scripts/eco_picture.tcl
 
 # hand-off views
@@ -811,9 +818,16 @@ gds-repeat-bad: | $(FINAL_GDS)
 	@echo "gds-repeat-bad: the comparison failed on release 1.1's GDS, as it must"
 
 # The abstract of this release against the one that the node top holds (release 1.1's, equal to
-# release 1.0's): pins, pin order, outline, met5 straps and obstructions must not change
+# release 1.0's): pins, pin order, outline, met5 straps and obstructions must not change. The antenna
+# areas of the pins (ANTENNAGATEAREA, ANTENNADIFFAREA) follow the cells behind each pin, which a new
+# implementation changes, so they are left out of the comparison and counted in its log: the node top
+# takes them again with the LEF.
 LEF_RELEASED = release/1.1/honeyguide_rch.lef
-LEF_COMPARE = (if diff -u $(LEF_RELEASED) $(1) > $(2); then echo "lef-unchanged: $(1) equals $(LEF_RELEASED)"; \
+LEF_COMPARE = (grep -v '^ *ANTENNA' $(LEF_RELEASED) > $(2).released && grep -v '^ *ANTENNA' $(1) > $(2).built && \
+	if diff -u $(2).released $(2).built > $(2); then \
+	  echo "lef-unchanged: $(1) equals $(LEF_RELEASED) but for the antenna areas"; \
+	  grep '^ *ANTENNA' $(LEF_RELEASED) > $(2).antenna_released; grep '^ *ANTENNA' $(1) > $(2).antenna_built; \
+	  echo "lef-unchanged: $$(diff $(2).antenna_released $(2).antenna_built | grep -c '^>') antenna lines of the pins differ"; \
 	else head -n 40 $(2); echo "lef-unchanged: FAIL: $(1) differs from $(LEF_RELEASED), see $(2)"; exit 1; fi)
 lef-unchanged: $(LEF_VIEW)
 	@$(call LEF_COMPARE,$(LEF_VIEW),$(HANDOFF_LOGS)/lef_unchanged.diff)

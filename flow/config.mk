@@ -49,7 +49,9 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # placement
+# signal pins fixed where release 1.1's abstract has them (flow/pins.tcl)
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
+export PIN_LEF = release/1.1/honeyguide_rch.lef
 export PLACE_DENSITY = 0.5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 # scan_en gets its own tree (flow/scan_enable_tree.tcl): clusters of at most 32 SCE pins within
@@ -90,7 +92,13 @@ export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
 # met4 obstructions beside the turned SRAM pins, so that the router reaches each one through a via3
 # on the pin's centre line and not with a met4 stub that notches the pin (NS Metal, m4.1)
 export PRE_DETAIL_ROUTE_TCL = flow/pre_detail_route.tcl
-export POST_DETAIL_ROUTE_TCL = flow/post_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = flow/detail_route_end.tcl
+# slew repair on the routed database (flow/route_slew_repair.tcl): the kit's worst-case extraction rules,
+# the SDC's transition limit, and drivers upsized on every data net over 95% of it, in at most 2 rounds
+export ROUTE_SLEW_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export ROUTE_SLEW_LIMIT = 0.75
+export ROUTE_SLEW_RATIO = 0.95
+export ROUTE_SLEW_ROUNDS = 2
 # run 2 stalled at about 600 markers from the eighth iteration on, nearly all NS Metal on met4 at
 # SRAM pins, so later iterations only cost time
 export DETAILED_ROUTE_END_ITERATION = 10

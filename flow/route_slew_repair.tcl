@@ -1,0 +1,216 @@
+# Slew repair on extracted parasitics, at the end of the detailed-route stage (post_detail_route.tcl).
+#
+# The global-route rounds (grt_repair.tcl) repair slews on global-route estimates, which do not bound the
+# extracted slews. On release 1.2's first routed database (run 12, commit d49dbd6) the sign-off read
+# 0.754 ns on a pin whose net the rounds had estimated at 0.593 ns, and of the 177 pins that extracted
+# over 0.6 ns, the extracted slew was up to 1.49 times the estimate (median 1.13). No margin on the
+# estimates holds that without repairing most of the design again. So this stage extracts the routed
+# database with the kit's worst-case rules, and every data net whose slew at a pin exceeds
+# ROUTE_SLEW_RATIO of ROUTE_SLEW_LIMIT gets its driver upsized within its cell family. On that database
+# this extraction read the sign-off's 0.754 ns at the same pin (the platform's own rules, which the final
+# report uses, read 0.717 ns). The later stages add filler cells and the pin metal only, so the ratio
+# of 0.95 leaves a small margin for them and for rounding. Only the upsized cells move (every other
+# cell is locked while they are legalised), every signal net is routed again from its global route,
+# and the next round extracts again. A data net still over the ratio after ROUTE_SLEW_ROUNDS rounds,
+# or one whose driver cannot be upsized, stops the flow.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(REPORTS_DIR)
+set limit $::env(ROUTE_SLEW_LIMIT)
+set threshold [expr {$limit * $::env(ROUTE_SLEW_RATIO)}]
+global summary_lines
+set summary_lines {}
+
+# the stronger cells of a family, smallest first, without the platform's dont-use cells
+proc stronger_masters {master_name} {
+  if {![regexp {^(.*)_([0-9]+)$} $master_name -> family drive]} {
+    return {}
+  }
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" $name -> other] && $other > $drive} {
+        set banned 0
+        foreach pattern $::env(DONT_USE_CELLS) {
+          if {[string match $pattern $name]} {
+            set banned 1
+          }
+        }
+        if {!$banned} {
+          lappend found [list $other $master]
+        }
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
+}
+
+# input pins of data nets over the threshold at any corner, with their slews, from a copy of the
+# database extracted in a session of its own (flow/route_slew_extract.tcl)
+proc over_threshold {threshold round} {
+  set block [ord::get_db_block]
+  set name 5_2_route_slew.odb
+  set ::env(ROUTE_SLEW_ODB) $name
+  set ::env(ROUTE_SLEW_SPEF) $::env(RESULTS_DIR)/5_2_route_slew.spef
+  set ::env(ROUTE_SLEW_LIST) $::env(REPORTS_DIR)/route_slew_$round.txt
+  set ::env(ROUTE_SLEW_THRESHOLD) $threshold
+  write_db $::env(RESULTS_DIR)/$name
+  file delete $::env(ROUTE_SLEW_LIST)
+  set log $::env(LOG_DIR)/5_2_route_slew_$round.log
+  if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) flow/route_slew_extract.tcl >& $log}]} {
+    utl::error FLW 7407 "route slew repair: the extraction session failed, see $log"
+  }
+  file delete $::env(RESULTS_DIR)/$name $::env(ROUTE_SLEW_SPEF)
+  set file [open $::env(ROUTE_SLEW_LIST)]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  if {![regexp {^count ([0-9]+) of [0-9]+$} [lindex $lines end] -> count] || $count != [llength $lines] - 1} {
+    utl::error FLW 7408 "route slew repair: $::env(ROUTE_SLEW_LIST) does not end with its count"
+  }
+  set over {}
+  foreach line [lrange $lines 0 end-1] {
+    lassign $line inst_name pin_name slew
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      utl::error FLW 7409 "route slew repair: no pin $pin_name on $inst_name"
+    }
+    lappend over [list $inst_name/$pin_name $slew [$inst findITerm $pin_name]]
+  }
+  return $over
+}
+
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched, as the
+# release 1.1 ECO did. That net then loses its wires too and the router runs again, at most five times.
+proc route_again {round} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    # the router's messages are caught to find the pin, and printed to the log after
+    utl::redirectStringBegin
+    set failed [catch {log_cmd detailed_route {*}$::all_args} message]
+    set output [utl::redirectStringEnd]
+    puts $output
+    if {!$failed} {
+      return
+    }
+    if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+      utl::error FLW 7410 "route slew repair: detailed routing failed in round $round: $message"
+    }
+    set pin [string map {\\ {}} $pin]
+    set split [string last / $pin]
+    set inst ""
+    foreach candidate [$block getInsts] {
+      if {[string map {\\ {}} [$candidate getName]] eq [string range $pin 0 [expr {$split - 1}]]} {
+        set inst $candidate
+        break
+      }
+    }
+    if {$inst eq ""} {
+      utl::error FLW 7411 "route slew repair: no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend ::summary_lines "route slew repair: round $round, [$net getName] routed again, since $pin had no access point"
+    puts [lindex $::summary_lines end]
+  }
+}
+
+set rounds 0
+set resized_total 0
+while 1 {
+  set over [over_threshold $threshold $rounds]
+  set worst 0
+  foreach entry $over {
+    set worst [expr {max($worst, [lindex $entry 1])}]
+  }
+  lappend summary_lines "route slew repair: round $rounds, [llength $over] pins over $threshold ns (worst [format %.4f $worst] ns)"
+  puts [lindex $summary_lines end]
+  if {[llength $over] == 0} {
+    break
+  }
+  if {$rounds == $::env(ROUTE_SLEW_ROUNDS)} {
+    utl::error FLW 7402 "route slew repair: [llength $over] pins still over $threshold ns after $rounds rounds,\
+      listed in $reports/route_slew_$rounds.txt"
+  }
+  incr rounds
+
+  # the drivers of the nets over the threshold
+  set drivers {}
+  foreach entry $over {
+    set net [[lindex $entry 2] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 7403 "route slew repair: net [$net getName] of [lindex $entry 0] has no cell output to upsize"
+    }
+    dict set drivers [$driver getName] $driver
+  }
+
+  log_cmd global_route -start_incremental
+  set resized {}
+  dict for {name inst} $drivers {
+    if {[$inst isDoNotTouch]} {
+      utl::error FLW 7404 "route slew repair: driver $name is dont_touch"
+    }
+    set stronger [stronger_masters [[$inst getMaster] getName]]
+    if {[llength $stronger] == 0} {
+      utl::error FLW 7405 "route slew repair: driver $name ([[$inst getMaster] getName]) has no stronger cell"
+    }
+    set before [[$inst getMaster] getName]
+    $inst swapMaster [lindex $stronger 0]
+    lappend resized $inst
+    lappend summary_lines "route slew repair: round $rounds, $name $before -> [[lindex $stronger 0] getName]"
+    puts [lindex $summary_lines end]
+  }
+  incr resized_total [llength $resized]
+
+  # legalise the resized cells alone
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  source flow/conb_padding.tcl
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Every signal net loses its wires and is routed again from the global routes. A router run on the
+  # wires of the other nets (tried on run 12's database with the 29 nets of the upsized cells stripped)
+  # first stopped on DRT-1231 at an untouched reset pin, as release 1.1's ECO did, and then ended with
+  # 160 violations, 46 of them shorts on the clk_dsp trunk nets, which it had patched beside the
+  # changed cells.
+  set stripped 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stripped
+    }
+  }
+  lappend summary_lines "route slew repair: round $rounds, [llength $resized] drivers upsized, the wires of all $stripped signal nets removed"
+  puts [lindex $summary_lines end]
+  log_cmd global_route -end_incremental
+  route_again $rounds
+  if {[check_antennas] > 0} {
+    log_cmd repair_antennas
+    route_again $rounds
+  }
+}
+lappend summary_lines "route slew repair: $resized_total drivers upsized in $rounds rounds"
+puts [lindex $summary_lines end]
+set file [open $reports/route_slew_repair.txt w]
+puts $file [join $summary_lines \n]
+close $file
