@@ -33,6 +33,11 @@ and ``tests/cases/`` the locked testbench, and ``make signoff`` builds the
 re-implementation of release 1.2. Release 1.1's patch and its sign-off
 configuration are at commit b9ddad4 only.
 
+Release 1.2 is not released yet. Run 12 built it at commits d49dbd6 and
+7eead99 (runs, Run 12); the second attempt passed every sign-off check
+but missed two clock targets of the trunk report in the ``clk_dsp`` root
+region, so no views were made from it.
+
 Release 1.1
 -----------
 

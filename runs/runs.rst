@@ -57,9 +57,14 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
 11     96f60e0     global route,      0 (+0.73    0         n/a     n/a       n/a       652,239 um2 at      slews at their cause;
        (trials)    four trials        at GRT)                                           GRT (trial C),      power recovery dropped;
                                                                                         about 120 mW est.   leaves sized, spares
+12     d49dbd6,    GDS, whole         0 (+1.564   0         met     0         0         658,195 um2,        d49dbd6: one net over the
+       7eead99     sign-off, two      and +1.457                                        120.29 mW;          slew limit, 67 pins moved;
+       (attempts)  attempts (OPEN:    sign-off)                                         658,810 um2,        7eead99 fixes both, GDS
+                   power goal)                                                          120.23 mW           repeats; root clock region
+                                                                                                            3.551 ns, skew 0.632 ns
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run11.rst``. The sign-off figures of run 10,
+itself is in brackets. Records: ``run0.rst`` to ``run12.rst``. The sign-off figures of run 10,
 for release 1.0 (the same as run 8's) and for the ECO of release 1.1, are
 recorded in ``signoff.csv``.

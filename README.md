@@ -108,10 +108,11 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 |---|---|
 | `make ci` | the test command: model self-test, then `signoff run --only lock,design,bench,coverage,mutants`, `make prove-mutants`, the blanker latency checks and the bridge access monitor with their bad copies in the background beside `make ci-flow`; the log of the first half is printed at the end |
 | `make ci-flow` | synthesis to global placement, the flow checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and their bad-input copies, the floorplan check and its bad-input copy, the `scan_en` shift check and its bad-input copy, `signoff run --early` on the placed database |
-| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow`; `cts` starts with the spare cells (`flow/spare_cells.tcl`); `global-route` adds rounds of a second session (`flow/grt_repair.tcl`) that repair the nets with antenna diodes to 60% of the slew limit and every net to 80%, until the estimates plus the 17% extraction gap are inside the limits (at most five); `finish` sets the GDS dates to zero (`scripts/gds_dates.py`) |
+| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow`; `cts` starts with the spare cells (`flow/spare_cells.tcl`); `global-route` adds rounds of a second session (`flow/grt_repair.tcl`) that repair the nets with antenna diodes to 60% of the slew limit and every net to 80%, until the estimates plus a 17% extraction gap are inside the limits (at most five); `detail-route` ends with a slew repair on the extracted routed database (`flow/route_slew_repair.tcl`: drivers of data nets over 95% of the limit upsized, every net routed again, at most two rounds); `place`'s pin placement fixes every signal pin where release 1.1's LEF has it (`flow/pins.tcl`); `finish` sets the GDS dates to zero (`scripts/gds_dates.py`) |
 | `make flow` | every missing stage up to the GDS |
 | `make signoff` | `make flow`, then the whole `signoff run` beside `make own-checks`: `scan-shift`, `xcheck`, `trunk-report`, `check-floorplan-final` (with the spare count) and `check-floorplan-spares-bad`, `lef-unchanged` and `lef-unchanged-bad`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make lef-unchanged`, `lef-unchanged-bad` | the built abstract against release 1.1's LEF, which must be equal; a copy with `hsel` moved must fail |
+| `make lef-unchanged`, `lef-unchanged-bad` | the built abstract against release 1.1's LEF, which must be equal but for the pins' antenna areas (counted in the log); a copy with `hsel` moved must fail |
+| `make spare-picture` | the routed database with the spare cells highlighted |
 | `make gds-repeat`, `gds-repeat-bad` | the built GDS against the SHA-256 in `GDS_MANIFEST` (default `release/1.2/MANIFEST`); against release 1.1's it must fail |
 | `make eco-source`, `eco-synth` | `rtl/` and `tb/` copied to `build/eco/src` with `ECO_PATCH` applied; the copy synthesised with the flow's own settings |
 | `make eco ECO_PATCH=eco/NAME.patch` | a functional ECO on the signed-off `6_final.odb` (`doc/eco.rst`, made so for release 1.1 at b9ddad4): changed cones (`scripts/eco_cones.py`), edit, placement and repair (`flow/eco_place.tcl`), routing (`flow/eco_route.tcl`), final report and GDS in `build/eco/flow` |
@@ -154,14 +155,32 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 
 Release 1.2 (in progress):
 
-- Release 1.2 is not built yet. Its flow is at commit 956d761: the slew
-  repair at its cause, clock leaves sized by slew, 704 spare cells, GDS
-  dates at zero, and the sign-off goals of at most 680,000 um2 of cell area
-  and 117.5 mW. Run 11's trials estimate about 657,000 um2 and 120 mW, so the
-  power goal stands in `signoff/pending` after three attempts, and a release
-  run (`make signoff SIGNOFF_ARGS=--record`, then `make handoff` and
-  `signoff run --release`) has not been made. The sign-off's release bars
-  fail while that row stands.
+- Release 1.2 is not released. Run 12 built it twice (`runs/run12.rst`).
+  At commit 7eead99 every sign-off check passed (`SIGNOFF OPEN
+  honeyguide_rch: 27 passed; open: goals`, the open item being the power
+  goal), with 658,810 um2 of cell area against 732,762 and 120.23 mW
+  against 123.8 mW for release 1.1, the abstract equal to release 1.1's
+  but for the pins' antenna areas, and a GDS that repeated bit for bit in
+  a second clean clone. The trunk report failed: the `clk_dsp` root
+  region's latest sink arrives at 3.551 ns (target 3.5) and the skew is
+  0.632 ns (target 0.6), on a second-level branch that the leaf balance,
+  working on placement estimates, read at least 0.25 ns early. Until
+  that is fixed, no `make handoff`, `--release` run or `release/1.2`
+  exists.
+- The power goal (117.5 mW) stands in `signoff/pending` after three
+  attempts; the best figure is 120.23 mW (run 12), limited by the
+  registers and the SRAMs' fixed power. The sign-off's verdict is
+  therefore OPEN, not PASS, while the row stands.
+- The global-route rounds' settle rule uses a 17% gap between estimated
+  and extracted slews, which run 12 found to be a typical gap, not a
+  bound (up to 1.49 times on single pins). The slew repair on the routed
+  database is what holds the limit; on run 12's release attempt it found
+  nothing to repair, so it has upsized cells only on a copy of the first
+  attempt's database (one driver, one round, routed clean).
+- The extraction in the slew repair uses the kit's worst-case rules with
+  the via resistances of the flow's technology; it read the one failing pin of
+  the first attempt exactly as the sign-off did, and was not compared on
+  more pins.
 - Power recovery on global-route estimates was tried and dropped (run 11,
   trial D).
 - The spare bins at the west and east ends of the logic band hold a
