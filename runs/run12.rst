@@ -139,13 +139,22 @@ inverter ``clk_dsp_root_buf_2_4``. Its six leaves span from (1018, 669) to
 where attempt 1's node drove 0.107 pF (0.243 ns against 0.160 ns, and
 0.385 ns against 0.326 ns in the leaf below it). The new pin positions
 moved the placement of the registers near the AHB-Lite pins, and the
-bisection put the distant leaf under this node. The balance step
-(``leaf_balance``) pads early second-level nodes on placement estimates,
-and it padded this node four times. On placement estimates of the same
-routed database no clock pin arrives later than 3.30 ns, against 3.551 ns
-extracted, so the estimates that the balance uses read this branch at
-least 0.25 ns early. The cause is in the tree's construction and the
-estimates that it balances on; it is not fixed in this run.
+bisection put the distant leaf under this node.
+
+The branch is late already when the clock tree stage ends: on placement
+estimates of ``4_cts.odb`` (the platform's wire RC) this sink arrives at
+3.581 ns, and extracted after routing at 3.551 ns. The balance step
+(``leaf_balance``) pads early second-level nodes until each lies within
+0.25 ns of the latest sink, and each of its passes raised the latest
+sink: 3.375, 3.453, 3.454, 3.506, 3.546, 3.591 and 3.578 ns in passes 1 to
+7 (attempt 1: 3.334 to 3.541 ns). The balance has no bound on the
+insertion delay that it ends at. In attempt 1 the estimates read 0.17 ns
+higher than the extraction (3.541 against 3.368 ns), which kept the
+target; in attempt 2 they read 0.03 ns higher on the latest branch, and
+the target was missed. Why padding early nodes raises the latest sink was
+not traced; the next step is a balance that holds the latest sink under
+the target with a margin, and a check of the tree stage's estimate
+against the target before routing.
 
 Power and area, release 1.1 against attempt 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

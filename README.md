@@ -163,8 +163,10 @@ Release 1.2 (in progress):
   but for the pins' antenna areas, and a GDS that repeated bit for bit in
   a second clean clone. The trunk report failed: the `clk_dsp` root
   region's latest sink arrives at 3.551 ns (target 3.5) and the skew is
-  0.632 ns (target 0.6), on a second-level branch that the leaf balance,
-  working on placement estimates, read at least 0.25 ns early. Until
+  0.632 ns (target 0.6). The leaf balance pads early branches and let the
+  latest sink rise pass by pass to 3.58 ns on its own estimates; attempt 1
+  met the target only because its extraction read 0.17 ns below those
+  estimates. Until
   that is fixed, no `make handoff`, `--release` run or `release/1.2`
   exists.
 - The power goal (117.5 mW) stands in `signoff/pending` after three
