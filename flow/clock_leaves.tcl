@@ -172,39 +172,51 @@ proc leaf_tree {net} {
 
 # Second-level nodes whose latest sink is early against the latest of all get a clkbuf_4 ahead of
 # them, one per pass, until every node lies within leaf_step of the latest. Placement estimates
-# with propagated clocks give the arrivals; the clocks go back to ideal for the tree builder.
+# with propagated clocks give the arrivals; the clocks go back to ideal for the tree builder. A pad
+# that makes its node later than the latest sink before the pass is taken out again, so that the
+# balance does not raise the insertion delay: in run 12 each pass raised the latest sink, from
+# 3.375 to 3.591 ns in seven passes, and the extracted tree missed the 3.5 ns target.
+proc leaf_node_latest {inst} {
+  set node_latest 0.0
+  foreach leaf [[[clock_output $inst] getNet] getITerms] {
+    if {![$leaf isInputSignal]} {
+      continue
+    }
+    foreach sink [[[clock_output [$leaf getInst]] getNet] getITerms] {
+      if {[$sink isInputSignal]} {
+        set node_latest [expr {max($node_latest, [get_property [sta::find_pin [$sink getName]] arrival_max_rise])}]
+      }
+    }
+  }
+  return $node_latest
+}
+
 proc leaf_balance {} {
   set block [ord::get_db_block]
   set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
   set_propagated_clock [all_clocks]
   set pads 0
+  set tolerance 0.02
   for {set pass 1} {$pass <= 8} {incr pass} {
     estimate_parasitics -placement
     set nodes {}
     set latest 0.0
+    set latest_name ""
     foreach name $::leaf_second {
       set inst [$block findInst $name]
-      set node_latest 0.0
-      foreach leaf [[[clock_output $inst] getNet] getITerms] {
-        if {![$leaf isInputSignal]} {
-          continue
-        }
-        foreach sink [[[clock_output [$leaf getInst]] getNet] getITerms] {
-          if {[$sink isInputSignal]} {
-            set node_latest [expr {max($node_latest, [get_property [sta::find_pin [$sink getName]] arrival_max_rise])}]
-          }
-        }
-      }
+      set node_latest [leaf_node_latest $inst]
       lappend nodes [list $inst $node_latest]
-      set latest [expr {max($latest, $node_latest)}]
+      if {$node_latest > $latest} {
+        set latest $node_latest
+        set latest_name $name
+      }
     }
-    set added 0
+    set added {}
     foreach node $nodes {
       lassign $node inst node_latest
       if {$latest - $node_latest <= $::leaf_step} {
         continue
       }
-      incr pads
       set input [$inst findITerm A]
       set net [$input getNet]
       set pad [odb::dbInst_create $block $pad_master "[$inst getName]_pad_$pass"]
@@ -218,13 +230,39 @@ proc leaf_balance {} {
       $net setSigType CLOCK
       [clock_output $pad] connect $net
       $input connect $net
-      incr added
+      lappend added [list $inst $pad]
     }
-    puts "clock leaves: balance pass $pass, latest sink [format %.3f $latest] ns, [llength $nodes] nodes, $added padded"
-    if {!$added} {
+    # pads that overshoot come out again
+    estimate_parasitics -placement
+    set removed 0
+    foreach entry $added {
+      lassign $entry inst pad
+      if {[leaf_node_latest $inst] > $latest + $tolerance} {
+        set input [$inst findITerm A]
+        set pad_net [$input getNet]
+        set net [[$pad findITerm A] getNet]
+        $input disconnect
+        [$pad findITerm A] disconnect
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $pad_net
+        $input connect $net
+        incr removed
+      }
+    }
+    set kept [expr {[llength $added] - $removed}]
+    incr pads $kept
+    puts "clock leaves: balance pass $pass, latest sink [format %.3f $latest] ns at $latest_name,\
+      [llength $nodes] nodes, [llength $added] padded, $removed taken out again"
+    if {$kept == 0} {
       break
     }
   }
+  estimate_parasitics -placement
+  set latest 0.0
+  foreach name $::leaf_second {
+    set latest [expr {max($latest, [leaf_node_latest [$block findInst $name]])}]
+  }
+  puts "clock leaves: balanced, $pads pads, latest sink [format %.3f $latest] ns"
   unset_propagated_clock [all_clocks]
 }
 

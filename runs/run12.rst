@@ -152,9 +152,38 @@ insertion delay that it ends at. In attempt 1 the estimates read 0.17 ns
 higher than the extraction (3.541 against 3.368 ns), which kept the
 target; in attempt 2 they read 0.03 ns higher on the latest branch, and
 the target was missed. Why padding early nodes raises the latest sink was
-not traced; the next step is a balance that holds the latest sink under
-the target with a margin, and a check of the tree stage's estimate
-against the target before routing.
+not traced in full.
+
+Trial after attempt 2: the balance without overshoot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``leaf_balance`` now estimates again after each pass and takes out every
+pad of that pass whose node has become later than the latest sink before
+the pass (by more than 0.02 ns), and it prints the latest node. Run from
+synthesis to the clock tree stage on a clone of commit 7eead99 with this
+change (four threads; its first balance pass read the same 3.375 ns as
+attempt 2, so the placement was the same), the balance ended after five
+passes at 3.456 ns with 161 pads, taking out six. Some of the rise is not
+the padded nodes' own: pass 2 rose from 3.375 to 3.467 ns with none taken
+out, at another node. The trunk report on placement estimates of each
+``4_cts.odb`` (``TRUNK_PARASITICS=estimate``):
+
+==============================  ==============  ==============
+Slow corner, placement          Attempt 2       Trial
+estimates of ``4_cts.odb``
+==============================  ==============  ==============
+insertion delay, ``clk_dsp``    3.583 ns        3.456 ns
+skew, ``clk_dsp``               0.334 ns        0.386 ns
+root region max                 3.581 ns        3.448 ns
+==============================  ==============  ==============
+
+The trial was not routed. The estimates do not predict the extracted skew:
+attempt 2's tree read 0.334 ns estimated and 0.632 ns extracted, because
+the extraction was about 0.3 ns faster than the estimate on most branches
+(earliest sink 2.919 against 3.248 ns) and only 0.03 ns faster on the
+root branch with the distant leaf. The change lowers the insertion delay
+by 0.127 ns on the same estimate; whether the routed tree meets the skew
+target depends on that branch, which the change does not address.
 
 Power and area, release 1.1 against attempt 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -166,7 +166,12 @@ Release 1.2 (in progress):
   0.632 ns (target 0.6). The leaf balance pads early branches and let the
   latest sink rise pass by pass to 3.58 ns on its own estimates; attempt 1
   met the target only because its extraction read 0.17 ns below those
-  estimates. Until
+  estimates. The balance now takes out pads that overshoot (commit after
+  run 12), which lowered the estimated insertion delay from 3.583 to
+  3.456 ns on a trial to the clock tree stage, not routed; the root branch
+  with a leaf 237 um from its siblings, which extraction read about
+  0.3 ns slower relative to the others than the estimates did, is not
+  addressed. Until
   that is fixed, no `make handoff`, `--release` run or `release/1.2`
   exists.
 - The power goal (117.5 mW) stands in `signoff/pending` after three
