@@ -115,6 +115,14 @@ raised the latest sink from 3.50 to 3.75 ns on the trial of run 5. The
 late side cannot be trimmed instead, because its cells are already the
 strongest of the library.
 
+At 0.25 ns the passes still raised the latest sink, from 3.375 to
+3.591 ns in run 12's attempt 2, whose extracted tree then missed the
+insertion (3.551 ns) and skew (0.632 ns) targets. Since then each pass
+estimates again after padding and takes out every new pad whose node has
+become later than the latest sink before the pass (by more than 0.02 ns).
+On a trial to the clock tree stage this ended at 3.456 ns instead of
+3.578 ns; it has not been routed (runs, Run 12).
+
 Stage budget
 ------------
 
