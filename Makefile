@@ -68,7 +68,8 @@ help:
 	@echo "  make trunk-report-bad   the report on three faulty copies and a one-net SPEF, each of which must fail"
 	@echo "  make images         layout pictures of the floorplan and the placement"
 	@echo "  make clock-picture  clk_dsp nets of the routed database, one colour per region"
-	@echo "  make spare-picture  the routed database with the spare cells highlighted"
+	@echo "  make spare-picture  a marker at every spare cluster of the routed database, one cluster drawn large"
+	@echo "                      beside the die (SPARE_INSET), in $(SPARE_PICTURE)"
 	@echo "gate-level checks, on NETLIST (default the routed netlist) and CHAINS (the chain report):"
 	@echo "  make scan-shift     shift simulation of every scan chain against the chain report"
 	@echo "  make xcheck         four-state reset check of the control outputs, regional clocks in reset"
@@ -564,11 +565,15 @@ eco-picture: | $(ECO_RESULTS)/6_final.odb
 	IMAGE_ODB=$(ECO_RESULTS)/6_final.odb IMAGE_CELLS=$(ECO_REPORTS)/eco_added_cells.txt IMAGE_PREFIX=$(ECO_WORK)/eco \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -gui scripts/eco_picture.tcl
 
-# the routed database with the spare cells highlighted: the whole block and the region around them
+# spare clusters of the routed database, with one cluster drawn large beside the die (SPARE_INSET
+# names it, by default the band cluster nearest the die centre). A cell of a few micrometres is a
+# speck at full-die scale, so every cluster gets a marker and the cells show in the inset.
+SPARE_PICTURE ?= build/spare_picture.png
+SPARE_GEOMETRY = build/spare_geometry.json
 spare-picture: | $(RESULTS)/6_final.odb
-	IMAGE_ODB=$(RESULTS)/6_final.odb SPARE_LIST=$(WORK_HOME)/spare_cells.txt $(OPENROAD) scripts/spare_list.tcl
-	IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_CELLS=$(WORK_HOME)/spare_cells.txt IMAGE_PREFIX=$(WORK_HOME)/spares \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -gui scripts/eco_picture.tcl
+	mkdir -p $(dir $(SPARE_GEOMETRY)) $(dir $(SPARE_PICTURE))
+	openroad -python -no_init -threads 1 -exit scripts/spare_geometry.py $(RESULTS)/6_final.odb $(SPARE_GEOMETRY)
+	$(PYTHON) scripts/spare_picture.py $(SPARE_GEOMETRY) $(SPARE_PICTURE) $(if $(SPARE_INSET),--inset $(SPARE_INSET))
 
 # hand-off views
 FINAL_ODB ?= $(RESULTS)/6_final.odb

@@ -11,13 +11,23 @@ history. The block is one flat level in sky130hd, timed at the slow corner
 (ss, 1.60 V, 100 C), with eight 256x32 SRAMs and a regionally gated
 `clk_dsp`.
 
-![routed layout](runs/images/run13_spares.png)
+![spare cells of the routed layout](runs/images/run13_spare_clusters.png)
 
 The picture is the routed database of release 1.2 (`doc/release.rst`), run
-13's attempt 2 (run records, `runs/`), with its 704 spare cells
-highlighted: the delay-line and FFT macros in the north row, the
-coefficient, reorder, history and split macros in the south row, and the
-logic band between them. Release 1.1's picture is
+13's attempt 2 (run records, `runs/`), drawn by `make spare-picture`. Its
+704 spare cells stand in 64 clusters of 11, and every cluster is marked by
+a filled circle 31 um across at the centre of its cells. The 56 clusters
+of the logic band are marked in magenta, and the two clusters at each of
+`u_regs`, `u_detector`, `u_compressor` and `u_framer` in amber, where the
+two markers of a pair lie almost on top of each other. The inset on the
+right is band cluster `band6_1_0`, the one nearest the die centre at
+(1299, 869) um, in a 50 um square drawn 22 times larger, with each spare
+cell filled in the colour of its kind. The legend gives the number of
+clusters and of spare cells of each kind. The delay-line and FFT macros
+are in the north row, the coefficient, reorder, history and split macros
+in the south row, and the logic band lies between them. Run 13's record
+keeps the earlier picture, in which the highlighted cells cannot be seen
+at full-die scale. Release 1.1's picture is
 `runs/images/run10_eco_routed.png`.
 
 ## Targets and results
@@ -143,7 +153,7 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `make flow` | every missing stage up to the GDS |
 | `make signoff` | `make flow`, then the whole `signoff run` beside `make own-checks`: `scan-shift`, `xcheck`, `trunk-report`, `check-floorplan-final` (with the spare count) and `check-floorplan-spares-bad`, `lef-unchanged` and `lef-unchanged-bad`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make lef-unchanged`, `lef-unchanged-bad` | the built abstract against release 1.1's LEF, which must be equal but for the pins' antenna areas (counted in the log); a copy with `hsel` moved must fail |
-| `make spare-picture` | the routed database with the spare cells highlighted |
+| `make spare-picture` | a marker at every spare cluster of the routed database and one cluster drawn large beside the die (`SPARE_INSET` names it), in `build/spare_picture.png` |
 | `make gds-repeat`, `gds-repeat-bad` | the built GDS against the SHA-256 in `GDS_MANIFEST` (default `release/1.2/MANIFEST`); against release 1.1's it must fail |
 | `make eco-source`, `eco-synth` | `rtl/` and `tb/` copied to `build/eco/src` with `ECO_PATCH` applied; the copy synthesised with the flow's own settings |
 | `make eco ECO_PATCH=eco/NAME.patch` | a functional ECO on the signed-off `6_final.odb` (`doc/eco.rst`, made so for release 1.1 at b9ddad4): changed cones (`scripts/eco_cones.py`), edit, placement and repair (`flow/eco_place.tcl`), routing (`flow/eco_route.tcl`), final report and GDS in `build/eco/flow` |
