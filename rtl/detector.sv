@@ -172,6 +172,7 @@ module detector
 
   sram_256x32 H0 (
     .clk           (clk),
+    .scan_en       (1'b0),
     .port0_enable  (write_enable),
     .port0_write   (1'b1),
     .port0_address ({1'b0, stage_index_q[WRITE_STAGE]}),

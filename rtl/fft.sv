@@ -120,6 +120,7 @@ module fft
 
   sram_256x32 F0 (
     .clk           (clk),
+    .scan_en       (1'b0),
     .port0_enable  (1'b1),
     .port0_write   (1'b1),
     .port0_address ({2'b00, write_address_q}),
@@ -135,6 +136,7 @@ module fft
 
   sram_256x32 F1 (
     .clk           (clk),
+    .scan_en       (1'b0),
     .port0_enable  (1'b1),
     .port0_write   (1'b1),
     .port0_address ({3'b000, write_address_q[4:0]}),

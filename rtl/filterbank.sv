@@ -3,6 +3,7 @@ module filterbank
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic               in_sof,
   input  logic signed [11:0] in_sample0,
@@ -77,8 +78,12 @@ module filterbank
   end
 
   // delay lines: each writes pair m and reads pair m + 1 for the next cycle
-  sram_256x32 D0 (
+  sram_256x32 #(
+    .GATED       (1'b1),
+    .PORT0_READS (1'b0)
+  ) D0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .port0_enable  (in_valid),
     .port0_write   (1'b1),
     .port0_address ({1'b0, in_index}),
@@ -89,8 +94,12 @@ module filterbank
     .port1_rdata   (d0_rdata)
   );
 
-  sram_256x32 D1 (
+  sram_256x32 #(
+    .GATED       (1'b1),
+    .PORT0_READS (1'b0)
+  ) D1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .port0_enable  (valid_q[1]),
     .port0_write   (1'b1),
     .port0_address ({1'b0, index1_q}),
@@ -109,8 +118,11 @@ module filterbank
   assign host_c1 = host_strobe & host_select;
   assign coef_address = host_strobe ? host_address : {index1_q, 1'b0};
 
-  sram_256x32 C0 (
+  sram_256x32 #(
+    .GATED (1'b1)
+  ) C0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .port0_enable  (coef_read | host_c0),
     .port0_write   (host_c0 & host_write),
     .port0_address (coef_address),
@@ -121,8 +133,11 @@ module filterbank
     .port1_rdata   (c0_rdata_odd)
   );
 
-  sram_256x32 C1 (
+  sram_256x32 #(
+    .GATED (1'b1)
+  ) C1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .port0_enable  (coef_read | host_c1),
     .port0_write   (host_c1 & host_write),
     .port0_address (coef_address),
@@ -154,8 +169,12 @@ module filterbank
     logic [31:0] d2_rdata;
     logic        unused_d2_bits;
 
-    sram_256x32 D2 (
+    sram_256x32 #(
+      .GATED       (1'b1),
+      .PORT0_READS (1'b0)
+    ) D2 (
       .clk           (clk),
+      .scan_en       (scan_en),
       .port0_enable  (valid_q[2]),
       .port0_write   (1'b1),
       .port0_address ({1'b0, index2_q}),

@@ -380,6 +380,7 @@ module honeyguide_rch
   filterbank u_filterbank (
     .clk          (clk_filter),
     .rst_n        (rst_dsp_sync_n),
+    .scan_en      (scan_en),
     .in_valid     (blanker_valid),
     .in_sof       (blanker_sof),
     .in_sample0   (blanker_sample0),
@@ -496,6 +497,7 @@ module honeyguide_rch
   framer u_framer (
     .clk                (clk_packet),
     .rst_n              (rst_dsp_sync_n),
+    .scan_en            (scan_en),
     .entry_valid        (entry_valid),
     .entry_kind         (entry_kind),
     .entry_data         (entry_data),

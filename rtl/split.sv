@@ -156,6 +156,7 @@ module split
 
   sram_256x32 S0 (
     .clk           (clk),
+    .scan_en       (1'b0),
     .port0_enable  (write_enable_q),
     .port0_write   (1'b1),
     .port0_address (write_address_q),
