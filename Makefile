@@ -65,7 +65,7 @@ help:
 	@echo "  make scan-enable-check-bad   the same with every sink on the port's net, which must fail"
 	@echo "  make trunk-report   clk_dsp trunk, regions and gates at three corners, judged at slow"
 	@echo "                      (TRUNK_ODB, SPEF or SPEF_SLOW/_TYPICAL/_FAST, or TRUNK_PARASITICS=estimate)"
-	@echo "  make trunk-report-bad   the report on three faulty copies and a one-net SPEF, each of which must fail"
+	@echo "  make trunk-report-bad   the report on four faulty copies and a one-net SPEF, each of which must fail"
 	@echo "  make images         layout pictures of the floorplan and the placement"
 	@echo "  make clock-picture  clk_dsp nets of the routed database, one colour per region"
 	@echo "  make spare-picture  a marker at every spare cluster of the routed database, one cluster drawn large"
@@ -913,7 +913,7 @@ trunk-report:
 # Each fault must fail its own target line at the slow corner, with exit 1 (a missed target), not 2
 # (a run that could not measure). The copies are timed on placement estimates, since their changed
 # nets have no extracted parasitics. Then a SPEF of one net must be refused with exit 2.
-TRUNK_FAULTS = delay:gate+arrival+spread bypass:flops+behind+a+gate gate:clock+gates+on+clk_dsp
+TRUNK_FAULTS = delay:gate+arrival+spread bypass:flops+behind+a+gate gate:clock+gates+on+clk_dsp local:local+gates+off+their+region
 
 trunk-report-bad:
 	mkdir -p $(WORK_HOME)

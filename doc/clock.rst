@@ -346,7 +346,7 @@ any session exits non-zero or leaves no final line in its report.
 Bad inputs
 ~~~~~~~~~~
 
-``make trunk-report-bad`` builds three faulty copies of ``TRUNK_ODB`` with
+``make trunk-report-bad`` builds four faulty copies of ``TRUNK_ODB`` with
 ``scripts/trunk_bad.tcl`` and requires each to fail its own line at the
 slow corner with exit 1. The copies are timed on placement estimates,
 because their changed nets have no extracted parasitics. A SPEF with a
@@ -360,6 +360,8 @@ delay      four ``clkbuf_1`` between the tap and the packet     gate arrival spr
 bypass     the packet leaf tree moved from GCLK onto the tap    flops behind a gate
 gate       a fifth ``sdlclkp_4`` between the root buffer and    clock gates on ``clk_dsp``
            the root tree
+local      the framer's first local gate moved from the packet  local gates off their region
+           tree onto the tap
 =========  ===================================================  ==========================
 
 A packet gate moved to the northeast corner of the core was tried as a

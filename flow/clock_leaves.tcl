@@ -14,6 +14,7 @@ set ::leaf_step 0.25
 set ::leaf_second {}
 set ::leaf_nodes {}
 set ::leaf_leaves {}
+set ::leaf_gates {}
 
 # macros with a margin for their halo, which no tree buffer may enter
 set ::leaf_keepouts {}
@@ -148,20 +149,40 @@ proc leaf_tree {net} {
   set ::leaf_tree [$net getName]
   # Each SRAM clock pin gets a leaf of its own beside the macro. A leaf shared with flops ran up to
   # 950 um of met3 into pins of 0.06 um2 gate area, and the antenna repair hung 64 diodes on it.
+  # A local clock gate is a leaf itself: it drives its bank directly, and goes to the centre of it.
   set flops {}
   set clusters {}
+  set leaves {}
+  set gate_span 0.0
   foreach item $items {
-    if {[[[[lindex $item 2] getInst] getMaster] isBlock]} {
+    set inst [[lindex $item 2] getInst]
+    if {[[$inst getMaster] isBlock]} {
       lappend clusters [list $item]
+    } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
+      set bank {}
+      foreach sink [[[clock_output $inst] getNet] getITerms] {
+        if {[$sink isInputSignal]} {
+          set box [$sink getBBox]
+          lappend bank [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+      leaf_move $inst {*}[leaf_centre $bank]
+      lappend ::leaf_gates [$inst getName]
+      lassign [$inst getLocation] x y
+      lappend leaves [list $x $y [lindex $item 2]]
+      set xs [lsort -integer [lmap point $bank { lindex $point 0 }]]
+      set ys [lsort -integer [lmap point $bank { lindex $point 1 }]]
+      set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $::leaf_micron}]
+      set gate_span [expr {max($gate_span, $span)}]
     } else {
       lappend flops $item
     }
   }
   lappend clusters {*}[leaf_clusters $flops]
-  set leaves {}
+  set index 0
   foreach cluster $clusters {
     lassign [leaf_centre $cluster] x y
-    set buffer [leaf_buffer "${::leaf_tree}_buf_3_[expr {[llength $leaves] + 1}]" $x $y "" 3]
+    set buffer [leaf_buffer "${::leaf_tree}_buf_3_[incr index]" $x $y "" 3]
     lappend ::leaf_leaves [$buffer getName]
     foreach item $cluster {
       [lindex $item 2] connect [[clock_output $buffer] getNet]
@@ -176,7 +197,9 @@ proc leaf_tree {net} {
   set first_node [llength $::leaf_nodes]
   leaf_build $leaves 0 $net
   leaf_refine [lrange $::leaf_second $first_second end] [lrange $::leaf_nodes $first_node end]
-  puts "clock leaves: $::leaf_tree, [llength $items] sinks, [llength $leaves] leaves, $::leaf_depth bisections above them"
+  set gates [expr {[llength $leaves] - [llength $clusters]}]
+  puts "clock leaves: $::leaf_tree, [llength $items] sinks, [llength $leaves] leaves ($gates local gates, widest bank\
+    [format %.0f $gate_span] um), $::leaf_depth bisections above them"
 }
 
 # The bisection splits at the median, so a node can take a leaf far from its others: in run 12 an
@@ -189,6 +212,14 @@ proc leaf_tree {net} {
 # ten times. The result is taken only if it shortens the sum of node-to-leaf distances and does not
 # lengthen the longest, and leaves no node without leaves; the first-level nodes then move to the
 # centre of the nodes they drive.
+proc leaf_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
 proc leaf_loads {inst} {
   set loads {}
   foreach iterm [[[clock_output $inst] getNet] getITerms] {
@@ -281,7 +312,7 @@ proc leaf_refine {seconds names} {
   if {$taken} {
     dict for {leaf node} $choice {
       if {$node ne [dict get $start $leaf]} {
-        set input [[$block findInst $leaf] findITerm A]
+        set input [leaf_input [$block findInst $leaf]]
         $input disconnect
         $input connect [[clock_output [$block findInst $node]] getNet]
       }

@@ -65,9 +65,11 @@ proc over_threshold {threshold round} {
   set file [open $::env(ROUTE_SLEW_LIST)]
   set lines [split [string trim [read $file]] \n]
   close $file
-  if {![regexp {^count ([0-9]+) of [0-9]+$} [lindex $lines end] -> count] || $count != [llength $lines] - 1} {
-    utl::error FLW 7408 "route slew repair: $::env(ROUTE_SLEW_LIST) does not end with its count"
+  if {![regexp {^count ([0-9]+) of [0-9]+ worst ([0-9.eE+-]+) (\S+)$} [lindex $lines end] -> count worst worst_pin] ||
+      $count != [llength $lines] - 1} {
+    utl::error FLW 7408 "route slew repair: $::env(ROUTE_SLEW_LIST) does not end with its count and worst slew"
   }
+  set ::worst_slew [list $worst [string map {\\ {}} $worst_pin]]
   set over {}
   foreach line [lrange $lines 0 end-1] {
     lassign $line inst_name pin_name slew
@@ -121,11 +123,9 @@ set rounds 0
 set resized_total 0
 while 1 {
   set over [over_threshold $threshold $rounds]
-  set worst 0
-  foreach entry $over {
-    set worst [expr {max($worst, [lindex $entry 1])}]
-  }
-  lappend summary_lines "route slew repair: round $rounds, [llength $over] pins over $threshold ns (worst [format %.4f $worst] ns)"
+  lassign $::worst_slew worst worst_pin
+  lappend summary_lines "route slew repair: round $rounds, [llength $over] pins over $threshold ns\
+    (worst of all data pins [format %.4f $worst] ns at $worst_pin)"
   puts [lindex $summary_lines end]
   if {[llength $over] == 0} {
     break

@@ -98,14 +98,15 @@ foreach inst $old {
   odb::dbNet_destroy $net
 }
 
-# sce pins; the clock gates move to the trunk tap at clock tree synthesis, so they go on the root
+# sce pins; the regional clock gates move to the trunk tap at clock tree synthesis, so they go on
+# the root, while local gates stay beside their registers and join the tree like them
 set items {}
 set gates {}
 foreach iterm [$root_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
   }
-  if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+  if {[string match u_clock_regions*sdlclkp* "[[$iterm getInst] getName][[[$iterm getInst] getMaster] getName]"]} {
     lappend gates $iterm
     continue
   }

@@ -72,8 +72,24 @@ if {$fault eq "delay"} {
   foreach term {GATE SCE} {
     [$extra findITerm $term] connect [[$gate findITerm $term] getNet]
   }
+} elseif {$fault eq "local"} {
+  # a local gate of the framer taken out of the packet region onto the tap
+  set local ""
+  foreach inst [$block getInsts] {
+    if {[string match u_framer*u_gate_* [$inst getName]] && [string match *dlclkp* [[$inst getMaster] getName]]} {
+      set local $inst
+      break
+    }
+  }
+  if {$local eq ""} {
+    error "trunk_bad: no local clock gate in u_framer"
+  }
+  set clock [$local findITerm CLK]
+  $clock disconnect
+  $clock connect [[$gate findITerm CLK] getNet]
+  puts "trunk_bad: [$local getName] moved onto [[[$gate findITerm CLK] getNet] getName]"
 } else {
-  error "trunk_bad: TRUNK_FAULT is '$fault', not delay, bypass or gate"
+  error "trunk_bad: TRUNK_FAULT is '$fault', not delay, bypass, gate or local"
 }
 
 puts "trunk_bad: fault $fault written to $::env(TRUNK_BAD)"

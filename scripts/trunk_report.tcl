@@ -83,7 +83,10 @@ proc net_driver {net} {
 }
 
 # Walks a clock network from a net through buffers, inverters and clock gates. Each sink is kept as
-# {region kind iterm inverted}; the region is the gate's, or root ahead of every gate. Buffers and
+# {region kind iterm inverted}; the region is the regional gate's, or root ahead of every gate. A
+# gate of u_clock_regions starts a region. Any other gate is a local gate, which keeps the region
+# of its own clock pin, so its registers count as behind that region's gate; ::local_gates lists
+# them as {region inst} and ::behind_local maps each of their sinks to the gate. Buffers and
 # inverters with a floating output are the tree builder's dummy loads, and cells without outputs are
 # antenna diodes; both are only counted.
 proc trace_clock {start} {
@@ -93,10 +96,12 @@ proc trace_clock {start} {
   set nets {}
   set ::dummy_loads 0
   set ::diodes 0
-  set queue [list [list $start root 0]]
+  set ::local_gates {}
+  array unset ::behind_local
+  set queue [list [list $start root 0 ""]]
   while {[llength $queue]} {
     set queue [lassign $queue entry]
-    lassign $entry net region inverted
+    lassign $entry net region inverted local
     if {[info exists seen($net)]} {
       fail_run "clock network loops back to net [$net getName]"
     }
@@ -124,6 +129,9 @@ proc trace_clock {start} {
       }
       if {[get_property [sta_pin $iterm] is_register_clock]} {
         lappend sinks [list $region flop $iterm $inverted]
+        if {$local ne ""} {
+          set ::behind_local([$inst getName]) $local
+        }
         continue
       }
       if {![has_outputs [$iterm getInst]]} {
@@ -135,12 +143,15 @@ proc trace_clock {start} {
       if {([$cell is_buffer] || [$cell is_inverter]) && $next eq "NULL"} {
         incr ::dummy_loads
       } elseif {[$cell is_buffer] || [$cell is_inverter]} {
-        lappend queue [list $next $region [expr {$inverted ^ [$cell is_inverter]}]]
+        lappend queue [list $next $region [expr {$inverted ^ [$cell is_inverter]}] $local]
       } elseif {[string match *dlclkp* $master] && $term eq "CLK" && $next ne "NULL"} {
-        set gate_region [$inst getName]
-        regexp {u_gate_([a-z]+)} [$inst getName] -> gate_region
-        lappend gates [list $gate_region $inst $region]
-        lappend queue [list $next $gate_region $inverted]
+        if {[regexp {^u_clock_regions[./]u_gate_([a-z]+)} [$inst getName] -> gate_region]} {
+          lappend gates [list $gate_region $inst $region]
+          lappend queue [list $next $gate_region $inverted $local]
+        } else {
+          lappend ::local_gates [list $region $inst]
+          lappend queue [list $next $region $inverted [$inst getName]]
+        }
       } else {
         lappend others "[$iterm getName] ($master)"
       }
@@ -288,6 +299,8 @@ proc main {} {
   # clock networks
   set clock_net [[$block findBTerm clk_dsp] getNet]
   lassign [trace_clock $clock_net] sinks gates others clock_nets
+  set local_gates $::local_gates
+  array set behind_local [array get ::behind_local]
   set dummy_loads $::dummy_loads
   set diodes $::diodes
   if {[llength $others]} {
@@ -522,7 +535,51 @@ proc main {} {
   }
   set share [expr {$total(flop) ? 100.0 * $gated / $total(flop) : 0.0}]
   out "gate clock-pin arrival spread [ns $gate_spread] ns"
-  out "flops behind a gate: $gated of $total(flop) ([format %.1f $share]%)"
+  out "flops behind a gate: $gated of $total(flop) ([format %.1f $share]%), local gates' flops counted in their region"
+  out ""
+
+  # local gates: each must sit in the region of its unit's other registers
+  foreach sink $sinks {
+    lassign $sink region kind iterm flipped
+    set name [[$iterm getInst] getName]
+    if {$kind eq "flop" && ![info exists behind_local($name)]} {
+      set unit [lindex [split $name ./] 0]
+      dict set unit_regions $unit $region 1
+    }
+  }
+  set local_misplaced 0
+  set local_slack 1e9
+  set local_worst none
+  foreach entry $local_gates {
+    lassign $entry region inst
+    dict incr local_count $region
+    set unit [lindex [split [$inst getName] ./] 0]
+    if {![info exists unit_regions] || ![dict exists $unit_regions $unit]} {
+      out "  local gate [$inst getName] on $region: its unit $unit has no registers outside local gates"
+      incr local_misplaced
+    } elseif {![dict exists $unit_regions $unit $region]} {
+      out "  local gate [$inst getName] on $region, but $unit's other registers are on\
+        [join [dict keys [dict get $unit_regions $unit]] {, }]"
+      incr local_misplaced
+    }
+    set paths [find_timing_paths -to [sta_pin [$inst findITerm GATE]] -path_delay max]
+    if {![llength $paths]} {
+      fail_run "no timed path to [$inst getName]/GATE"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    if {$slack < $local_slack} {
+      set local_slack $slack
+      set local_worst [$inst getName]
+    }
+  }
+  if {[llength $local_gates]} {
+    set listing [join [lmap {region number} $local_count {expr {"$number on $region"}}] ", "]
+    out "local clock gates on clk_dsp: [llength $local_gates] ($listing), [array size behind_local] flops behind them"
+    out "  worst GATE setup slack [ns $local_slack] ns against its own CLK, at $local_worst"
+  } else {
+    out "local clock gates on clk_dsp: none"
+    set local_slack 0.0
+  }
   out ""
 
   # other clocks, for information
@@ -562,6 +619,8 @@ proc main {} {
   verdict "clock gates on clk_dsp" [llength $gates] 4 "" [expr {[llength $gates] <= 4}]
   verdict "enable cells, flop to gate" $enable_depth 4 "" [expr {$enable_depth <= 4 && !$enable_ports}]
   verdict "enable setup slack at gates" [ns $enable_slack] [ns 0.0] ns [expr {$enable_slack >= 0.0}]
+  verdict "local gates off their region" $local_misplaced 0 "" [expr {$local_misplaced == 0}]
+  verdict "local gate enable slack" [ns $local_slack] [ns 0.0] ns [expr {$local_slack >= 0.0}]
   if {$::corner ne $judged} {
     out "trunk_report: corner $::corner done, targets missed: $::missed (information only)"
     return 0

@@ -166,7 +166,7 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `make scan-enable-check` | `scan_en` in the shift mode on a placed database (`SCAN_ENABLE_ODB`, default `3_3_place_gp.odb`): setup and hold into every sink and the slews of its tree at the slow and fast corners; `scan-enable-check-bad` must fail |
 | `make prove-framer-busy` | `framer_busy` stuck at 0 proved never to differ on a harness of the packet region (ABC's BDD reachability), with a copy with gaps in the bins and a full-queue cover that must each give a trace |
 | `make trunk-report` | `clk_dsp` trunk, region and gate figures at three corners, judged at the slow corner against the clock targets (`doc/clock.rst`); `TRUNK_PARASITICS=estimate TRUNK_ODB=...` for a database without SPEF |
-| `make trunk-report-bad` | the trunk report on three faulty copies and a one-net SPEF, each of which must fail |
+| `make trunk-report-bad` | the trunk report on four faulty copies and a one-net SPEF, each of which must fail |
 | `python3 scripts/power_area_breakdown.py` | power by group and unit and cell area by stage and kind of a signed-off build (run 11) |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 | `make handoff` | the hand-off views from the routed database (`FINAL_ODB`, `FINAL_GDS`), the view checks with `check-lef-gds` and `check-liberty`, and a manifest of views and check results (Honeyguide-RCH hand-off views) |
