@@ -236,6 +236,24 @@ def main():
     table("clk_dsp register power by cell kind", ["Kind", "Flops", "Scan", "Reset", "Drive", "Internal mW",
                                                  "Total mW"], rows)
 
+    # registers above drive 1, by the load on their output
+    loads = collections.Counter()
+    for name, (cell, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin not in ("X", "Y", "Q", "Q_N", "GCLK", "LO", "HI"):
+                loads[net] += 1
+    rows = []
+    strong = [f for f in flops if not f["kind"].endswith("_1")]
+    buckets = [(0, 2, "1 to 2"), (3, 8, "3 to 8"), (9, 16, "9 to 16"), (17, 10**9, "17 and more")]
+    for low, high, label in buckets:
+        members = [f for f in strong if low <= loads[cells[f["name"]][1].get("Q", "")] <= high]
+        units = collections.Counter(unit_of(f["name"]) for f in members)
+        rows.append([label, len(members), sum(f["kind"].endswith("_2") for f in members),
+                     sum(f["kind"].endswith("_4") for f in members),
+                     ", ".join(f"{unit} {count}" for unit, count in units.most_common(4))])
+    table("clk_dsp registers above drive 1, by the pin loads on Q",
+          ["Q loads", "Flops", "Drive 2", "Drive 4", "Largest units"], rows)
+
     # leaf buffers whose sinks all hold
     leaves = collections.defaultdict(list)
     for flop in flops:
