@@ -82,6 +82,9 @@ help:
 	@echo "  make blank-latency-bad   the same on a blanker with one more delay stage, which must fail"
 	@echo "  make bridge-monitor the bridge access monitor and the latency checker bound into the bench, every run"
 	@echo "  make bridge-monitor-bad   the bench and the monitor on release 1.0's bridge and slave, which must fail"
+	@echo "  make equivalence-outputs   every change of the top's outputs in each bench run, rtl/ against"
+	@echo "                      REFERENCE (default 2c7fb39, release 1.2)"
+	@echo "  make equivalence-outputs-bad   the same on a copy with one reset value changed, which must fail"
 	@echo "functional ECO on the signed-off database (doc/eco.rst), with ECO_PATCH=eco/NAME.patch:"
 	@echo "  make eco-source, eco-synth, eco-cones, eco   patched copy, its synthesis, changed cones, ECO stage"
 
@@ -423,6 +426,42 @@ bridge-monitor-bad:
 	  --says 'bridged write in the first cycle after a short hresetn \(attempt 0\) ended with OKAY, ERROR expected' \
 	  --says 'bridge access monitor: clk_dsp performed a write of [0-9a-f]+ with a5c30000 that the host did not issue'
 	@echo "bridge-monitor-bad: the bench and the monitor failed release 1.0's bridge on I-1 and I-2, as they must"
+
+# Top-level outputs of rtl/ against the reference release's, on every bench run of design.json and
+# the extra benches, the same plusargs and seed for both
+REFERENCE ?= 2c7fb39
+EQUIVALENCE = build/equivalence
+EQUIVALENCE_JOBS ?= 4
+EQUIVALENCE_RUN = $(PYTHON) scripts/equivalence_outputs.py --bench design.json --config signoff/honeyguide_rch.toml \
+	--reference $(EQUIVALENCE)/reference --jobs $(EQUIVALENCE_JOBS)
+
+.PHONY: equivalence-reference equivalence-outputs equivalence-outputs-bad
+equivalence-reference:
+	rm -rf $(EQUIVALENCE)/reference
+	mkdir -p $(EQUIVALENCE)/reference
+	git archive $(REFERENCE) rtl design.json | tar -x -C $(EQUIVALENCE)/reference
+
+equivalence-outputs: equivalence-reference
+	$(EQUIVALENCE_RUN) --design . --work $(EQUIVALENCE)/outputs
+
+# a copy of rtl/ with the reset value of DETECT's shift field at 5 instead of 4: the comparison must
+# fail on a difference, not on a build or a run
+EQUIVALENCE_BAD = $(EQUIVALENCE)/bad
+equivalence-outputs-bad: equivalence-reference
+	rm -rf $(EQUIVALENCE_BAD)
+	mkdir -p $(EQUIVALENCE_BAD)/design
+	cp -r rtl design.json $(EQUIVALENCE_BAD)/design/
+	sed -i "s/detect_shift_q <= 3'd4;/detect_shift_q <= 3'd5;/" $(EQUIVALENCE_BAD)/design/rtl/regs.sv
+	! cmp -s rtl/regs.sv $(EQUIVALENCE_BAD)/design/rtl/regs.sv
+	if $(EQUIVALENCE_RUN) --design $(EQUIVALENCE_BAD)/design --work $(EQUIVALENCE_BAD) > $(EQUIVALENCE_BAD)/compare.log 2>&1; then \
+	  cat $(EQUIVALENCE_BAD)/compare.log; echo "equivalence-outputs-bad: the comparison passed a changed reset value"; exit 1; \
+	fi
+	cat $(EQUIVALENCE_BAD)/compare.log
+	grep -q "^FAIL .*: first difference at [0-9]* ps on " $(EQUIVALENCE_BAD)/compare.log
+	if grep "^FAIL " $(EQUIVALENCE_BAD)/compare.log | grep -v ": first difference at "; then \
+	  echo "equivalence-outputs-bad: a run failed for another reason than a difference"; exit 1; \
+	fi
+	@echo "equivalence-outputs-bad: the comparison found the changed reset value, as it must"
 
 # A functional ECO: ECO_PATCH (a patch of rtl/, made against this commit) goes onto a copy of rtl/ and
 # tb/ in build/eco/src; a hunk that needs an offset or fuzz fails the target.

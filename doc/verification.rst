@@ -286,6 +286,102 @@ pair and every frame start, with 1,536 to 10,160 marked pairs a run
    u_blank_latency_check.unnamedblk1: blank latency: pair f34124 reached the multiplexer output
    7 cycles after the port registers, limit 6
 
+Output comparison
+-----------------
+
+Release 1.3 places clock gates on register banks that hold in most cycles
+and removes their hold multiplexers, so the outputs of the block must stay
+those of release 1.2 in every cycle. ``make equivalence-outputs`` compares
+the top-level outputs of ``rtl/`` with those of a reference commit
+(``REFERENCE``, default 2c7fb39, release 1.2), which ``git archive`` extracts
+with its ``design.json`` into ``build/equivalence/reference``. Both designs
+are built with the testbench of the working tree, so the stimulus is the
+same.
+
+``tests/equivalence/output_trace.sv`` is bound into ``honeyguide_rch`` and
+writes the value of every output port at time 0 and at each of its changes,
+with the time in ps, to the file named by ``+output_trace``. A final line
+marks a run that reached ``$finish``. ``scripts/equivalence_outputs.py``
+builds both designs with the flags of the sign-off's bench build
+(``--timing --timescale 1ns/1ps -DFUNCTIONAL --x-initial unique --x-assign
+unique``, ``-O1``), with ``--threads 1`` and two C++ builds of two jobs at
+once. The SRAM takes the kit's Verilog model, as in the sign-off.
+``sky130_fd_sc_hd__sdlclkp_4`` takes ``tests/equivalence/cell_models.sv``,
+written from the cell's Liberty function (``M0`` follows ``GATE | SCE``
+while ``CLK`` is low, ``GCLK = CLK & M0``). Every run of ``design.json`` and
+of the extra bench in the sign-off configuration runs on both designs with
+``+verilator+seed+1`` and ``+period_ns=12.207`` appended, four runs at once.
+
+Each trace is reduced to the settled value of each port at the end of each
+time step, and the two reductions must be equal. A run fails on the first
+difference, which is printed with its time, its port and both values. It
+also fails when either design's run exits with an error, runs over 300 s or
+is stopped by the testbench's watchdog, and when a trace is missing, empty,
+has an unparsed line or lacks its final line. The testbench's own verdict is
+printed for information only.
+
+=================================  ================================================================
+Target                             What it runs
+=================================  ================================================================
+``make equivalence-outputs``       ``rtl/`` against ``REFERENCE`` in all 18 runs
+``make equivalence-outputs-bad``   a copy of ``rtl/`` with the reset value of ``DETECT.shift`` at 5
+                                   instead of 4, made by ``sed`` in the build folder; every failing
+                                   run must fail on a difference
+=================================  ================================================================
+
+The check is a comparison on the testbench's stimulus and not a formal
+proof. A change that does not reach an output in these 18 runs, with this
+seed, is not seen, and internal registers are not compared. Verilator
+simulates two states with zero delay, so the clock gates are checked for
+their function and not for their timing. The values that registers hold
+before reset come from Verilator's seeded start values, which depend on each
+variable's name, so a renamed register that reaches an output before reset
+can differ while the design is correct.
+
+Results
+~~~~~~~
+
+``make equivalence-outputs`` on ``rtl/`` of commit ecca105, which equals
+2c7fb39's, passed all 18 runs with 87,591 output changes compared, in 81 s.
+No port changed more than once within one time step after time 0, so the
+reduction removed nothing there.
+
+=====================================================================  ==============
+Run                                                                    Output changes
+=====================================================================  ==============
+workload                                                               8,618
+reset_dsp                                                              4,024
+reset_ahb                                                              3,222
+reset_xport                                                            2,482
+stop_restart                                                           5,128
+backpressure                                                           2,324
+history                                                                23,087
+tones                                                                  1,654
+fullscale                                                              3,154
+impulses                                                               2,773
+detector                                                               9,298
+mapping                                                                1,778
+reset_dsp, dsp_period_ns=10                                            3,663
+reset_dsp, dsp_period_ns=15                                            4,055
+reset_dsp, hclk_phase_ns=12.9, xport_phase_ns=13.3                     4,026
+reset_ahb, dsp_period_ns=15, hclk_phase_ns=12.9                        3,313
+reset_xport, dsp_period_ns=15, xport_phase_ns=13.3                     2,496
+reset_xport, xport_period_ns=13, hclk_period_ns=25, hclk_phase_ns=0.2  2,496
+=====================================================================  ==============
+
+The bad copy failed all 18 runs on ``hrdata`` when ``DETECT`` was read back
+(reference ``00000400``, copy ``00000500``, at 1,013,100 ps in the nominal
+runs). The testbench itself failed only the four reset_dsp runs on it.
+
+Two copies of ``rtl/regs.sv`` were also compared outside the targets. With
+``BLANK``'s two fields behind a ``clock_gate`` enabled by ``register_write &
+hit_blank`` and their hold multiplexer removed, all 18 runs were equal. With
+the gate enabled by ``hit_blank`` alone, so that the bank also loads on
+reads of ``BLANK``, only impulses differed (``irq`` at 154,273,100 ps), and
+the other 17 runs were equal. An enable that is too wide is therefore found
+only where a run exercises the extra load, which is a weakness of the
+comparison.
+
 Release 1.1
 -----------
 

@@ -150,6 +150,7 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `make eco-checks` | scan shift, four-state reset check, trunk report and floorplan check on the ECO database, and `eco-check-bad` (the ECO routing check on a copy without a trunk wire, which must fail) |
 | `make bridge-monitor`, `bridge-monitor-bad` | the bench with the bound bridge access monitor and the latency checker in every run; the bench on release 1.0's bridge and slave (`tests/bad/bridge_release_1_0.patch`), which must fail on I-1 and I-2 |
 | `make blank-latency`, `blank-latency-bad` | the bound check that the port register to the blanking multiplexer takes at most six cycles, in every run; the same on a blanker with one more stage, which must fail |
+| `make equivalence-outputs`, `equivalence-outputs-bad` | every change of the top-level outputs in the 18 bench runs, `rtl/` against `REFERENCE` (default 2c7fb39, release 1.2) extracted by `git archive`; the same on a copy with one reset value changed, which must fail on a difference |
 | `make eco-picture` | the ECO database with the added cells highlighted |
 | `make scan-shift`, `xcheck` | the scan shift simulation of every chain and the four-state reset check on the final netlist (Icarus), with `scan-shift-bad`, `xcheck-bad` and `xcheck-gate-bad` |
 | `make prove-mutants` | `make prove-framer-busy`, then the F0 read-enable mutant proved equal to the RTL and two real changes proved different (Yosys, ABC) |
