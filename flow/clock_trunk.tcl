@@ -64,9 +64,11 @@ set band_middle [expr {($band_bottom + $band_top) / 2}]
 set clock_net [[$block findBTerm clk_dsp] getNet]
 set gates {}
 set root_sinks {}
+# local gates of the root's units are root sinks, and become leaves of the root tree
 foreach iterm [$clock_net getITerms] {
-  if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
-    lappend gates [$iterm getInst]
+  set inst [$iterm getInst]
+  if {[string match *sdlclkp* [[$inst getMaster] getName]] && [string match u_clock_regions* [$inst getName]]} {
+    lappend gates $inst
   } else {
     lappend root_sinks $iterm
   }

@@ -108,9 +108,11 @@ def main():
             match = re.match(r"u_clock_regions\.u_gate_(\w+)", name)
             if match:
                 return match.group(1)
-            if "dlclkp" in cell:
-                return "local:" + name
             pins = cells[name][1]
+            if "dlclkp" in cell:
+                # a local gate keeps the region of its own clock pin
+                net = pins.get("CLK")
+                continue
             net = pins.get("A", pins.get("CLK"))
             if net is None:
                 return None
