@@ -3,6 +3,7 @@ module bridge (
   input  logic        hresetn,
   input  logic        clk_dsp,
   input  logic        dsp_rst_n,
+  input  logic        scan_en,
   input  logic        request,
   input  logic        request_write,
   input  logic [15:0] request_address,
@@ -181,12 +182,38 @@ module bridge (
   end
 
   // held address and data, taken once the request is seen
+  logic access_load;
+  logic address_clk;
+  logic wdata_clk;
+
+  assign access_load = (state_q == DSP_IDLE) & (state_next == DSP_BUSY);
+
   always_ff @(posedge clk_dsp) begin
-    if (state_q == DSP_IDLE && state_next == DSP_BUSY) begin
+    if (access_load) begin
       write_q <= request_write;
-      address_q <= request_address;
-      wdata_q <= request_wdata;
     end
+  end
+
+  clock_gate u_gate_address (
+    .clk         (clk_dsp),
+    .enable      (access_load),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  clock_gate u_gate_wdata (
+    .clk         (clk_dsp),
+    .enable      (access_load),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    address_q <= request_address;
+  end
+
+  always_ff @(posedge wdata_clk) begin
+    wdata_q <= request_wdata;
   end
 
   assign access_strobe = strobe_q;

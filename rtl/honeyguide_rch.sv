@@ -258,6 +258,7 @@ module honeyguide_rch
   regs u_regs (
     .clk                   (clk_dsp),
     .rst_n                 (rst_dsp_sync_n),
+    .scan_en               (scan_en),
     .access_strobe         (access_strobe),
     .access_write          (access_write),
     .access_address        (access_address),
@@ -310,6 +311,7 @@ module honeyguide_rch
     .hresetn         (hresetn),
     .clk_dsp         (clk_dsp),
     .dsp_rst_n       (rst_dsp_sync_n),
+    .scan_en         (scan_en),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),

@@ -3,6 +3,7 @@ module regs
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         access_strobe,
   input  logic         access_write,
   input  logic [15:0]  access_address,
@@ -202,16 +203,6 @@ module regs
       hist_clear_q <= 1'b0;
       irq_enable_q <= '0;
       fft_scale_q <= 7'h7F;
-      blank_threshold_q <= '0;
-      blank_hold_q <= '0;
-      detect_threshold_q <= '0;
-      detect_shift_q <= 3'd4;
-      detect_interval_q <= '0;
-      flag_enable_q <= 1'b0;
-      notch_mask_q <= '0;
-      channel_enable_q <= '0;
-      channel_first_q <= '0;
-      channel_last_q <= '0;
     end else begin
       hist_clear_q <= register_write & hit_ctrl & access_wdata[1];
       if (register_write) begin
@@ -224,28 +215,111 @@ module regs
         if (hit_fft_scale) begin
           fft_scale_q <= access_wdata[6:0];
         end
-        if (hit_blank) begin
-          blank_threshold_q <= access_wdata[11:0];
-          blank_hold_q <= access_wdata[23:16];
-        end
-        if (hit_detect) begin
-          detect_threshold_q <= access_wdata[7:0];
-          detect_shift_q <= access_wdata[10:8];
-          detect_interval_q <= access_wdata[23:16];
-          flag_enable_q <= access_wdata[31];
-        end
-        for (int word = 0; word < 4; word++) begin
-          if (hit_notch && notch_index == 2'(word)) begin
-            notch_mask_q[32*word +: 32] <= access_wdata;
-          end
-        end
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-          if (hit_channel && channel_index == 4'(channel)) begin
-            channel_enable_q[channel] <= access_wdata[31];
-            channel_last_q[7*channel +: 7] <= access_wdata[14:8];
-            channel_first_q[7*channel +: 7] <= access_wdata[6:0];
-          end
-        end
+      end
+    end
+  end
+
+  // bank loads
+  // A write to these addresses is never refused, so each load is the address decode and the
+  // strobe alone. This keeps the gate enables a short cone from the bridge registers.
+  logic write_take;
+  logic blank_load;
+  logic detect_load;
+
+  assign write_take = take & access_write;
+  assign blank_load = write_take & hit_blank;
+  assign detect_load = write_take & hit_detect;
+
+  // blank register
+  logic blank_clk;
+
+  clock_gate u_gate_blank (
+    .clk         (clk),
+    .enable      (blank_load),
+    .test_enable (scan_en),
+    .gated_clk   (blank_clk)
+  );
+
+  always_ff @(posedge blank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blank_threshold_q <= '0;
+      blank_hold_q <= '0;
+    end else begin
+      blank_threshold_q <= access_wdata[11:0];
+      blank_hold_q <= access_wdata[23:16];
+    end
+  end
+
+  // detect register
+  logic detect_clk;
+
+  clock_gate u_gate_detect (
+    .clk         (clk),
+    .enable      (detect_load),
+    .test_enable (scan_en),
+    .gated_clk   (detect_clk)
+  );
+
+  always_ff @(posedge detect_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detect_threshold_q <= '0;
+      detect_shift_q <= 3'd4;
+      detect_interval_q <= '0;
+      flag_enable_q <= 1'b0;
+    end else begin
+      detect_threshold_q <= access_wdata[7:0];
+      detect_shift_q <= access_wdata[10:8];
+      detect_interval_q <= access_wdata[23:16];
+      flag_enable_q <= access_wdata[31];
+    end
+  end
+
+  // notch mask, one gate per word
+  for (genvar word = 0; word < 4; word++) begin : gen_notch
+    logic word_load;
+    logic word_clk;
+
+    assign word_load = write_take & hit_notch & (notch_index == 2'(word));
+
+    clock_gate u_gate_word (
+      .clk         (clk),
+      .enable      (word_load),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        notch_mask_q[32*word +: 32] <= '0;
+      end else begin
+        notch_mask_q[32*word +: 32] <= access_wdata;
+      end
+    end
+  end
+
+  // channel map, one gate per channel
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_channel
+    logic channel_load;
+    logic channel_clk;
+
+    assign channel_load = write_take & hit_channel & (channel_index == 4'(channel));
+
+    clock_gate u_gate_channel (
+      .clk         (clk),
+      .enable      (channel_load),
+      .test_enable (scan_en),
+      .gated_clk   (channel_clk)
+    );
+
+    always_ff @(posedge channel_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        channel_enable_q[channel] <= 1'b0;
+        channel_last_q[7*channel +: 7] <= '0;
+        channel_first_q[7*channel +: 7] <= '0;
+      end else begin
+        channel_enable_q[channel] <= access_wdata[31];
+        channel_last_q[7*channel +: 7] <= access_wdata[14:8];
+        channel_first_q[7*channel +: 7] <= access_wdata[6:0];
       end
     end
   end
@@ -273,17 +347,41 @@ module regs
   end
 
   // event counters, saturating
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic dropped_load;
+  logic truncated_load;
+  logic dropped_clk;
+  logic truncated_clk;
+
+  assign dropped_load = dropped_event & (dropped_count_q != 16'hFFFF);
+  assign truncated_load = truncated_event & (truncated_count_q != 16'hFFFF);
+
+  clock_gate u_gate_dropped (
+    .clk         (clk),
+    .enable      (dropped_load),
+    .test_enable (scan_en),
+    .gated_clk   (dropped_clk)
+  );
+
+  clock_gate u_gate_truncated (
+    .clk         (clk),
+    .enable      (truncated_load),
+    .test_enable (scan_en),
+    .gated_clk   (truncated_clk)
+  );
+
+  always_ff @(posedge dropped_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_count_q <= '0;
+    end else begin
+      dropped_count_q <= dropped_count_q + 16'd1;
+    end
+  end
+
+  always_ff @(posedge truncated_clk or negedge rst_n) begin
+    if (!rst_n) begin
       truncated_count_q <= '0;
     end else begin
-      if (dropped_event && dropped_count_q != 16'hFFFF) begin
-        dropped_count_q <= dropped_count_q + 16'd1;
-      end
-      if (truncated_event && truncated_count_q != 16'hFFFF) begin
-        truncated_count_q <= truncated_count_q + 16'd1;
-      end
+      truncated_count_q <= truncated_count_q + 16'd1;
     end
   end
 
