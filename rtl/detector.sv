@@ -3,6 +3,7 @@ module detector
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic               in_sof,
   input  logic [6:0]         in_index,
@@ -31,6 +32,9 @@ module detector
 
   localparam int WORD_WIDTH = 25;
 
+  localparam int FLAG_WORDS = 4;
+  localparam int FLAG_WORD_WIDTH = 32;
+
   logic       frame_active_q;
   logic       frame_load_q;
   logic [6:0] position_q;
@@ -54,6 +58,8 @@ module detector
   logic [2:1]  host_read_q;
   logic        host_done_q;
   logic [WORD_WIDTH-1:0] host_word_q;
+  logic                  host_word_load;
+  logic                  host_word_clk;
 
   logic signed [31:0] square_re;
   logic signed [31:0] square_im;
@@ -88,6 +94,10 @@ module detector
   logic                  write_enable;
   logic [WORD_WIDTH-1:0] write_word_q;
   logic [127:0]          flags_q;
+
+  logic [FLAG_WORD_WIDTH-1:0] flag_select;
+  logic [FLAG_WORDS-1:0]      flags_load;
+  logic [FLAG_WORDS-1:0]      flags_clk;
 
   // update frames, marked at their first bin
   assign take = in_valid & (in_sof ? frame_update : frame_active_q);
@@ -157,12 +167,17 @@ module detector
   end
 
   // a load frame answers with the loaded word, so the old content never reaches the host
-  always_ff @(posedge clk) begin
-    if (host_read_q[2]) begin
-      host_word_q <= read_data[WORD_WIDTH-1:0];
-    end else if (catch_load) begin
-      host_word_q <= word;
-    end
+  assign host_word_load = host_read_q[2] | catch_load;
+
+  clock_gate u_gate_host_word (
+    .clk         (clk),
+    .enable      (host_word_load),
+    .test_enable (scan_en),
+    .gated_clk   (host_word_clk)
+  );
+
+  always_ff @(posedge host_word_clk) begin
+    host_word_q <= host_read_q[2] ? read_data[WORD_WIDTH-1:0] : word;
   end
 
   // history memory
@@ -285,11 +300,27 @@ module detector
   end
 
   // flag bank, written six cycles after the notch took the bin
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      flags_q <= '0;
-    end else if (stage_valid_q[AVERAGE_STAGE]) begin
-      flags_q[stage_index_q[AVERAGE_STAGE]] <= flag_q;
+  // A word's clock runs only in the cycles that write one of its bins. The other
+  // 31 bits of that word keep their value through the bit select.
+  assign flag_select = FLAG_WORD_WIDTH'(1) << stage_index_q[AVERAGE_STAGE][4:0];
+
+  for (genvar w = 0; w < FLAG_WORDS; w++) begin : gen_flags
+    assign flags_load[w] = stage_valid_q[AVERAGE_STAGE] & (stage_index_q[AVERAGE_STAGE][6:5] == 2'(w));
+
+    clock_gate u_gate_flags (
+      .clk         (clk),
+      .enable      (flags_load[w]),
+      .test_enable (scan_en),
+      .gated_clk   (flags_clk[w])
+    );
+
+    always_ff @(posedge flags_clk[w] or negedge rst_n) begin
+      if (!rst_n) begin
+        flags_q[FLAG_WORD_WIDTH*w +: FLAG_WORD_WIDTH] <= '0;
+      end else begin
+        flags_q[FLAG_WORD_WIDTH*w +: FLAG_WORD_WIDTH] <= (flags_q[FLAG_WORD_WIDTH*w +: FLAG_WORD_WIDTH] & ~flag_select)
+                                                         | ({FLAG_WORD_WIDTH{flag_q}} & flag_select);
+      end
     end
   end
 

@@ -203,6 +203,7 @@ module honeyguide_rch
   sequencer u_sequencer (
     .clk              (clk_dsp),
     .rst_n            (rst_dsp_sync_n),
+    .scan_en          (scan_en),
     .run_request      (run_request),
     .hist_clear       (hist_clear),
     .detect_interval  (detect_interval),
@@ -434,6 +435,7 @@ module honeyguide_rch
   detector u_detector (
     .clk          (clk_detector),
     .rst_n        (rst_dsp_sync_n),
+    .scan_en      (scan_en),
     .in_valid     (split_valid),
     .in_sof       (split_sof),
     .in_index     (split_index),

@@ -3,6 +3,7 @@ module sequencer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        run_request,
   input  logic        hist_clear,
   input  logic [7:0]  detect_interval,
@@ -64,6 +65,8 @@ module sequencer
   logic [TAPS-2:0]       gap_history_q;
   logic [TAPS-2:0]       blank_history_q;
   logic [15:0]           end_number_q;
+  logic                  end_number_load;
+  logic                  end_number_clk;
   logic [WARM_WIDTH-1:0] warm_count_q;
   logic [7:0]            update_phase_q;
   logic                  end_gap_held;
@@ -79,6 +82,10 @@ module sequencer
   logic [INFO_WIDTH-1:0]                 info_head;
   logic                                  pop;
   logic                                  load_pending_q;
+  logic [INFO_DEPTH-1:0]                 info_load;
+  logic [INFO_DEPTH-1:0]                 info_clk;
+  logic                                  frame_number_load;
+  logic                                  frame_number_clk;
 
   logic [2:0] detect_window_q;
   logic       detect_start;
@@ -156,19 +163,16 @@ module sequencer
     if (!rst_n) begin
       gap_history_q <= '0;
       blank_history_q <= '0;
-      end_number_q <= '0;
       warm_count_q <= '0;
       update_phase_q <= '0;
     end else if (start) begin
       gap_history_q <= '0;
       blank_history_q <= '0;
-      end_number_q <= '0;
       warm_count_q <= '0;
       update_phase_q <= '0;
     end else if (frame_end) begin
       gap_history_q <= {gap_history_q[TAPS-3:0], frame_gap};
       blank_history_q <= {blank_history_q[TAPS-3:0], frame_blank};
-      end_number_q <= end_number_q + 16'd1;
       if (!end_eligible) begin
         warm_count_q <= warm_count_q + WARM_WIDTH'(1);
       end else if (update_phase_q >= detect_interval) begin
@@ -179,15 +183,43 @@ module sequencer
     end
   end
 
+  // next frame number
+  assign end_number_load = start | frame_end;
+
+  clock_gate u_gate_end_number (
+    .clk         (clk),
+    .enable      (end_number_load),
+    .test_enable (scan_en),
+    .gated_clk   (end_number_clk)
+  );
+
+  always_ff @(posedge end_number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_number_q <= '0;
+    end else begin
+      end_number_q <= start ? 16'd0 : end_number_q + 16'd1;
+    end
+  end
+
   // frame information queue, from the blanker output to the split lead
   assign info_empty = (info_write_q == info_read_q);
   assign info_full = (info_write_q == {~info_read_q[INFO_POINTER_WIDTH], info_read_q[INFO_POINTER_WIDTH-1:0]});
   assign info_head = info_q[info_read_q[INFO_POINTER_WIDTH-1:0]];
   assign pop = split_lead & ~info_empty;
 
-  always_ff @(posedge clk) begin
-    if (frame_end && !info_full) begin
-      info_q[info_write_q[INFO_POINTER_WIDTH-1:0]] <= {end_number_q, end_gap_held, end_blank_held, end_eligible, end_update};
+  for (genvar i = 0; i < INFO_DEPTH; i++) begin : gen_info
+    assign info_load[i] = frame_end & ~info_full
+                          & (info_write_q[INFO_POINTER_WIDTH-1:0] == INFO_POINTER_WIDTH'(i));
+
+    clock_gate u_gate_info (
+      .clk         (clk),
+      .enable      (info_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (info_clk[i])
+    );
+
+    always_ff @(posedge info_clk[i]) begin
+      info_q[i] <= {end_number_q, end_gap_held, end_blank_held, end_eligible, end_update};
     end
   end
 
@@ -209,16 +241,31 @@ module sequencer
   end
 
   // frame_info register
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign frame_number_load = pop;
+
+  clock_gate u_gate_frame_number (
+    .clk         (clk),
+    .enable      (frame_number_load),
+    .test_enable (scan_en),
+    .gated_clk   (frame_number_clk)
+  );
+
+  always_ff @(posedge frame_number_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_number <= '0;
+    end else begin
+      frame_number <= info_head[19:4];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_gap_held <= 1'b0;
       frame_blank_held <= 1'b0;
       frame_eligible <= 1'b0;
       frame_update <= 1'b0;
       frame_load <= 1'b0;
     end else if (pop) begin
-      frame_number <= info_head[19:4];
       frame_gap_held <= info_head[3];
       frame_blank_held <= info_head[2];
       frame_eligible <= info_head[1];
