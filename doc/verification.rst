@@ -622,6 +622,19 @@ framer's room flags free in every cycle, which only adds behaviour. A stopped
 packet clock freezes the whole region, so it adds no state beyond the late
 start above. A reset returns the region to the start state.
 
+The compressor's local clock gates are read with a cycle model of the kit's
+gate (``scripts/clock_gate_proof_model.v``), whose latch is transparent while
+the clock is low. Yosys's ``formalff -declockgate`` then moves every flop
+behind a gate onto the harness clock with the gate's enable as its clock
+enable, so the harness keeps one clock. The latch's data input is cleared of
+the undefined value that it takes while the clock is high before
+``setundef`` runs, because ``setundef`` would otherwise make the enable
+depend on the clock level. The target fails if any cell other than a clock
+pin still reads the clock after this step. On the form without that clearing
+the check found 23 such cells, and a miter of the gated compressor against
+its ungated form gave a difference in frame 4. With it, the same miter was
+proved equal by ``pdr`` (a probe outside the repository).
+
 The target runs three cases, each with a limit of 120 s:
 
 ========================  ===============================================  ==========================

@@ -3,6 +3,7 @@ module compressor
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic               in_sof,
   input  logic [6:0]         in_index,
@@ -144,12 +145,50 @@ module compressor
 
   always_ff @(posedge clk) begin
     if (start_frame) begin
-      map_enable_q <= channel_enable;
-      map_first_q <= channel_first;
-      map_last_q <= channel_last;
-      number_q <= frame_number;
       gap_q <= frame_gap;
       blank_q <= frame_blank;
+    end
+  end
+
+  logic frame_info_clk;
+
+  clock_gate u_gate_frame_info (
+    .clk         (clk),
+    .enable      (start_frame),
+    .test_enable (scan_en),
+    .gated_clk   (frame_info_clk)
+  );
+
+  always_ff @(posedge frame_info_clk) begin
+    map_enable_q <= channel_enable;
+    number_q <= frame_number;
+  end
+
+  // channel map in words of four channels
+  for (genvar w = 0; w < CHANNELS / 4; w++) begin : g_map_word
+    logic first_clk;
+    logic last_clk;
+
+    clock_gate u_gate_first (
+      .clk         (clk),
+      .enable      (start_frame),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk)
+    );
+
+    clock_gate u_gate_last (
+      .clk         (clk),
+      .enable      (start_frame),
+      .test_enable (scan_en),
+      .gated_clk   (last_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      map_first_q[4*w +: 4] <= live_first[4*w +: 4];
+    end
+
+    always_ff @(posedge last_clk) begin
+      map_last_q[4*w +: 4] <= live_last[4*w +: 4];
     end
   end
 
@@ -198,11 +237,31 @@ module compressor
   assign b_magnitude = (b_re_q[14:0] ^ {15{b_re_q[15]}}) | (b_im_q[14:0] ^ {15{b_im_q[15]}});
   assign group_acc = b_magnitude | (b_first ? 15'd0 : acc_q[b_upper]);
 
+  // one gate per buffered bin
+  for (genvar h = 0; h < 2; h++) begin : g_buffer
+    for (genvar p = 0; p < 8; p++) begin : g_bin
+      logic bin_load;
+      logic bin_clk;
+
+      assign bin_load = b_valid_q & (b_upper == 1'(h)) & (b_position == 3'(p));
+
+      clock_gate u_gate_bin (
+        .clk         (clk),
+        .enable      (bin_load),
+        .test_enable (scan_en),
+        .gated_clk   (bin_clk)
+      );
+
+      always_ff @(posedge bin_clk) begin
+        buffer_re_q[h][p] <= b_re_q;
+        buffer_im_q[h][p] <= b_im_q;
+        buffer_mask_q[h][p] <= b_mapped_q;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (b_valid_q) begin
-      buffer_re_q[b_upper][b_position] <= b_re_q;
-      buffer_im_q[b_upper][b_position] <= b_im_q;
-      buffer_mask_q[b_upper][b_position] <= b_mapped_q;
       acc_q[b_upper] <= group_acc;
       if (b_last) begin
         exponent_q[b_upper] <= exponent_of(group_acc);
@@ -239,10 +298,31 @@ module compressor
 
   assign push_record = (|complete_q) & (|c_mask);
 
+  // record words of two bins each, with their mask bits
+  for (genvar h = 0; h < 2; h++) begin : g_record
+    logic record_load;
+
+    assign record_load = push_record & (c_upper == 1'(h));
+
+    for (genvar w = 0; w < 4; w++) begin : g_word
+      logic word_clk;
+
+      clock_gate u_gate_word (
+        .clk         (clk),
+        .enable      (record_load),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        record_mantissa_q[h][32*w +: 32] <= c_mantissa[2*w +: 2];
+        record_mask_q[h][6-2*w +: 2] <= c_mask[6-2*w +: 2];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (push_record) begin
-      record_mantissa_q[c_upper] <= c_mantissa;
-      record_mask_q[c_upper] <= c_mask;
       record_exponent_q[c_upper] <= c_exponent;
       record_group_q[c_upper] <= group_q[c_upper];
     end
@@ -262,9 +342,22 @@ module compressor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_q[queue_write_q] <= push_entry;
+  // one gate per queue entry
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic queue_load;
+    logic queue_clk;
+
+    assign queue_load = push & (queue_write_q == QUEUE_POINTER_WIDTH'(i));
+
+    clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (queue_load),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_q[i] <= push_entry;
     end
   end
 

@@ -473,6 +473,7 @@ module honeyguide_rch
   compressor u_compressor (
     .clk            (clk_packet),
     .rst_n          (rst_dsp_sync_n),
+    .scan_en        (scan_en),
     .in_valid       (notch_valid),
     .in_sof         (notch_sof),
     .in_index       (notch_index),

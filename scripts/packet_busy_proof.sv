@@ -80,6 +80,7 @@ module packet_busy_proof
   compressor u_compressor (
     .clk            (clk),
     .rst_n          (1'b1),
+    .scan_en        (1'b0),
     .in_valid       (bin_valid),
     .in_sof         (bin_sof),
     .in_index       (bin_index),

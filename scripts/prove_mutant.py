@@ -45,7 +45,8 @@ REACH = {
     "framer_busy": {
         "what": "framer_busy stuck at 0 in the packet busy term of u_sequencer",
         "harness": "scripts/packet_busy_proof.sv",
-        "files": ["rtl/honeyguide_rch_pkg.sv", "rtl/compressor.sv", "rtl/sync_bits.sv", "rtl/framer.sv"],
+        "files": ["rtl/honeyguide_rch_pkg.sv", "rtl/clock_gate.sv", "rtl/compressor.sv", "rtl/sync_bits.sv", "rtl/framer.sv",
+                  "scripts/clock_gate_proof_model.v"],
         "defines": [],
         "cuts": ["u_compressor.c_mask", "u_compressor.live_nonempty", "u_framer.record_room", "u_framer.header_room"],
         "expect": "equal",
@@ -53,7 +54,8 @@ REACH = {
     "framer_busy_gaps": {
         "what": "the same with bins that may stop before bin 64",
         "harness": "scripts/packet_busy_proof.sv",
-        "files": ["rtl/honeyguide_rch_pkg.sv", "rtl/compressor.sv", "rtl/sync_bits.sv", "rtl/framer.sv"],
+        "files": ["rtl/honeyguide_rch_pkg.sv", "rtl/clock_gate.sv", "rtl/compressor.sv", "rtl/sync_bits.sv", "rtl/framer.sv",
+                  "scripts/clock_gate_proof_model.v"],
         "defines": ["STREAM_GAPS"],
         "cuts": ["u_compressor.c_mask", "u_compressor.live_nonempty", "u_framer.record_room", "u_framer.header_room"],
         "expect": "different",
@@ -61,7 +63,8 @@ REACH = {
     "framer_busy_cover": {
         "what": "an open packet with four entries queued, under the stream of framer_busy",
         "harness": "scripts/packet_busy_proof.sv",
-        "files": ["rtl/honeyguide_rch_pkg.sv", "rtl/compressor.sv", "rtl/sync_bits.sv", "rtl/framer.sv"],
+        "files": ["rtl/honeyguide_rch_pkg.sv", "rtl/clock_gate.sv", "rtl/compressor.sv", "rtl/sync_bits.sv", "rtl/framer.sv",
+                  "scripts/clock_gate_proof_model.v"],
         "defines": ["QUEUE_FULL_COVER"],
         "cuts": ["u_compressor.c_mask", "u_compressor.live_nonempty", "u_framer.record_room", "u_framer.header_room"],
         "expect": "different",
@@ -149,10 +152,18 @@ def prove_reach(name, work, timeout):
         f"hierarchy -check -top {Path(change['harness']).stem}",
         "proc",
         "flatten",
+        # the gate model's latch takes x while the clock is high, which would reach the enable
+        "opt_clean",
+        "opt_expr -mux_undef t:$dlatch %ci2:+$dlatch[D]:+$mux[Y] t:$mux %i",
         " ".join(["cutpoint"] + [f"w:{wire}" for wire in change["cuts"]]),
         "opt",
         "setundef -zero -init",
         "opt_clean",
+        # flops behind the compressor's local clock gates take clk with the gate's enable, and the
+        # gate latches go; clk must then reach clock pins alone
+        "formalff -declockgate",
+        "opt_clean",
+        "select -assert-none w:clk %co1:-[CLK] t:* %i",
         "select -assert-none t:$dlatch* t:$aldff* t:$adff*",
         "memory_map",
         "opt",
