@@ -922,7 +922,11 @@ TRUNK_LIB_typical = $(KIT_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
 TRUNK_LIB_fast = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 # the SRAM's only view, the typical one, at every corner
 TRUNK_SRAM_LIB = $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
+# local gates: every sdlclkp of the synthesized netlist but the four regional ones
+TRUNK_NETLIST ?= $(RESULTS)/1_2_yosys.v
+TRUNK_LOCAL_GATES = $$(( $$(grep -c '^ *sky130_fd_sc_hd__sdlclkp_4 ' $(TRUNK_NETLIST)) - 4 ))
 TRUNK_RUN = HONEYGUIDE_CONSTRAINTS=$(CURDIR)/constraints TRUNK_SDC=constraints/func.sdc TRUNK_JUDGED=slow \
+	TRUNK_LOCAL_GATES=$(TRUNK_LOCAL_GATES) \
 	TRUNK_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl $(OPENROAD) scripts/trunk_report.tcl
 
 trunk-report:

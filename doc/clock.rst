@@ -360,8 +360,8 @@ delay      four ``clkbuf_1`` between the tap and the packet     gate arrival spr
 bypass     the packet leaf tree moved from GCLK onto the tap    flops behind a gate
 gate       a fifth ``sdlclkp_4`` between the root buffer and    clock gates on ``clk_dsp``
            the root tree
-local      the framer's first local gate moved from the packet  local gates off their region
-           tree onto the tap
+local      the compressor's first local gate moved from the     local gates off their region
+           packet tree onto the tap
 =========  ===================================================  ==========================
 
 A packet gate moved to the northeast corner of the core was tried as a

@@ -385,8 +385,8 @@ region four cycles before that frame's first bin leaves the split.
 
 ``clk_dsp`` reaches every register through one of four regional gates,
 except the root: the sequencer, the regional enable registers, the register
-file and the ``clk_dsp`` side of the bridge. Each enable is a flip-flop on
-the root clock with no logic after it.
+file and the ``clk_dsp`` side of the bridge. Each regional enable is a
+flip-flop on the root clock with no logic after it.
 
 ==========  ===============================================================  ======================================
 Region      Enabled while                                                    Gated sinks
@@ -409,6 +409,58 @@ shifting.
 The bin stream passes from the fft region to the packet region without a
 register on the detector clock, because that clock stops between update
 frames.
+
+Local clock gates
+~~~~~~~~~~~~~~~~~
+
+Banks that hold in most cycles sit behind local gates (``clock_gate``) inside
+their units, under the clock of their unit's region. Each enable is the
+bank's load condition, taken from registers through a short cone, and the
+bank has no hold multiplexer. Each test enable is ``scan_en``, so every
+local gate is open while shifting. The choice of banks and their measured
+activity are given in Honeyguide-RCH power (Plan for release 1.3).
+
+============  ======================================  =====  ==================================  ==================================
+Unit          Gate                                    Count  Registers behind each               Enable
+============  ======================================  =====  ==================================  ==================================
+u_regs        ``gen_notch[w].u_gate_word``                4  ``notch_mask_q`` word ``w`` (32)    register write to NOTCH word ``w``
+u_regs        ``gen_channel[c].u_gate_channel``          16  channel ``c``'s enable, first       register write to CHANNEL ``c``
+                                                             and last (15)
+u_regs        ``u_gate_blank``, ``u_gate_detect``         2  BLANK and DETECT fields (20 each)   register write to BLANK or DETECT
+u_regs        ``u_gate_dropped``,                         2  ``dropped_count_q``,                event while the count is not
+              ``u_gate_truncated``                           ``truncated_count_q`` (16 each)     saturated
+u_bridge      ``u_gate_address``, ``u_gate_wdata``        2  access address (16), write data     request taken (idle to busy)
+                                                             (32)
+u_sequencer   ``gen_info[i].u_gate_info``                 4  ``info_q[i]`` (20)                  frame end into queue entry ``i``
+u_sequencer   ``u_gate_end_number``,                      2  ``end_number_q``,                   start or frame end; pop of the
+              ``u_gate_frame_number``                        ``frame_number`` (16 each)          frame queue
+u_detector    ``gen_flags[w].u_gate_flags``               4  flag word ``w`` (32)                average stage valid on word ``w``
+u_detector    ``u_gate_host_word``                        1  ``host_word_q`` (25)                host read or catch
+u_compressor  ``g_record[h].g_word[w].u_gate_word``       8  record mantissa word and its        record push into half ``h``
+                                                             two mask bits (34)
+u_compressor  ``g_buffer[h].g_bin[p].u_gate_bin``        16  one bin's real, imaginary and       bin ``p`` of half ``h`` valid
+                                                             mask (33)
+u_compressor  ``g_map_word[w].u_gate_first``,             8  four channels of the latched        first bin of a frame
+              ``u_gate_last``                                map (28)
+u_compressor  ``u_gate_frame_info``                       1  latched channel enables and         first bin of a frame
+                                                             frame number (32)
+u_compressor  ``g_queue[i].u_gate_entry``                 4  ``queue_q[i]`` (20)                 push into queue entry ``i``
+D0, D1        ``gen_gated.u_gate_port0``,                 4  macro ``clk0`` and ``clk1``         the port's select
+              ``u_gate_port1``
+D0, D1        ``gen_gated.u_gate_capture1``               2  port 1 read capture (32)            read issued at the last edge
+C0, C1        ``gen_gated.u_gate_port0``,                 4  macro ``clk0`` and ``clk1``         the port's select
+              ``u_gate_port1``
+C0, C1        ``u_gate_capture0``,                        4  port 0 and port 1 read captures     read issued at the last edge
+              ``u_gate_capture1``                            (32 each)
+============  ======================================  =====  ==================================  ==================================
+
+An SRAM port behind a gate is clocked only in the cycles in which it is
+selected, because the macro's Liberty view charges every clock edge. Its
+select pin still decides the access, so the gate changes no access. F0,
+F1, S0 and H0 keep a free clock, since they are selected in nearly every
+cycle that their region runs. In layout a bank may be split in clusters,
+each with a copy of its gate on the same enable (Honeyguide-RCH clock
+distribution).
 
 Memories
 --------

@@ -86,14 +86,93 @@ proc leaf_buffer {name x y net level} {
 }
 
 # leaves of at most leaf_size sinks within leaf_span
-proc leaf_clusters {items} {
+proc leaf_clusters {items {size ""} {span ""}} {
+  if {$size eq ""} {
+    set size $::leaf_size
+    set span $::leaf_span
+  }
   set xs [lsort -integer [lmap item $items { lindex $item 0 }]]
   set ys [lsort -integer [lmap item $items { lindex $item 1 }]]
-  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $items] > $::leaf_size || ([llength $items] > 1 && $span > $::leaf_span)} {
-    return [concat {*}[lmap half [leaf_split $items] { leaf_clusters $half }]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $items] > $size || ([llength $items] > 1 && $width > $span)} {
+    return [concat {*}[lmap half [leaf_split $items] { leaf_clusters $half $size $span }]]
   }
   return [list $items]
+}
+
+# sinks of a gate's output as {x y iterm}
+proc leaf_bank {gate} {
+  set bank {}
+  foreach sink [[[clock_output $gate] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      set box [$sink getBBox]
+      lappend bank [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $sink]
+    }
+  }
+  if {![llength $bank]} {
+    utl::error FLW 7210 "clock leaves: local gate [$gate getName] drives no sinks"
+  }
+  return $bank
+}
+
+}
+
+# A local gate costs about 0.6 ns from CLK to GCLK at the slow corner, two inverter stages of the
+# tree, so a gate hung on a second-level node as a leaf made its flops the latest of clk_dsp on
+# release 1.3's first trials (3.749 and 3.793 ns on the estimate, against 3.43 ns in release 1.2).
+# Local gates therefore take the place of the first and second levels: each hangs on a drive of
+# its own at the regional gate, which still carries the uninverted clock, and drives its flops
+# from their centre. A gate drives like a clkbuf_4, and a bank's flops can lie far apart (the
+# compressor's bins follow the datapath's bit order, up to 690 um), so the bank is split into
+# clusters of at most gate_size flops within gate_span, each with a copy of the gate on the same
+# enable and test enable. The gates of a region are grouped by place, at most gate_group to a
+# drive within gate_reach, and the balance pads each drive like a second-level node.
+set ::gate_size 24
+set ::gate_span [expr {150 * $::leaf_micron}]
+set ::gate_group 8
+set ::gate_reach [expr {300 * $::leaf_micron}]
+proc leaf_gate_copies {gate bank} {
+  set block [ord::get_db_block]
+  set copies {}
+  set index 0
+  foreach cluster [leaf_clusters $bank $::gate_size $::gate_span] {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
+      foreach term {GATE SCE} {
+        [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gate getName]_copy_${index}_clk"]
+      $net setSigType CLOCK
+      [clock_output $copy] connect $net
+      foreach item $cluster {
+        [lindex $item 2] disconnect
+        [lindex $item 2] connect $net
+      }
+    }
+    leaf_move $copy {*}[leaf_centre $cluster]
+    lassign [$copy getLocation] x y
+    lappend copies [list $x $y [$copy findITerm CLK]]
+    incr index
+  }
+  return $copies
+}
+
+proc leaf_gate_drives {gates net} {
+  lassign $::leaf_source x y
+  set index 0
+  foreach group [leaf_clusters $gates $::gate_group $::gate_reach] {
+    incr index
+    set step [expr {8 * $index * $::leaf_micron}]
+    set drive [leaf_buffer "${::leaf_tree}_gate_drive_$index" [expr {$x - $step}] [expr {$y + 3 * $::leaf_micron}] $net drive]
+    lappend ::leaf_second [$drive getName]
+    lappend ::leaf_nodes [$drive getName]
+    foreach item $group {
+      [lindex $item 2] connect [[clock_output $drive] getNet]
+    }
+  }
+  return $index
 }
 
 # The first level is driven from a clkbuf_16 of its own beside the gate, so that each long wire
@@ -149,34 +228,25 @@ proc leaf_tree {net} {
   set ::leaf_tree [$net getName]
   # Each SRAM clock pin gets a leaf of its own beside the macro. A leaf shared with flops ran up to
   # 950 um of met3 into pins of 0.06 um2 gate area, and the antenna repair hung 64 diodes on it.
-  # A local clock gate is a leaf itself: it drives its bank directly, and goes to the centre of it.
+  # local clock gates and their copies go on drives of their own, below
   set flops {}
   set clusters {}
   set leaves {}
-  set gate_span 0.0
+  set gates {}
+  set gate_count 0
   foreach item $items {
     set inst [[lindex $item 2] getInst]
     if {[[$inst getMaster] isBlock]} {
       lappend clusters [list $item]
     } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
-      set bank {}
-      foreach sink [[[clock_output $inst] getNet] getITerms] {
-        if {[$sink isInputSignal]} {
-          set box [$sink getBBox]
-          lappend bank [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        }
-      }
-      leaf_move $inst {*}[leaf_centre $bank]
-      lappend ::leaf_gates [$inst getName]
-      lassign [$inst getLocation] x y
-      lappend leaves [list $x $y [lindex $item 2]]
-      set xs [lsort -integer [lmap point $bank { lindex $point 0 }]]
-      set ys [lsort -integer [lmap point $bank { lindex $point 1 }]]
-      set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $::leaf_micron}]
-      set gate_span [expr {max($gate_span, $span)}]
+      incr gate_count
+      lappend gates {*}[leaf_gate_copies $inst [leaf_bank $inst]]
     } else {
       lappend flops $item
     }
+  }
+  foreach item $gates {
+    lappend ::leaf_gates [[[lindex $item 2] getInst] getName]
   }
   lappend clusters {*}[leaf_clusters $flops]
   set index 0
@@ -197,9 +267,12 @@ proc leaf_tree {net} {
   set first_node [llength $::leaf_nodes]
   leaf_build $leaves 0 $net
   leaf_refine [lrange $::leaf_second $first_second end] [lrange $::leaf_nodes $first_node end]
-  set gates [expr {[llength $leaves] - [llength $clusters]}]
-  puts "clock leaves: $::leaf_tree, [llength $items] sinks, [llength $leaves] leaves ($gates local gates, widest bank\
-    [format %.0f $gate_span] um), $::leaf_depth bisections above them"
+  set drives 0
+  if {[llength $gates]} {
+    set drives [leaf_gate_drives $gates $net]
+  }
+  puts "clock leaves: $::leaf_tree, [llength $items] sinks, [llength $leaves] leaves, $::leaf_depth bisections above\
+    them; $gate_count local gates in [llength $gates] copies on $drives drives"
 }
 
 # The bisection splits at the median, so a node can take a leaf far from its others: in run 12 an

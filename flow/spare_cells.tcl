@@ -248,7 +248,8 @@ detailed_placement
 check_placement -verbose
 
 # Each spare flop takes the clock of the nearest register, so that it joins the region of the logic
-# around it and the tree builder hangs it on a leaf there. With its clock on the tie net the timer
+# around it and the tree builder hangs it on a leaf there. Behind a local gate that is the gate's
+# clock, not the bank's. With its clock on the tie net the timer
 # counts it as an unclocked register, which the sign-off's constraint check fails. D and RESET_B stay
 # on LO, so it holds 0 whatever the clock does.
 set registers {}
@@ -260,8 +261,18 @@ foreach inst [$block getInsts] {
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
     continue
   }
+  # a register behind a local gate lends the gate's own clock, since its bank's clock runs only
+  # when the bank loads
+  set net [$clock getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match *dlclkp* [[$driver getMaster] getName]] &&
+        ![string match u_clock_regions* [$driver getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    }
+  }
   lassign [$inst getLocation] rx ry
-  lappend registers [list $rx $ry [$clock getNet]]
+  lappend registers [list $rx $ry $net]
 }
 set clocked 0
 set clock_nets {}

@@ -3,7 +3,6 @@ module framer
 (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic                          scan_en,
   input  logic                          entry_valid,
   input  logic [1:0]                    entry_kind,
   input  logic [159:0]                  entry_data,
@@ -131,28 +130,14 @@ module framer
     end
   end
 
-  // storage, one clock gate per entry
-  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : gen_entry
-    logic entry_load;
-    logic entry_clk;
-
-    assign entry_load = write & (write_pointer_q[FIFO_ADDRESS_WIDTH-1:0] == FIFO_ADDRESS_WIDTH'(entry));
-
-    clock_gate u_gate_entry (
-      .clk         (clk),
-      .enable      (entry_load),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      storage_q[entry] <= {write_header, write_trailer, write_word};
+  // storage and write pointer
+  always_ff @(posedge clk) begin
+    if (write) begin
+      storage_q[write_pointer_q[FIFO_ADDRESS_WIDTH-1:0]] <= {write_header, write_trailer, write_word};
     end
   end
 
   assign fifo_words = storage_q;
-
-  // write pointer
 
   always_comb begin
     if (clearing) begin

@@ -502,7 +502,6 @@ module honeyguide_rch
   framer u_framer (
     .clk                (clk_packet),
     .rst_n              (rst_dsp_sync_n),
-    .scan_en            (scan_en),
     .entry_valid        (entry_valid),
     .entry_kind         (entry_kind),
     .entry_data         (entry_data),

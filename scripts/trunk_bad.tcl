@@ -73,16 +73,16 @@ if {$fault eq "delay"} {
     [$extra findITerm $term] connect [[$gate findITerm $term] getNet]
   }
 } elseif {$fault eq "local"} {
-  # a local gate of the framer taken out of the packet region onto the tap
+  # a local gate of the compressor taken out of the packet region onto the tap
   set local ""
   foreach inst [$block getInsts] {
-    if {[string match u_framer*u_gate_* [$inst getName]] && [string match *dlclkp* [[$inst getMaster] getName]]} {
+    if {[string match u_compressor*u_gate_* [$inst getName]] && [string match *dlclkp* [[$inst getMaster] getName]]} {
       set local $inst
       break
     }
   }
   if {$local eq ""} {
-    error "trunk_bad: no local clock gate in u_framer"
+    error "trunk_bad: no local clock gate in u_compressor"
   }
   set clock [$local findITerm CLK]
   $clock disconnect

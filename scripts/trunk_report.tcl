@@ -97,6 +97,7 @@ proc trace_clock {start} {
   set ::dummy_loads 0
   set ::diodes 0
   set ::local_gates {}
+  set ::nested_gates {}
   array unset ::behind_local
   set queue [list [list $start root 0 ""]]
   while {[llength $queue]} {
@@ -149,6 +150,9 @@ proc trace_clock {start} {
           lappend gates [list $gate_region $inst $region]
           lappend queue [list $next $gate_region $inverted $local]
         } else {
+          if {$local ne ""} {
+            lappend ::nested_gates "[$inst getName] behind $local"
+          }
           lappend ::local_gates [list $region $inst]
           lappend queue [list $next $region $inverted [$inst getName]]
         }
@@ -300,6 +304,7 @@ proc main {} {
   set clock_net [[$block findBTerm clk_dsp] getNet]
   lassign [trace_clock $clock_net] sinks gates others clock_nets
   set local_gates $::local_gates
+  set nested_gates $::nested_gates
   array set behind_local [array get ::behind_local]
   set dummy_loads $::dummy_loads
   set diodes $::diodes
@@ -547,8 +552,12 @@ proc main {} {
       dict set unit_regions $unit $region 1
     }
   }
-  set local_misplaced 0
+  set local_misplaced [llength $nested_gates]
+  foreach entry $nested_gates {
+    out "  local gate $entry, not behind its region's tree"
+  }
   set local_slack 1e9
+  set local_hold 1e9
   set local_worst none
   foreach entry $local_gates {
     lassign $entry region inst
@@ -571,15 +580,29 @@ proc main {} {
       set local_slack $slack
       set local_worst [$inst getName]
     }
+    set hold_paths [find_timing_paths -to [sta_pin [$inst findITerm GATE]] -path_delay min]
+    if {[llength $hold_paths]} {
+      set local_hold [expr {min($local_hold, [get_property [lindex $hold_paths 0] slack])}]
+    }
+  }
+  # the synthesized netlist's count, where the flow passes it, is the least the layout may hold
+  set expected 0
+  if {[info exists ::env(TRUNK_LOCAL_GATES)]} {
+    set expected $::env(TRUNK_LOCAL_GATES)
+    if {![string is integer -strict $expected] || $expected < 0} {
+      fail_run "TRUNK_LOCAL_GATES is '$expected', not a count of local gates from the synthesized netlist"
+    }
   }
   if {[llength $local_gates]} {
     set listing [join [lmap {region number} $local_count {expr {"$number on $region"}}] ", "]
     out "local clock gates on clk_dsp: [llength $local_gates] ($listing), [array size behind_local] flops behind them"
-    out "  worst GATE setup slack [ns $local_slack] ns against its own CLK, at $local_worst"
+    out "  worst GATE setup slack [ns $local_slack] ns against its own CLK, at $local_worst;\
+      worst hold [expr {$local_hold < 1e9 ? [ns $local_hold] : "none"}] ns"
   } else {
     out "local clock gates on clk_dsp: none"
     set local_slack 0.0
   }
+  out "  local gates expected from the synthesized netlist: $expected"
   out ""
 
   # other clocks, for information
@@ -620,6 +643,7 @@ proc main {} {
   verdict "enable cells, flop to gate" $enable_depth 4 "" [expr {$enable_depth <= 4 && !$enable_ports}]
   verdict "enable setup slack at gates" [ns $enable_slack] [ns 0.0] ns [expr {$enable_slack >= 0.0}]
   verdict "local gates off their region" $local_misplaced 0 "" [expr {$local_misplaced == 0}]
+  verdict "local gates on clk_dsp" [llength $local_gates] $expected "" [expr {[llength $local_gates] >= $expected}]
   verdict "local gate enable slack" [ns $local_slack] [ns 0.0] ns [expr {$local_slack >= 0.0}]
   if {$::corner ne $judged} {
     out "trunk_report: corner $::corner done, targets missed: $::missed (information only)"
