@@ -115,8 +115,6 @@ proc leaf_bank {gate} {
   return $bank
 }
 
-}
-
 # A local gate costs about 0.6 ns from CLK to GCLK at the slow corner, two inverter stages of the
 # tree, so a gate hung on a second-level node as a leaf made its flops the latest of clk_dsp on
 # release 1.3's first trials (3.749 and 3.793 ns on the estimate, against 3.43 ns in release 1.2).
