@@ -574,7 +574,7 @@ own-checks: | $(RESULTS)/6_final.odb
 	status=0; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory trunk-report || status=1; \
+	$(MAKE) --no-print-directory trunk-report trunk-report-bad || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final check-floorplan-spares-bad || status=1; \
 	$(MAKE) --no-print-directory lef-unchanged lef-unchanged-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "make own-checks: a part failed, see above"; fi; \

@@ -161,3 +161,75 @@ I-2    the slave's held address and write data have no     minor     release 1.1
        bridge's synchroniser                                         short pulse is the one the host issued; the     eco-monitor`` and ``make
                                                                      interface drops the pulse-width rule            eco-bench-base-bad``
 =====  ==================================================  ========  ==============================================  ===========================
+
+Local clock gate review
+-----------------------
+
+Release 1.3's local clock gates were reviewed from the change since release
+1.2 (2c7fb39) in ``rtl/``, the leaf trees, the clock trunk, the scan enable
+tree and the trunk report, against the specification, the clock and power
+documents, the constraints, the crossing entries and the cell's Liberty
+function. The clock figures of LG-1 come from trials of the tree stage with
+placement estimates. The SRAM mutants of LG-4 were simulated with Icarus on
+``sram_256x32`` against release 1.2's wrapper, with the kit's SRAM model and
+a model of the gate from its Liberty function, for 20,000 random cycles.
+The rest was found by reading. The load conditions of u_regs, u_sequencer,
+u_detector, u_compressor, u_framer and u_bridge were read cycle by cycle
+against release 1.2 (resets, start, host writes, saturation, simultaneous
+conditions) and found equal, with the register names kept.
+
+=====  ==================================================  ========  ==============================================  ===========================
+Item   Failing case                                        Severity  Fix                                             Covered by
+=====  ==================================================  ========  ==============================================  ===========================
+LG-1   A local gate hung on a second-level node as a leaf  serious   The FIFO entries are left ungated. Each local   trunk report after the tree
+       drives its whole bank from one sdlclkp_4. A FIFO              gate hangs on a drive of its own from the       stage and after routing
+       entry's 34 flops lay in bit order across the                  regional gate, in place of the first and        (runs, Run 14)
+       storage, up to 729 um apart, and a compressor                 second levels, and a spread bank gets a copy
+       bin's 33 up to 690 um. On the first trial of the              of its gate for each cluster of at most 24
+       tree stage the balance padded every region up to              flops within 200 um. The balance pads the
+       such a bank: 3.749 ns of insertion on the estimate            gates' drives like second-level nodes
+       against 3.5 ns. Copies of the gate at each cluster
+       of its bank, still as leaves, made 499 leaves and
+       4.199 ns
+LG-2   The scan enable tree is built on the first          serious   Each copy takes scan_en from the nearest        sign-off electrical check
+       placement, and the tree stage moves each local                first-level buffer of the scan enable tree      on the routed database
+       gate and adds its copies later. A copy on its                                                                 (runs, Run 14)
+       gate's scan-enable buffer adds loads far from that
+       buffer, so the buffer's 32-pin and 200 um limits
+       and the 0.75 ns slew limit can break. make scan-
+       enable-check reads the placed database, before the
+       copies
+LG-3   A spare flop takes the clock of the nearest         minor     A register behind a local gate lends the        trunk report, flops behind
+       register, which is now often a local gate's                   gate's own clock to a spare flop                local gates against the
+       output. A metal-only change would then get a clock                                                            gated banks (runs, Run 14)
+       that runs only when that bank loads
+LG-4   The SRAM gates' enables cannot be seen by a test.   minor     None in the design. A mutant that changes only  sign-off mutants (runs, Run
+       With the port gates tied open the read data equals            a RAM's pins while idle, or reads that no       14)
+       the gated wrapper's in 20,000 random cycles,                  output uses, is set aside or proved by the
+       because the select still decides the access. With             sign-off's mutants check
+       the capture gates tied open the captured word
+       differs in 6,822 cycles but in none of the 9,970
+       cycles that use it
+LG-5   The trunk report judged local gates in the          minor     The report fails when the layout holds fewer    make trunk-report-bad
+       functional mode and for setup only, passed when it            local gates than the synthesized netlist,       (fault local); sign-off
+       found no local gate, and took a local gate behind             counts a gate behind another as off its         slack
+       another local gate for one in its region                      region, and gives the worst enable hold. Both
+                                                                     modes are timed by the sign-off, whose timing
+                                                                     checks include the gates' setup and hold
+LG-6   Some enables are launched on another region or on   note      None. Each was the load condition in release    sign-off slack; bench
+       the gated clock itself: the event counters' loads             1.2, the events fall while clk_packet still     reset_xport, backpressure
+       come from events on clk_packet and from the                   runs, and a counter's own-clock term changes
+       counters on their own gated clocks, and the frame             while CLK is high, with the latch closed
+       number's load is the pop from the split on clk_fft
+LG-7   Every local gate opens with scan_en, so every       note      None                                            make scan-shift (runs, Run
+       chain shifts. In a capture cycle a flop behind a                                                              14)
+       local gate captures only when its enable is high,
+       so the coverage of the held banks depends on a
+       pattern generator that models the gates
+LG-8   The bridge's held address and write data now take   note      None                                            sign-off crossings (runs,
+       the AHB side's registers at their D pins,                                                                     Run 14)
+       qualified by the gate's enable instead of a
+       multiplexer select. The names that the crossing
+       entries use are unchanged
+=====  ==================================================  ========  ==============================================  ===========================
+

@@ -13,17 +13,16 @@ Where the power goes
 Run 13's breakdown (``scripts/power_area_breakdown.py`` on the sign-off's
 per-instance table) gives, beside the fixed 64 mW:
 
-==============================  ========  ===================================================
-Group                           mW        Set by
-==============================  ========  ===================================================
-registers                       19.07     internal energy of every clocked edge, loaded or not
-SRAMs (Liberty)                 11.63     one energy per clock edge on each port
-clk_dsp tree buffers             7.91     the leaf nets and the registers behind them
-buffers and inverters, not      7.41     repair of long data nets
-clock
-combinational logic              7.07     the datapath
-flop clock pins                  2.11     pin capacitance on the leaf nets
-==============================  ========  ===================================================
+================================  =====  ====================================================
+Group                             mW     Set by
+================================  =====  ====================================================
+registers                         19.07  internal energy of every clocked edge, loaded or not
+SRAMs (Liberty)                   11.63  one energy per clock edge on each port
+clk_dsp tree buffers               7.91  the leaf nets and the registers behind them
+data buffers and inverters         7.41  repair of long data nets
+combinational logic                7.07  the datapath
+flop clock pins                    2.11  pin capacitance on the leaf nets
+================================  =====  ====================================================
 
 The flow cannot lower the first two rows: a register spends its
 clock-edge energy in every cycle that its clock runs, and the SRAM's
@@ -63,8 +62,8 @@ The datapath units (FFT, filterbank, split) hold in the cycles between
 samples, but each of their registers loads every sample, so a gate there
 would close for one or two cycles at a time and its enable would be the
 sample strobe of a whole pipeline stage. The other units hold for
-thousands of cycles: configuration written by the host, the FIFO entries,
-the compressor's frame buffers, the sequencer's frame information.
+thousands of cycles: configuration written by the host, the compressor's
+frame buffers, the sequencer's frame information, and the FIFO entries.
 
 Plan for release 1.3
 --------------------
@@ -83,7 +82,6 @@ the gain.
 ============================  =====  =====  ========  ========  ==========
 Step                          Flops  Gates  Held mW   Gates mW  Expected mW
 ============================  =====  =====  ========  ========  ==========
-framer FIFO entries            1088     32  1.64      0.05      1.59
 register file configuration     436     24  1.69      0.10      1.59
 and event counters
 compressor buffers and maps    1136     40  1.69      0.06      1.63
@@ -92,13 +90,17 @@ detector flags, host word       153      5  0.24      0.01      0.23
 bridge access registers          48      2  0.20      0.01      0.19
 filterbank SRAM ports             -     12  2.00      0.03      1.97
 and read captures               160         0.26                0.26
-total                                       8.17      0.28      7.89
+total                                       6.53      0.23      6.30
 ============================  =====  =====  ========  ========  ==========
 
 The gate counts and the SRAM row are estimates from the measured shares
 (SRAM: half its Liberty power a port, times the share of clocked cycles in
 which the port is not selected). The 2.4 mW that release 1.2 missed is
-covered about three times. Release 1.3's measured figures are in
+covered more than twice. The FIFO entries (1,088 flops, 1.64 mW held) were
+gated too at first, one gate per entry, but an entry's flops lie in the
+storage's bit order across the packet region, up to 729 um apart on the
+first trial placement, and the entries' gates set the latest clock sink
+(Design review, Local clock gate review, LG-1). They are left ungated. Release 1.3's measured figures are in
 the release notes (Release 1.3).
 
 Registers above drive 1

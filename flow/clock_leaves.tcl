@@ -1,7 +1,7 @@
 # cells by level: inverters where the load is a long wire, buffers where it is light, with an even
 # number of inverters on every path
 set ::leaf_masters {}
-foreach {level cell} {drive clkbuf_16 1 clkinv_16 2 clkinv_16 3 clkbuf_16} {
+foreach {level cell} {drive clkbuf_16 gate clkbuf_8 1 clkinv_16 2 clkinv_16 3 clkbuf_16} {
   dict set ::leaf_masters $level [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
 }
 set ::leaf_size 30
@@ -124,10 +124,14 @@ proc leaf_bank {gate} {
 # compressor's bins follow the datapath's bit order, up to 690 um), so the bank is split into
 # clusters of at most gate_size flops within gate_span, each with a copy of the gate on the same
 # enable and test enable. The gates of a region are grouped by place, at most gate_group to a
-# drive within gate_reach, and the balance pads each drive like a second-level node.
+# drive within gate_reach, and the balance pads each drive like a second-level node. These drives
+# are clkbuf_8 (3.9 fF against 7.5 fF at the input), because the regional gate carries all of
+# them: with 15 clkbuf_16 drives of the SRAM gates beside its four first-level drives, the filter
+# region's latest sink stood at 3.839 ns before the balance, where the fft region, unchanged,
+# had 3.41 ns; the gates' branches are early in any case.
 set ::gate_size 24
-set ::gate_span [expr {150 * $::leaf_micron}]
-set ::gate_group 8
+set ::gate_span $::leaf_span
+set ::gate_group 12
 set ::gate_reach [expr {300 * $::leaf_micron}]
 proc leaf_gate_copies {gate bank} {
   set block [ord::get_db_block]
@@ -138,9 +142,7 @@ proc leaf_gate_copies {gate bank} {
       set copy $gate
     } else {
       set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
-      foreach term {GATE SCE} {
-        [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
-      }
+      [$copy findITerm GATE] connect [[$gate findITerm GATE] getNet]
       set net [odb::dbNet_create $block "[$gate getName]_copy_${index}_clk"]
       $net setSigType CLOCK
       [clock_output $copy] connect $net
@@ -151,19 +153,45 @@ proc leaf_gate_copies {gate bank} {
     }
     leaf_move $copy {*}[leaf_centre $cluster]
     lassign [$copy getLocation] x y
+    if {$index > 0} {
+      leaf_scan_enable $copy $x $y [[$gate findITerm SCE] getNet]
+    }
     lappend copies [list $x $y [$copy findITerm CLK]]
     incr index
   }
   return $copies
 }
 
+# A copy takes scan_en from the first-level buffer of the scan enable tree nearest to it, so that
+# the buffer of the original gate does not drive the whole spread bank's copies.
+set ::leaf_enable_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^scan_en_buf_1_[0-9]+$} [$inst getName]]} {
+    lappend ::leaf_enable_buffers [list {*}[$inst getLocation] $inst]
+  }
+}
+proc leaf_scan_enable {copy x y fallback} {
+  set best ""
+  foreach entry $::leaf_enable_buffers {
+    lassign $entry bx by buffer
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  [$copy findITerm SCE] connect [expr {$best eq "" ? $fallback : [[$best findITerm X] getNet]}]
+}
+
 proc leaf_gate_drives {gates net} {
   lassign $::leaf_source x y
   set index 0
+  # two rows west of the gate, since the first level's drives take the row to the east
   foreach group [leaf_clusters $gates $::gate_group $::gate_reach] {
     incr index
-    set step [expr {8 * $index * $::leaf_micron}]
-    set drive [leaf_buffer "${::leaf_tree}_gate_drive_$index" [expr {$x - $step}] [expr {$y + 3 * $::leaf_micron}] $net drive]
+    set step [expr {8 * (($index + 1) / 2) * $::leaf_micron}]
+    set row [expr {($index % 2 ? 3 : 6) * $::leaf_micron}]
+    set drive [leaf_buffer "${::leaf_tree}_gate_drive_$index" [expr {$x - $step}] [expr {$y + $row}] $net gate]
     lappend ::leaf_second [$drive getName]
     lappend ::leaf_nodes [$drive getName]
     foreach item $group {
