@@ -156,6 +156,58 @@ the repeated check the same trial ended at 3.430 ns with 141 pads, and the
 trunk report on its estimates read 3.430 ns of insertion and 0.391 ns of
 skew at the slow corner (runs, Run 13).
 
+Local gates
+~~~~~~~~~~~
+
+The local clock gates of the units (Honeyguide-RCH specification, Local
+clock gates) are sinks of their region's net, as are the gates of the root's
+units on ``clk_dsp_root``. A gate costs about 0.6 ns from CLK to GCLK at the
+slow corner, two inverter stages of the tree, so it takes the place of the
+first and second levels rather than that of a leaf. Its bank is split in
+clusters of at most 24 flops within 200 um, and each cluster gets a copy of
+the gate (``<gate>_copy_<n>``) on the same enable at its centre, with
+``scan_en`` from the nearest first-level buffer of the scan enable tree. The
+gates and copies of a region are grouped by place, at most eight within
+300 um, and each group has a drive (``<net>_gate_drive_<n>``) on a
+``clkbuf_16`` of its own beside the regional gate (``<net>_gate_root``). A
+drive is a ``clkbuf_8`` unless its group lies more than 400 um away. The
+balance pads the drives like second-level nodes.
+
+===========  ==========================  ========================  ============================  =====================
+Level        Instances                   Cell                      Placed at                     Loads
+===========  ==========================  ========================  ============================  =====================
+gate root    ``<net>_gate_root``         ``clkbuf_16``             beside the gate               the gate drives
+gate drive   ``<net>_gate_drive_<n>``    ``clkbuf_8`` or ``_16``   beside the gate               at most eight gates
+local gate   the unit's gate and copies  ``sdlclkp_4``             centre of its cluster         at most 24 flops
+===========  ==========================  ========================  ============================  =====================
+
+The first trials placed the gates otherwise. Each is a tree stage on a
+placement of its own RTL, judged on estimates at the slow corner after the
+balance:
+
+=====================  =============================================================  ===========
+Gated banks            Local gates                                                    Latest sink
+=====================  =============================================================  ===========
+none (release 1.2)     none (run 13)                                                  3.430 ns
+FIFO entries only      a leaf each, on a second-level node                            3.749 ns
+FIFO entries only      a leaf each, a copy for each cluster of 16 flops in 100 um     4.199 ns
+all, FIFO included     on the first-level drive nets, a ``clkbuf_16`` after the gate  3.793 ns
+all but the FIFO       on drives of their own at the regional gate                    3.664 ns
+all but the FIFO       on drives behind a ``gate_root`` buffer, groups within 600 um  3.450 ns
+=====================  =============================================================  ===========
+
+A gate on a second-level node as a leaf adds its 0.6 ns to its flops, and
+the FIFO entries' flops, in the storage's bit order, lay up to 729 um
+apart. Without the ``gate_root`` buffer the filter gate carried 17 drives
+(0.095 pF against 0.040 pF in release 1.2), every filter branch came
+0.37 ns later, and the balance padded the other regions up to it. With the
+buffer the fft region, which has no local gate, sets the latest sink as in
+release 1.2, and the trunk report on the estimates read 3.450 ns of
+insertion and 0.492 ns of skew, the earliest sinks being those of the
+packet region's gates. The groups were then narrowed to eight gates within
+300 um, to bring the early gates closer to their drives' latest sinks
+(runs, Run 14).
+
 Stage budget
 ------------
 

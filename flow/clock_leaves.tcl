@@ -124,15 +124,18 @@ proc leaf_bank {gate} {
 # compressor's bins follow the datapath's bit order, up to 690 um), so the bank is split into
 # clusters of at most gate_size flops within gate_span, each with a copy of the gate on the same
 # enable and test enable. The gates of a region are grouped by place, at most gate_group to a
-# drive within gate_reach, and the balance pads each drive like a second-level node. These drives
-# are clkbuf_8 (3.9 fF against 7.5 fF at the input), because the regional gate carries all of
-# them: with 15 clkbuf_16 drives of the SRAM gates beside its four first-level drives, the filter
-# region's latest sink stood at 3.839 ns before the balance, where the fft region, unchanged,
-# had 3.41 ns; the gates' branches are early in any case.
+# drive within gate_reach, and the balance pads each drive like a second-level node. The drives
+# hang on one clkbuf_16 of their own beside the regional gate, and a drive is a clkbuf_8 unless
+# its gates lie more than gate_far away. With 13 drives on the filter gate beside its four
+# first-level drives, the gate's load rose from 0.040 to 0.095 pF and every filter branch came
+# 0.37 ns later (3.750 ns before the balance, where the fft region, unchanged, had 3.41 ns). The
+# gates' branches have time for that buffer: a drive, a gate and its flops take about 1.4 ns from
+# the regional gate, where a first-level drive, two levels and a leaf take about 1.8 ns.
 set ::gate_size 24
 set ::gate_span $::leaf_span
-set ::gate_group 12
+set ::gate_group 8
 set ::gate_reach [expr {300 * $::leaf_micron}]
+set ::gate_far [expr {400 * $::leaf_micron}]
 proc leaf_gate_copies {gate bank} {
   set block [ord::get_db_block]
   set copies {}
@@ -185,13 +188,17 @@ proc leaf_scan_enable {copy x y fallback} {
 
 proc leaf_gate_drives {gates net} {
   lassign $::leaf_source x y
+  set root [leaf_buffer "${::leaf_tree}_gate_root" [expr {$x - 4 * $::leaf_micron}] [expr {$y - 3 * $::leaf_micron}] $net drive]
+  set net [[clock_output $root] getNet]
   set index 0
   # two rows west of the gate, since the first level's drives take the row to the east
   foreach group [leaf_clusters $gates $::gate_group $::gate_reach] {
     incr index
     set step [expr {8 * (($index + 1) / 2) * $::leaf_micron}]
     set row [expr {($index % 2 ? 3 : 6) * $::leaf_micron}]
-    set drive [leaf_buffer "${::leaf_tree}_gate_drive_$index" [expr {$x - $step}] [expr {$y + $row}] $net gate]
+    lassign [leaf_centre $group] group_x group_y
+    set level [expr {abs($group_x - $x) + abs($group_y - $y) > $::gate_far ? "drive" : "gate"}]
+    set drive [leaf_buffer "${::leaf_tree}_gate_drive_$index" [expr {$x - $step}] [expr {$y + $row}] $net $level]
     lappend ::leaf_second [$drive getName]
     lappend ::leaf_nodes [$drive getName]
     foreach item $group {

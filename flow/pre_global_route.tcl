@@ -5,3 +5,57 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.15
+
+# The router assigns each net's layers in turn, and where met3 and met4 are full on an edge it
+# drops that edge below them and lowers the net's range for the rest. In release 1.2 that put
+# 2,270 um of met1 and met2 guides on 23 clk_dsp tree nets above the leaves, most of them along the
+# SRAM rows, already in the first route. Nets with a non-default rule are assigned first, so those
+# tree nets take a rule of the default width and spacing. The trunk keeps its own wider rule.
+proc tree_nets_above_leaves {} {
+  set block [ord::get_db_block]
+  set pending [list [$block findNet clk_dsp]]
+  set seen {}
+  set found {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set loads {}
+    set above 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || [string match *__diode_* [$master getName]]} {
+        continue
+      }
+      if {![regexp {__(clkbuf|clkinv|sdlclkp)_[0-9]+$} [$master getName]]} {
+        set above 0
+      }
+      lappend loads [$iterm getInst]
+    }
+    if {!$above || ![llength $loads]} {
+      continue
+    }
+    lappend found $net
+    foreach inst $loads {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend pending [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+if {[[ord::get_db_block] findNonDefaultRule clk_tree] eq "NULL"} {
+  create_ndr -name clk_tree -spacing {met1:met5 *1} -width {met1:met5 *1}
+}
+set tree_rules 0
+foreach net [tree_nets_above_leaves] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    assign_ndr -ndr clk_tree -net [$net getName]
+    incr tree_rules
+  }
+}
+puts "pre global route: clk_tree rule on $tree_rules clk_dsp tree nets above the leaves"
