@@ -861,12 +861,13 @@ gds-repeat-bad: | $(FINAL_GDS)
 	grep "gds-repeat: FAIL: .* gives 2f5bd636" $(WORK_HOME)/gds_repeat_bad.log
 	@echo "gds-repeat-bad: the comparison failed on release 1.1's GDS, as it must"
 
-# The abstract of this release against the one that the node top holds (release 1.1's, equal to
-# release 1.0's): pins, pin order, outline, met5 straps and obstructions must not change. The antenna
+# The abstract of this release against the one that the node top holds (release 1.2's, equal to
+# release 1.1's and 1.0's but for antenna areas): pins, pin order, outline, met5 straps and
+# obstructions must not change. The antenna
 # areas of the pins (ANTENNAGATEAREA, ANTENNADIFFAREA) follow the cells behind each pin, which a new
 # implementation changes, so they are left out of the comparison and counted in its log: the node top
 # takes them again with the LEF.
-LEF_RELEASED = release/1.1/honeyguide_rch.lef
+LEF_RELEASED = release/1.2/honeyguide_rch.lef
 LEF_COMPARE = (grep -v '^ *ANTENNA' $(LEF_RELEASED) > $(2).released && grep -v '^ *ANTENNA' $(1) > $(2).built && \
 	if diff -u $(2).released $(2).built > $(2); then \
 	  echo "lef-unchanged: $(1) equals $(LEF_RELEASED) but for the antenna areas"; \
