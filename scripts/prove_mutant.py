@@ -75,7 +75,7 @@ PORT = re.compile(r"^\s*(input|output)\s+logic\s*(\[[^\]]+\])?\s*(\w+)\s*,?\s*$"
 
 
 def ports_of(text, module):
-    header = re.search(r"module\s+" + module + r"\s*\((.*?)\);", text, re.S)
+    header = re.search(r"module\s+" + module + r"\s*(?:#\s*\(.*?\)\s*)?\((.*?)\);", text, re.S)
     if not header:
         raise ValueError(f"module {module} not found")
     ports = []
