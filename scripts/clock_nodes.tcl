@@ -1,4 +1,5 @@
-# The latest sink under each second-level node of the clk_dsp leaf trees (<net>_buf_2_<n>), at one
+# The latest sink under each second-level node of the clk_dsp leaf trees (<net>_buf_2_<n>, and the
+# local gates' drives <net>_gate_drive_<n>, whose loads are gates), at one
 # corner, on placement estimates, on a new global route or on extracted parasitics, for comparing
 # them. Run by hand:
 #
@@ -51,7 +52,7 @@ proc output_net {inst} {
 set rows {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^clk_.*_buf_2_[0-9]+$} $name]} {
+  if {![regexp {^clk_.*_(buf_2|gate_drive)_[0-9]+$} $name]} {
     continue
   }
   lassign [$inst getLocation] x y
