@@ -206,7 +206,11 @@ release 1.2, and the trunk report on the estimates read 3.450 ns of
 insertion and 0.492 ns of skew, the earliest sinks being those of the
 packet region's gates. The groups were then narrowed to eight gates within
 300 um, to bring the early gates closer to their drives' latest sinks
-(runs, Run 14).
+(runs, Run 14). Routed and extracted, run 14's tree read 3.355 ns and
+0.472 ns, but 1,498 of the 2,049 flop clock pins behind the gates were
+over the 150 ps clock slew target at the typical corner (308.3 ps at
+most): a cluster of 24 flops within 200 um suits a ``clkbuf_16`` leaf and
+not an ``sdlclkp_4``, and the trials did not judge that slew.
 
 Stage budget
 ------------

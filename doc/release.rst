@@ -6,8 +6,8 @@ Rebuilding a release
 
 Each release is rebuilt from a clean clone of its commit, with an empty
 build folder, on eight threads (the Makefile's default). Release 1.1 is an
-ECO on release 1.0's database, and its commit rebuilds both. Release 1.2
-is a new implementation, built from its own commit.
+ECO on release 1.0's database, and its commit rebuilds both. Releases 1.2
+and 1.3 are new implementations, each built from its own commit.
 
 =======  ========  ===============================================  =====================================================
 Release  Commit    Command                                          Result
@@ -23,6 +23,10 @@ Release  Commit    Command                                          Result
                                                                     ``6_final.odb`` and ``6_final.gds`` with the SHA-256
                                                                     of ``release/1.2/MANIFEST`` (``make gds-repeat``),
                                                                     and its sign-off
+1.3      ec38f23   ``make signoff``                                 the same, with the SHA-256 of
+                                                                    ``release/1.3/MANIFEST`` (``make gds-repeat
+                                                                    GDS_MANIFEST=release/1.3/MANIFEST``), and its
+                                                                    sign-off
 =======  ========  ===============================================  =====================================================
 
 ``make handoff`` then writes a release's views from that database
@@ -41,6 +45,104 @@ configuration are at commit b9ddad4 only.
 Release 1.2 was built by run 13 at commit 2c7fb39 (runs, Run 13), after
 run 12's two attempts at d49dbd6 and 7eead99 (runs, Run 12), which were
 not released.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new implementation of release 1.2's function with local
+clock gates in the RTL, on banks of registers that the workload's activity
+on release 1.2's build showed holding in most cycles, and with release
+1.2's abstract and spare cells. It is the routed database of run 14 (runs,
+Run 14), built by one ``make signoff SIGNOFF_ARGS=--record`` from a clean
+clone of commit ec38f23 with an empty home folder and an empty build
+folder, on eight threads, and ``make handoff`` ran on the same build. Its
+sign-off fails on the clock slew at the typical corner, so release 1.3 is
+not signed off and the node top keeps release 1.2 until a build passes.
+The commits after ec38f23 add the run record, the recorded figures, the
+committed views and the documents, and fix the mutant proofs' reading of a
+parameterised module header and two report scripts run by hand; none
+changes the RTL, the bench, the constraints, the flow or the sign-off
+configuration.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Each change comes from a row of the activity tables (Honeyguide-RCH power,
+Plan for release 1.3); the gains are run 14's against run 13's, from the
+sign-off's per-instance power with the workload's activity.
+
+===========================================================  ===============================================================
+Change                                                       Reason and gain (run 14 against run 13)
+===========================================================  ===============================================================
+local gates on the register file's configuration and event   held-edge power 1.69 mW in run 13; u_regs 2.008 to 0.306 mW
+counters (24 gates)
+local gates on the compressor's frame buffers, records,      1.69 mW; u_compressor 2.887 to 1.082 mW
+latched map and queue (37 gates)
+local gates on the sequencer's frame information and         0.45 mW; u_sequencer 0.624 to 0.176 mW
+numbers (6 gates)
+local gates on the detector's flag words and host word       0.24 mW; u_detector 3.835 to 3.647 mW
+(5 gates)
+local gates on the bridge's held address and data (2)        0.20 mW; not split out by unit in the breakdown
+filterbank SRAM port clocks and read captures gated          ports clocked 52% and selected 36% of cycles; SRAM Liberty
+(``sram_256x32``, 14 gates)                                  power 11.631 to 9.612 mW
+leaf trees with local gates on drives of their own           the clock targets held: 3.355 ns, 0.472 ns; clock networks
+(``flow/clock_leaves.tcl``)                                  8.504 to 9.181 mW; the clock slew target missed
+default-width rule on the tree nets above the leaves         fewer nets with met1 and met2 at global route (14 against 23),
+                                                             not less metal after routing
+===========================================================  ===============================================================
+
+Power fell from 119.90 to 113.53 mW, and cell area from 657,232 to
+646,122 um2 (runs, Run 14).
+
+The framer's FIFO entries were gated at first and taken out again, since
+an entry's flops lie in the storage's bit order across the packet region
+and its gate set the latest clock sink (Design review, Local clock gate
+review, LG-1). No SRAM access was dropped, because the macro's Liberty view
+charges every clock edge whether the port is selected or not; the
+filterbank SRAMs' port clocks are gated instead. No reset was taken out and
+no register was sized down.
+
+Verdicts
+~~~~~~~~
+
+=====================================================================  =======  ================================================================
+Command                                                                Time     Verdict
+=====================================================================  =======  ================================================================
+``make signoff SIGNOFF_ARGS=--record``                                 177      ``SIGNOFF FAIL honeyguide_rch (not signed off): 27 passed;
+                                                                       min      failed: clocks``: 1,498 flop clock pins behind local gates over
+                                                                                150 ps at the typical corner (308.3 ps); the goals passed
+                                                                                (113.53 mW, 646,122 um2) and so did the own checks
+``make handoff`` on the same build, four threads                       10 min   ``handoff-check``, ``check-liberty``, ``check-lef-gds`` and
+                                                                                ``lef-unchanged`` passed
+``signoff run signoff/honeyguide_rch.toml --release``                  -        not run: it fails on the same item, and the session ended
+=====================================================================  =======  ================================================================
+
+The second clean clone for the GDS repeat was stopped during detailed
+routing, so ``make gds-repeat`` was not run for release 1.3.
+
+What the node top takes again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views are in ``release/1.3`` from ``make handoff`` on the routed
+database, as for release 1.2, with their ``MANIFEST`` (commit
+ec38f23-dirty, the change being ``runs/signoff.csv``). The LEF equals
+release 1.2's but for 64 antenna lines (``lef-unchanged``). Since the
+sign-off failed, these views are not for the node top's release; it keeps
+release 1.2.
+
+Open items
+~~~~~~~~~~
+
+- The clock slew target at the typical corner is missed behind the local
+  gates (``signoff/pending``): a gate copy drives up to 24 flops within
+  200 um, too many for an ``sdlclkp_4``.
+- The met1 and met2 on tree nets above the leaves are not fixed: the
+  default-width rule lowered the count of such nets at global route but
+  not the metal after routing, and the trunk's tap net took 869 um of
+  met1 and met2 guides.
+- The release run and the GDS repeat were not run.
+- The output comparison with release 1.2 is a simulation on the bench's
+  stimulus, not a formal proof.
 
 Release 1.2
 -----------

@@ -783,8 +783,9 @@ Scan enable
 -----------
 
 ``scan_en`` drives the SCE pin of every scan flip-flop (9,119 ``sdf*`` and
-``sedf*`` cells), the test enable of the four regional gates and the B input
-of the eight ``scan_out`` ANDs. Case analysis holds it at 0 in the
+``sedf*`` cells), the test enable of the four regional gates and of the 88
+local gates and their copies, and the B input of the eight ``scan_out``
+ANDs. Case analysis holds it at 0 in the
 functional mode and at 1 in the shift mode, so neither sign-off mode times
 it. The flow's SDC times it as data against ``clk_dsp``, so that its paths
 get hold repair and its slews are seen.

@@ -67,9 +67,13 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
        (attempts)  and release run                                                                          2c7fb39 is release 1.2:
                    (OPEN: power                                                                             clock 3.168 ns, skew
                    goal)                                                                                    0.485 ns, GDS repeats
+14     ec38f23     GDS, whole         0 (+1.344   0         missed  0         0         646,122 um2,        release 1.3: local
+                   sign-off and       sign-off)             (slew)                      113.53 mW           clock gates; power met;
+                   handoff (FAIL:                                                                           clock slew 308 ps at
+                   clocks)                                                                                  typical, not signed off
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run13.rst``. The sign-off figures of run 10,
+itself is in brackets. Records: ``run0.rst`` to ``run14.rst``. The sign-off figures of run 10,
 for release 1.0 (the same as run 8's) and for the ECO of release 1.1, are
 recorded in ``signoff.csv``.

@@ -11,26 +11,61 @@ history. The block is one flat level in sky130hd, timed at the slow corner
 (ss, 1.60 V, 100 C), with eight 256x32 SRAMs and a regionally gated
 `clk_dsp`.
 
-![spare cells of the routed layout](runs/images/run13_spare_clusters.png)
+![spare cells of the routed layout](runs/images/run14_spare_clusters.png)
 
-The picture is the routed database of release 1.2 (`doc/release.rst`), run
-13's attempt 2 (run records, `runs/`), drawn by `make spare-picture`. Its
-704 spare cells stand in 64 clusters of 11, and every cluster is marked by
-a filled circle 31 um across at the centre of its cells. The 56 clusters
-of the logic band are marked in magenta, and the two clusters at each of
-`u_regs`, `u_detector`, `u_compressor` and `u_framer` in amber, where the
-two markers of a pair lie almost on top of each other. The inset on the
-right is band cluster `band6_1_0`, the one nearest the die centre at
-(1299, 869) um, in a 50 um square drawn 22 times larger, with each spare
-cell filled in the colour of its kind. The legend gives the number of
-clusters and of spare cells of each kind. The delay-line and FFT macros
-are in the north row, the coefficient, reorder, history and split macros
-in the south row, and the logic band lies between them. Run 13's record
-keeps the earlier picture, in which the highlighted cells cannot be seen
-at full-die scale. Release 1.1's picture is
+The picture is the routed database of release 1.3 (`doc/release.rst`), run
+14 (run records, `runs/`), drawn by `make spare-picture`. Its
+693 spare cells stand in 63 clusters of 11, each marked by a filled circle
+31 um across at the centre of its cells: the 55 clusters of the logic band
+in magenta, and the two at each of `u_regs`, `u_detector`, `u_compressor`
+and `u_framer` in amber, where the two markers of a pair lie almost on top
+of each other. The inset on the right is band cluster `band6_1_0` in a
+50 um square drawn 22 times larger, with each spare cell filled in the
+colour of its kind, and the legend gives the counts.
+The delay-line and FFT macros are in the north row, the coefficient,
+reorder and history macros in the south row, and the logic band lies
+between them. Release 1.2's picture of the same
+kind is `runs/images/run13_spare_clusters.png`, and release 1.1's is
 `runs/images/run10_eco_routed.png`.
 
 ## Targets and results
+
+Release 1.3 is a new implementation of release 1.2's function with local
+clock gates in the RTL on the banks that hold in most cycles, chosen from
+the workload's activity on release 1.2's build (`doc/power.rst`), with
+release 1.2's abstract and spare cells. It comes from run 14, one
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit ec38f23
+with an empty home and build folder, which printed
+
+    SIGNOFF FAIL honeyguide_rch (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The power goal is met (113.53 mW against 117.5 mW, 119.90 mW in release
+1.2), and so is the area goal, but 1,498 flop clock pins behind the local
+gates read over the 150 ps clock slew target at the typical corner, so
+release 1.3 is not signed off and stands in `signoff/pending` with that
+item. Every other check passed, and so did the project's own checks.
+`make handoff` passed on the same build; the release run and the GDS
+repeat were not run (`doc/release.rst`).
+
+### Release 1.3
+
+| Target | Specification | Release 1.3 (run 14) | Release 1.2 (run 13) |
+|---|---|---|---|
+| Power, typical corner, workload | goal: at most 117.5 mW | 113.53 mW (met) | 119.90 mW |
+| Cell area, spare cells included | goal: at most 680,000 um2 | 646,122 um2 (met) | 657,232 um2 |
+| Clock slew at typical | sign-off clocks check, 150 ps | 308.3 ps, 1,498 of 9,245 pins over (open, `signoff/pending`) | 137.8 ps |
+| `clk_dsp` insertion delay and skew, slow, extracted | at most 3.5 ns and 0.6 ns | 3.355 ns and 0.472 ns | 3.168 ns and 0.485 ns |
+| Gates, flops behind a gate, local gates | within 0.3 ns, 85%; each local gate in its region | 0.004 ns, 91.8%; 88 local gates in 243 copies, 0 off their region, 3.397 ns of enable setup | 0.001 ns, 91.8%; none |
+| Setup and hold, every mode and corner | no negative slack | met (48 of 48); +1.344 ns, +0.047 ns | +1.523 ns, +0.034 ns |
+| Outputs against release 1.2 | equal | 18 of 18 bench runs equal, 87,591 output changes (`make equivalence-outputs`) | - |
+| Bench, mutants, coverage | all pass; 85%, 70%; 90% | 17 of 17; 27 of 30, 20 of 20; 99.7% | 17 of 17; the same |
+| Spare cells | at least 630, by region | 693 in 63 clusters | 704 in 64 |
+| Abstract | unchanged | equal to release 1.2's LEF but for 64 antenna lines | - |
+| GDS repeats | same SHA-256 on a rebuild | not run | 9b27280a... |
+| Routing, DRC, LVS, antennas, IR | clean; 3% | clean, LVS 10 of 10; 0.024% | clean; 0.012% |
+| Scan chains, control outputs after reset | 8 shift; never X | 8 chains, 9,119 flops shift; none X or Z | the same |
+
+### Release 1.2
 
 Release 1.2 is a new implementation of release 1.1's function that takes
 back the area and power of release 1.1's global slew margin and adds 704
@@ -50,8 +85,6 @@ same build; the release run printed `SIGNOFF FAIL honeyguide_rch: 28
 passed; failed: goals`, since its bars allow nothing open, and every
 other check passed, its record check among them. A second clean clone
 repeated the GDS bit for bit (`doc/release.rst`).
-
-### Release 1.2
 
 | Target | Specification | Release 1.2 (run 13) | Release 1.1 (run 10) |
 |---|---|---|---|
