@@ -19,8 +19,8 @@ The picture is the routed database of release 1.3 (`doc/release.rst`), run
 31 um across at the centre of its cells: the 55 clusters of the logic band
 in magenta, and the two at each of `u_regs`, `u_detector`, `u_compressor`
 and `u_framer` in amber, where the two markers of a pair lie almost on top
-of each other. The inset on the right is band cluster `band6_1_0` in a
-50 um square drawn 22 times larger, with each spare cell filled in the
+of each other. The inset on the right is band cluster `band6_1_0` at
+(1300, 866) um in a 60 um square drawn 18 times larger, with each spare cell filled in the
 colour of its kind, and the legend gives the counts.
 The delay-line and FFT macros are in the north row, the coefficient,
 reorder and history macros in the south row, and the logic band lies
