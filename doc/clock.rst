@@ -164,10 +164,14 @@ clock gates) are sinks of their region's net, as are the gates of the root's
 units on ``clk_dsp_root``. A gate costs about 0.6 ns from CLK to GCLK at the
 slow corner, two inverter stages of the tree, so it takes the place of the
 first and second levels rather than that of a leaf. Its bank is split in
-clusters of at most 24 flops within 200 um, and each cluster gets a copy of
-the gate (``<gate>_copy_<n>``) on the same enable at its centre, with
-``scan_en`` from the nearest first-level buffer of the scan enable tree. The
-gates and copies of a region are grouped by place, at most eight within
+clusters like the leaves, at most 30 flops within 200 um, and each cluster
+gets a copy of the gate (``<gate>_copy_<n>``) on the same enable at its
+centre, with ``scan_en`` from the nearest first-level buffer of the scan
+enable tree. Each copy drives a leaf buffer beside it
+(``<net>_gate_leaf_<n>``, a ``clkbuf_16`` that the leaf sizing takes down to
+a ``clkbuf_8`` where the sinks' slew allows), and the buffer drives the
+cluster; the port gate of an SRAM wrapper drives its one clock pin itself.
+The gates and copies of a region are grouped by place, at most eight within
 300 um, and each group has a drive (``<net>_gate_drive_<n>``) on a
 ``clkbuf_16`` of its own beside the regional gate (``<net>_gate_root``). A
 drive is a ``clkbuf_8`` unless its group lies more than 400 um away. The
@@ -178,7 +182,8 @@ Level        Instances                   Cell                      Placed at    
 ===========  ==========================  ========================  ============================  =====================
 gate root    ``<net>_gate_root``         ``clkbuf_16``             beside the gate               the gate drives
 gate drive   ``<net>_gate_drive_<n>``    ``clkbuf_8`` or ``_16``   beside the gate               at most eight gates
-local gate   the unit's gate and copies  ``sdlclkp_4``             centre of its cluster         at most 24 flops
+local gate   the unit's gate and copies  ``sdlclkp_4``             centre of its cluster         its leaf buffer
+gate leaf    ``<net>_gate_leaf_<n>``     ``clkbuf_8`` or ``_16``   centre of its cluster         at most 30 flops
 ===========  ==========================  ========================  ============================  =====================
 
 The first trials placed the gates otherwise. Each is a tree stage on a
@@ -210,7 +215,28 @@ packet region's gates. The groups were then narrowed to eight gates within
 0.472 ns, but 1,498 of the 2,049 flop clock pins behind the gates were
 over the 150 ps clock slew target at the typical corner (308.3 ps at
 most): a cluster of 24 flops within 200 um suits a ``clkbuf_16`` leaf and
-not an ``sdlclkp_4``, and the trials did not judge that slew.
+not an ``sdlclkp_4``, and the trials did not judge that slew. Since then
+every copy that drives flops drives them through a leaf buffer, and each
+trial is also judged on the flop clock pins' slew at the typical corner
+(placement estimates, limit 150 ps). On run 14's placement, at the CTS
+stage:
+
+=======================================  ===========  =====  ===========================
+Gate copies                              Latest sink  Skew   Clock pins over 150 ps (tt)
+=======================================  ===========  =====  ===========================
+drive their flops (run 14)               3.450 ns     0.418  1,524 (306.6 ps at worst)
+a leaf buffer after every copy           3.513 ns     0.360  0 (145.1 ps at worst)
+a leaf buffer unless one sink            3.450 ns     0.567  0 (145.1 ps at worst)
+a leaf buffer unless one SRAM pin        3.450 ns     0.436  0 (145.1 ps at worst)
+=======================================  ===========  =====  ===========================
+
+Latest sink and skew are the trunk report's on the estimates at the slow
+corner. With a buffer after every copy the far SRAM's ``clk1`` pin behind
+its port gate was the latest sink of ``clk_dsp``; with single-flop copies
+driving their flop themselves those flops were the earliest sinks
+(2.883 ns), since the balance pads a drive up to its latest sink and their
+siblings on the drive have the buffer. The 145.1 ps pin lies behind an
+ordinary leaf of the ``fft`` region that met the limit routed in run 14.
 
 Stage budget
 ------------

@@ -15,6 +15,7 @@ set ::leaf_second {}
 set ::leaf_nodes {}
 set ::leaf_leaves {}
 set ::leaf_gates {}
+set ::leaf_gate_leaves {}
 
 # macros with a margin for their halo, which no tree buffer may enter
 set ::leaf_keepouts {}
@@ -119,28 +120,37 @@ proc leaf_bank {gate} {
 # tree, so a gate hung on a second-level node as a leaf made its flops the latest of clk_dsp on
 # release 1.3's first trials (3.749 and 3.793 ns on the estimate, against 3.43 ns in release 1.2).
 # Local gates therefore take the place of the first and second levels: each hangs on a drive of
-# its own at the regional gate, which still carries the uninverted clock, and drives its flops
-# from their centre. A gate drives like a clkbuf_4, and a bank's flops can lie far apart (the
-# compressor's bins follow the datapath's bit order, up to 690 um), so the bank is split into
-# clusters of at most gate_size flops within gate_span, each with a copy of the gate on the same
-# enable and test enable. The gates of a region are grouped by place, at most gate_group to a
-# drive within gate_reach, and the balance pads each drive like a second-level node. The drives
+# its own at the regional gate, which still carries the uninverted clock, and drives a leaf buffer
+# at its flops' centre. A bank's flops can lie far apart (the compressor's bins follow the
+# datapath's bit order, up to 690 um), so the bank is split into clusters like the leaves, at most
+# leaf_size flops within leaf_span, each with a copy of the gate on the same enable and test
+# enable. A gate drives like a clkbuf_4: in run 14 each copy drove up to 24 flops within 200 um
+# itself, and 1,498 flop clock pins behind the copies came out over the 150 ps clock slew limit at
+# the typical corner (308 ps at worst). Each copy therefore drives one leaf buffer beside it
+# (<net>_gate_leaf_<n>, a clkbuf_16 that the sizing takes down to a clkbuf_8 like any leaf), and
+# the buffer drives the cluster. An SRAM wrapper's port gate drives its one clock pin itself from
+# beside it, as in run 14: on the first trial with a leaf buffer after every copy the latest sink
+# of clk_dsp was the far SRAM's clk1 pin behind a port gate and a leaf buffer (3.520 ns on the
+# estimate, against 3.450 ns before the buffers). A copy with a single flop keeps its buffer: on a
+# trial without one, such flops were the earliest sinks (2.883 ns against 3.450 ns), because the
+# balance pads a drive to its latest sink and their siblings on the drive have the buffer. The gates of a region are grouped by place, at most gate_group to
+# a drive within gate_reach, and the balance pads each drive like a second-level node. The drives
 # hang on one clkbuf_16 of their own beside the regional gate, and a drive is a clkbuf_8 unless
 # its gates lie more than gate_far away. With 13 drives on the filter gate beside its four
 # first-level drives, the gate's load rose from 0.040 to 0.095 pF and every filter branch came
 # 0.37 ns later (3.750 ns before the balance, where the fft region, unchanged, had 3.41 ns). The
-# gates' branches have time for that buffer: a drive, a gate and its flops take about 1.4 ns from
-# the regional gate, where a first-level drive, two levels and a leaf take about 1.8 ns.
-set ::gate_size 24
-set ::gate_span $::leaf_span
+# gates' branches have time for that buffer and for the leaf buffer: a drive, a gate and its flops
+# took about 1.4 ns from the regional gate in run 14's trials, where a first-level drive, two
+# levels and a leaf take about 1.8 ns.
 set ::gate_group 8
 set ::gate_reach [expr {300 * $::leaf_micron}]
 set ::gate_far [expr {400 * $::leaf_micron}]
+set ::gate_leaf_count 0
 proc leaf_gate_copies {gate bank} {
   set block [ord::get_db_block]
   set copies {}
   set index 0
-  foreach cluster [leaf_clusters $bank $::gate_size $::gate_span] {
+  foreach cluster [leaf_clusters $bank] {
     if {$index == 0} {
       set copy $gate
     } else {
@@ -149,12 +159,22 @@ proc leaf_gate_copies {gate bank} {
       set net [odb::dbNet_create $block "[$gate getName]_copy_${index}_clk"]
       $net setSigType CLOCK
       [clock_output $copy] connect $net
-      foreach item $cluster {
-        [lindex $item 2] disconnect
-        [lindex $item 2] connect $net
-      }
     }
-    leaf_move $copy {*}[leaf_centre $cluster]
+    lassign [leaf_centre $cluster] x y
+    leaf_move $copy $x $y
+    foreach item $cluster {
+      [lindex $item 2] disconnect
+    }
+    set net [[clock_output $copy] getNet]
+    if {[llength $cluster] > 1 || ![[[[lindex $cluster 0 2] getInst] getMaster] isBlock]} {
+      set leaf [leaf_buffer "${::leaf_tree}_gate_leaf_[incr ::gate_leaf_count]" $x $y $net 3]
+      lappend ::leaf_leaves [$leaf getName]
+      dict set ::leaf_gate_leaves [$leaf getName] 1
+      set net [[clock_output $leaf] getNet]
+    }
+    foreach item $cluster {
+      [lindex $item 2] connect $net
+    }
     lassign [$copy getLocation] x y
     if {$index > 0} {
       leaf_scan_enable $copy $x $y [[$gate findITerm SCE] getNet]
@@ -460,7 +480,17 @@ proc leaf_node_latest {inst} {
       continue
     }
     foreach sink [[[clock_output [$leaf getInst]] getNet] getITerms] {
-      if {[$sink isInputSignal]} {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      # below a drive the loads are local gates, and their flops lie behind the gates' leaf buffers
+      if {[dict exists $::leaf_gate_leaves [[$sink getInst] getName]]} {
+        foreach flop [[[clock_output [$sink getInst]] getNet] getITerms] {
+          if {[$flop isInputSignal]} {
+            set node_latest [expr {max($node_latest, [get_property [sta::find_pin [$flop getName]] arrival_max_rise])}]
+          }
+        }
+      } else {
         set node_latest [expr {max($node_latest, [get_property [sta::find_pin [$sink getName]] arrival_max_rise])}]
       }
     }

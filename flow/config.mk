@@ -94,11 +94,13 @@ export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = flow/pre_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = flow/detail_route_end.tcl
 # slew repair on the routed database (flow/route_slew_repair.tcl): the kit's worst-case extraction rules,
-# the SDC's transition limit, and drivers upsized on every data net over 95% of it, in at most 2 rounds
+# the SDC's transition limit, and drivers upsized on every data net over 95% of it, in at most 4 rounds
+# (run 14 took both of its 2 rounds, one SRAM input net each, and a third would have stopped the flow;
+# a round that finds no pin over the ratio costs nothing)
 export ROUTE_SLEW_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export ROUTE_SLEW_LIMIT = 0.75
 export ROUTE_SLEW_RATIO = 0.95
-export ROUTE_SLEW_ROUNDS = 2
+export ROUTE_SLEW_ROUNDS = 4
 # The repair legalises the upsized cells with the padding of the flow's detail placement
 # (CELL_PAD_IN_SITES_DETAIL_PLACEMENT, at its default of 0 here). The route stage erases that variable
 # (erase_non_stage_variables), and run 13's first attempt stopped there on its first upsize ("no such

@@ -1,5 +1,5 @@
 # The latest sink under each second-level node of the clk_dsp leaf trees (<net>_buf_2_<n>, and the
-# local gates' drives <net>_gate_drive_<n>, whose loads are gates), at one
+# local gates' drives <net>_gate_drive_<n>, whose loads are gates with a leaf buffer each), at one
 # corner, on placement estimates, on a new global route or on extracted parasitics, for comparing
 # them. Run by hand:
 #
@@ -69,10 +69,23 @@ foreach inst [$block getInsts] {
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     incr sum $distance
     set longest [expr {max($longest, $distance)}]
+    set sinks {}
     foreach sink [[output_net [$leaf getInst]] getITerms] {
       if {![$sink isInputSignal] || [string match *__diode_* [[[$sink getInst] getMaster] getName]]} {
         continue
       }
+      # a local gate drives its flops through its leaf buffer <net>_gate_leaf_<n>
+      if {[regexp {_gate_leaf_[0-9]+$} [[$sink getInst] getName]]} {
+        foreach flop [[output_net [$sink getInst]] getITerms] {
+          if {[$flop isInputSignal] && ![string match *__diode_* [[[$flop getInst] getMaster] getName]]} {
+            lappend sinks $flop
+          }
+        }
+      } else {
+        lappend sinks $sink
+      }
+    }
+    foreach sink $sinks {
       set arrival [get_property [sta::find_pin [$sink getName]] arrival_max_rise]
       if {![string is double -strict $arrival]} {
         error "clock_nodes: no arrival at [$sink getName]"
