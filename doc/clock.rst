@@ -237,6 +237,10 @@ driving their flop themselves those flops were the earliest sinks
 (2.883 ns), since the balance pads a drive up to its latest sink and their
 siblings on the drive have the buffer. The 145.1 ps pin lies behind an
 ordinary leaf of the ``fft`` region that met the limit routed in run 14.
+Routed and extracted, run 16's tree (release 1.3) read 3.379 ns of
+insertion and 0.488 ns of skew at the slow corner, and the sign-off read
+135.06 ps of clock slew at the typical corner at most, with no pin over
+150 ps (runs, Run 15 and Run 16).
 
 Stage budget
 ------------

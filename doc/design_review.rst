@@ -232,9 +232,9 @@ LG-8   The bridge's held address and write data now take   note      None       
        multiplexer select. The names that the crossing
        entries use are unchanged
 LG-9   A gate copy drove its cluster, up to 24 flops       serious   Each copy drives a leaf buffer beside it and    sign-off clocks (runs, Run
-       within 200 um, itself. An sdlclkp_4 drives like a             the buffer its cluster, as a leaf of the tree;  15); tree trials judged on
-       clkbuf_4: in run 14 1,498 of the 2,049 flop clock             an SRAM port gate keeps its one pin. The tree   typical-corner clock pin
-       pins behind the gates read over 150 ps at the                 trials judged insertion and skew only, and now  slew
+       within 200 um, itself. An sdlclkp_4 drives like a             the buffer its cluster, as a leaf of the tree;  15 and Run 16); tree trials
+       clkbuf_4: in run 14 1,498 of the 2,049 flop clock             an SRAM port gate keeps its one pin. The tree   judged on typical-corner
+       pins behind the gates read over 150 ps at the                 trials judged insertion and skew only, and now  clock pin slew
        typical corner (308.3 ps), and the sign-off failed            also the flop clock pins' slew at the typical
        on clock slew                                                 corner
 =====  ==================================================  ========  ==============================================  ===========================

@@ -100,8 +100,9 @@ covered more than twice. The FIFO entries (1,088 flops, 1.64 mW held) were
 gated too at first, one gate per entry, but an entry's flops lie in the
 storage's bit order across the packet region, up to 729 um apart on the
 first trial placement, and the entries' gates set the latest clock sink
-(Design review, Local clock gate review, LG-1). They are left ungated. Run 14 measured 113.53 mW, 6.37 mW under release 1.2
-(Honeyguide-RCH releases, Release 1.3).
+(Design review, Local clock gate review, LG-1). They are left ungated. Run 14 measured 113.53 mW, 6.37 mW under release 1.2,
+and run 16, which built release 1.3 with a leaf buffer after each local gate,
+113.59 mW (Honeyguide-RCH releases, Release 1.3).
 
 Registers above drive 1
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -23,7 +23,7 @@ Release  Commit    Command                                          Result
                                                                     ``6_final.odb`` and ``6_final.gds`` with the SHA-256
                                                                     of ``release/1.2/MANIFEST`` (``make gds-repeat``),
                                                                     and its sign-off
-1.3      ec38f23   ``make signoff``                                 the same, with the SHA-256 of
+1.3      e90afe0   ``make signoff``                                 the same, with the SHA-256 of
                                                                     ``release/1.3/MANIFEST`` (``make gds-repeat
                                                                     GDS_MANIFEST=release/1.3/MANIFEST``), and its
                                                                     sign-off
@@ -45,6 +45,9 @@ configuration are at commit b9ddad4 only.
 Release 1.2 was built by run 13 at commit 2c7fb39 (runs, Run 13), after
 run 12's two attempts at d49dbd6 and 7eead99 (runs, Run 12), which were
 not released.
+Release 1.3 was built by run 16 at commit e90afe0 (runs, Run 16), after
+run 14 at ec38f23 and run 15 at 4da1d79 (runs, Run 14 and Run 15), which
+failed their sign-off and were not released.
 
 Release 1.3
 -----------
@@ -52,24 +55,30 @@ Release 1.3
 Release 1.3 is a new implementation of release 1.2's function with local
 clock gates in the RTL, on banks of registers that the workload's activity
 on release 1.2's build showed holding in most cycles, and with release
-1.2's abstract and spare cells. It is the routed database of run 14 (runs,
-Run 14), built by one ``make signoff SIGNOFF_ARGS=--record`` from a clean
-clone of commit ec38f23 with an empty home folder and an empty build
-folder, on eight threads, and ``make handoff`` ran on the same build. Its
-sign-off fails on the clock slew at the typical corner, so release 1.3 is
-not signed off and the node top keeps release 1.2 until a build passes.
-The commits after ec38f23 add the run record, the recorded figures, the
-committed views and the documents, and fix the mutant proofs' reading of a
-parameterised module header and two report scripts run by hand; none
-changes the RTL, the bench, the constraints, the flow or the sign-off
-configuration.
+1.2's abstract and spare cells. It is the routed database of run 16 (runs,
+Run 16), built by one ``make signoff SIGNOFF_ARGS=--record`` from a clean
+clone of commit e90afe0 with an empty home folder and an empty build
+folder, on eight threads; ``make handoff`` and ``signoff run
+signoff/honeyguide_rch.toml --release`` then ran on the same build, and a
+second clean clone at the same commit wrote the same GDS. The commits
+after e90afe0 add the run records, the recorded figures, the committed
+views and the documents; none changes the RTL, the bench, the
+constraints, the flow or the sign-off configuration.
+
+Two builds came before it. Run 14 (ec38f23) failed the sign-off on the
+clock slew at the typical corner behind the local gates, and run 15
+(4da1d79), with a leaf buffer after each gate, on three router markers
+at SRAM pins that the router left at its iteration limit. Commit e90afe0
+adds the route marker repair to run 15's flow.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
 
 Each change comes from a row of the activity tables (Honeyguide-RCH power,
-Plan for release 1.3); the gains are run 14's against run 13's, from the
-sign-off's per-instance power with the workload's activity.
+Plan for release 1.3); the gains of the RTL changes are run 14's against
+run 13's, from the sign-off's per-instance power with the workload's
+activity, and run 16's differ from run 14's only in the clock networks
+(runs, Run 15).
 
 ===========================================================  ===============================================================
 Change                                                       Reason and gain (run 14 against run 13)
@@ -86,13 +95,18 @@ local gates on the bridge's held address and data (2)        0.20 mW; not split 
 filterbank SRAM port clocks and read captures gated          ports clocked 52% and selected 36% of cycles; SRAM Liberty
 (``sram_256x32``, 14 gates)                                  power 11.631 to 9.612 mW
 leaf trees with local gates on drives of their own           the clock targets held: 3.355 ns, 0.472 ns; clock networks
-(``flow/clock_leaves.tcl``)                                  8.504 to 9.181 mW; the clock slew target missed
+(``flow/clock_leaves.tcl``)                                  8.504 to 9.181 mW; the clock slew target missed (run 14)
+a leaf buffer after each local gate copy but an SRAM port    clock slew at the typical corner 308.3 to 135.06 ps; 3.379 ns,
+gate's (``flow/clock_leaves.tcl``)                           0.488 ns; clock networks 9.230 mW (run 16)
+route marker repair at the end of the detailed-route stage   run 15's 3 router markers at SRAM pins (routing and DRC
+(``flow/route_marker_repair.tcl``)                           failed) to none (run 16)
 default-width rule on the tree nets above the leaves         fewer nets with met1 and met2 at global route (14 against 23),
                                                              not less metal after routing
 ===========================================================  ===============================================================
 
-Power fell from 119.90 to 113.53 mW, and cell area from 657,232 to
-646,122 um2 (runs, Run 14).
+Power fell from 119.90 to 113.59 mW, and cell area from 657,232 to
+649,980 um2 (runs, Run 16; run 14 had 113.53 mW and 646,122 um2 without
+the leaf buffers).
 
 The framer's FIFO entries were gated at first and taken out again, since
 an entry's flops lie in the storage's bit order across the packet region
@@ -108,39 +122,35 @@ Verdicts
 =====================================================================  =======  ================================================================
 Command                                                                Time     Verdict
 =====================================================================  =======  ================================================================
-``make signoff SIGNOFF_ARGS=--record``                                 177      ``SIGNOFF FAIL honeyguide_rch (not signed off): 27 passed;
-                                                                       min      failed: clocks``: 1,498 flop clock pins behind local gates over
-                                                                                150 ps at the typical corner (308.3 ps); the goals passed
-                                                                                (113.53 mW, 646,122 um2) and so did the own checks
-``make handoff`` on the same build, four threads                       10 min   ``handoff-check``, ``check-liberty``, ``check-lef-gds`` and
+``make signoff SIGNOFF_ARGS=--record``                                 106      ``SIGNOFF PASS honeyguide_rch: 28 passed``; the goals passed
+                                                                       min      (113.59 mW, 649,980 um2) and so did the own checks
+``make handoff`` on the same build, four threads                       7 min    ``handoff-check``, ``check-liberty``, ``check-lef-gds`` and
                                                                                 ``lef-unchanged`` passed
-``signoff run signoff/honeyguide_rch.toml --release``                  -        not run: it fails on the same item, and the session ended
+``signoff run signoff/honeyguide_rch.toml --release``                  23 min   ``SIGNOFF PASS honeyguide_rch: 29 passed``; the record check
+                                                                                found the 16 recorded figures equal
+``make flow`` in a second clean clone, then the GDS compared           88 min   the same SHA-256, 5dd3dfe8...
 =====================================================================  =======  ================================================================
 
-The second clean clone for the GDS repeat was stopped during detailed
-routing, so ``make gds-repeat`` was not run for release 1.3.
-
-What the node top takes again
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+What the node top takes
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The views are in ``release/1.3`` from ``make handoff`` on the routed
-database, as for release 1.2, with their ``MANIFEST`` (commit
-ec38f23-dirty, the change being ``runs/signoff.csv``). The LEF equals
-release 1.2's but for 64 antenna lines (``lef-unchanged``). Since the
-sign-off failed, these views are not for the node top's release; it keeps
-release 1.2.
+database, as for release 1.2, with their ``MANIFEST`` (commit e90afe0).
+The LEF equals release 1.2's but for 63 antenna lines (``lef-unchanged``),
+so the node top places release 1.3 where it placed release 1.2.
 
 Open items
 ~~~~~~~~~~
 
-- The clock slew target at the typical corner is missed behind the local
-  gates (``signoff/pending``): a gate copy drives up to 24 flops within
-  200 um, too many for an ``sdlclkp_4``.
+- The route marker repair's rounds run in the detailed-route stage's own
+  session, where the router did not start again from the database: in
+  run 16 they read up to 9 markers that the sign-off did not find in the
+  written database. The sign-off's routing and DRC checks judged the
+  result; a variant in a session of its own was tried on run 15's
+  database only (runs, Run 16).
 - The met1 and met2 on tree nets above the leaves are not fixed: the
   default-width rule lowered the count of such nets at global route but
-  not the metal after routing, and the trunk's tap net took 869 um of
-  met1 and met2 guides.
-- The release run and the GDS repeat were not run.
+  not the metal after routing (runs, Run 14 and Run 15).
 - The output comparison with release 1.2 is a simulation on the bench's
   stimulus, not a formal proof.
 

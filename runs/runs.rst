@@ -71,9 +71,17 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
                    sign-off and       sign-off)             (slew)                      113.53 mW           clock gates; power met;
                    handoff (FAIL:                                                                           clock slew 308 ps at
                    clocks)                                                                                  typical, not signed off
+15     4da1d79     GDS, whole         0 (+1.257   0         met     0         2         649,980 um2,        leaf buffer after each
+                   sign-off (FAIL:    sign-off)                                         113.59 mW           local gate: clock slew
+                   routing, drc)                                                                            135 ps; 3 router markers
+                                                                                                            at SRAM pins; GDS repeats
+16     e90afe0     GDS, whole         0 (+1.257   0         met     0         0         649,980 um2,        release 1.3 (PASS):
+                   sign-off, handoff  sign-off)                                         113.59 mW           route marker repair;
+                   and release run                                                                          clock 3.379 ns, skew
+                   (PASS)                                                                                   0.488 ns; GDS repeats
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run14.rst``. The sign-off figures of run 10,
+itself is in brackets. Records: ``run0.rst`` to ``run16.rst``. The sign-off figures of run 10,
 for release 1.0 (the same as run 8's) and for the ECO of release 1.1, are
 recorded in ``signoff.csv``.

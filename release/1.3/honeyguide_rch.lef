@@ -301,7 +301,6 @@ MACRO honeyguide_rch
   PIN haddr[14]
     DIRECTION INPUT ;
     ANTENNAGATEAREA 0.213000 ;
-    ANTENNADIFFAREA 0.434700 ;
     USE SIGNAL ;
     PORT
       LAYER met2 ;
@@ -868,6 +867,7 @@ MACRO honeyguide_rch
   PIN hwdata[17]
     DIRECTION INPUT ;
     ANTENNAGATEAREA 0.213000 ;
+    ANTENNADIFFAREA 0.434700 ;
     USE SIGNAL ;
     PORT
       LAYER met2 ;

@@ -11,16 +11,16 @@ history. The block is one flat level in sky130hd, timed at the slow corner
 (ss, 1.60 V, 100 C), with eight 256x32 SRAMs and a regionally gated
 `clk_dsp`.
 
-![spare cells of the routed layout](runs/images/run14_spare_clusters.png)
+![spare cells of the routed layout](runs/images/run16_spare_clusters.png)
 
 The picture is the routed database of release 1.3 (`doc/release.rst`), run
-14 (run records, `runs/`), drawn by `make spare-picture`. Its
+16 (run records, `runs/`), drawn by `make spare-picture`. Its
 693 spare cells stand in 63 clusters of 11, each marked by a filled circle
 31 um across at the centre of its cells: the 55 clusters of the logic band
 in magenta, and the two at each of `u_regs`, `u_detector`, `u_compressor`
 and `u_framer` in amber, where the two markers of a pair lie almost on top
 of each other. The inset on the right is band cluster `band6_1_0` at
-(1300, 866) um in a 60 um square drawn 18 times larger, with each spare cell filled in the
+(1301, 867) um in a 60 um square drawn 18 times larger, with each spare cell filled in the
 colour of its kind, and the legend gives the counts.
 The delay-line and FFT macros are in the north row, the coefficient,
 reorder and history macros in the south row, and the logic band lies
@@ -33,36 +33,38 @@ kind is `runs/images/run13_spare_clusters.png`, and release 1.1's is
 Release 1.3 is a new implementation of release 1.2's function with local
 clock gates in the RTL on the banks that hold in most cycles, chosen from
 the workload's activity on release 1.2's build (`doc/power.rst`), with
-release 1.2's abstract and spare cells. It comes from run 14, one
-`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit ec38f23
+release 1.2's abstract and spare cells. It comes from run 16, one
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit e90afe0
 with an empty home and build folder, which printed
 
-    SIGNOFF FAIL honeyguide_rch (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS honeyguide_rch: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The power goal is met (113.53 mW against 117.5 mW, 119.90 mW in release
-1.2), and so is the area goal, but 1,498 flop clock pins behind the local
-gates read over the 150 ps clock slew target at the typical corner, so
-release 1.3 is not signed off and stands in `signoff/pending` with that
-item. Every other check passed, and so did the project's own checks.
-`make handoff` passed on the same build; the release run and the GDS
-repeat were not run (`doc/release.rst`).
+The power goal is met (113.59 mW against 117.5 mW, 119.90 mW in release
+1.2), and so is the area goal. The project's own checks passed, `make
+handoff` passed on the same build, `signoff run --release` passed
+(`SIGNOFF PASS honeyguide_rch: 29 passed`, the record check included), and a second clean clone at the same commit wrote the
+same GDS (`doc/release.rst`). Two earlier builds of release 1.3 failed:
+run 14 (ec38f23) on the clock slew behind the local gates (308.3 ps at
+the typical corner), fixed by a leaf buffer after each gate, and run 15
+(4da1d79) on three router markers at SRAM pins, fixed by the route marker
+repair (`runs/`).
 
 ### Release 1.3
 
-| Target | Specification | Release 1.3 (run 14) | Release 1.2 (run 13) |
+| Target | Specification | Release 1.3 (run 16) | Release 1.2 (run 13) |
 |---|---|---|---|
-| Power, typical corner, workload | goal: at most 117.5 mW | 113.53 mW (met) | 119.90 mW |
-| Cell area, spare cells included | goal: at most 680,000 um2 | 646,122 um2 (met) | 657,232 um2 |
-| Clock slew at typical | sign-off clocks check, 150 ps | 308.3 ps, 1,498 of 9,245 pins over (open, `signoff/pending`) | 137.8 ps |
-| `clk_dsp` insertion delay and skew, slow, extracted | at most 3.5 ns and 0.6 ns | 3.355 ns and 0.472 ns | 3.168 ns and 0.485 ns |
-| Gates, flops behind a gate, local gates | within 0.3 ns, 85%; each local gate in its region | 0.004 ns, 91.8%; 88 local gates in 243 copies, 0 off their region, 3.397 ns of enable setup | 0.001 ns, 91.8%; none |
-| Setup and hold, every mode and corner | no negative slack | met (48 of 48); +1.344 ns, +0.047 ns | +1.523 ns, +0.034 ns |
+| Power, typical corner, workload | goal: at most 117.5 mW | 113.59 mW (met) | 119.90 mW |
+| Cell area, spare cells included | goal: at most 680,000 um2 | 649,980 um2 (met) | 657,232 um2 |
+| Clock slew at typical | sign-off clocks check, 150 ps | 135.06 ps, 0 of 9,245 pins over | 137.8 ps |
+| `clk_dsp` insertion delay and skew, slow, extracted | at most 3.5 ns and 0.6 ns | 3.379 ns and 0.488 ns | 3.168 ns and 0.485 ns |
+| Gates, flops behind a gate, local gates | within 0.3 ns, 85%; each local gate in its region | 0.005 ns, 91.8%; 88 local gates in 243 copies, 0 off their region, 3.176 ns of enable setup | 0.001 ns, 91.8%; none |
+| Setup and hold, every mode and corner | no negative slack | met (48 of 48); +1.257 ns, +0.053 ns | +1.523 ns, +0.034 ns |
 | Outputs against release 1.2 | equal | 18 of 18 bench runs equal, 87,591 output changes (`make equivalence-outputs`) | - |
 | Bench, mutants, coverage | all pass; 85%, 70%; 90% | 17 of 17; 27 of 30, 20 of 20; 99.7% | 17 of 17; the same |
 | Spare cells | at least 630, by region | 693 in 63 clusters | 704 in 64 |
-| Abstract | unchanged | equal to release 1.2's LEF but for 64 antenna lines | - |
-| GDS repeats | same SHA-256 on a rebuild | not run | 9b27280a... |
-| Routing, DRC, LVS, antennas, IR | clean; 3% | clean, LVS 10 of 10; 0.024% | clean; 0.012% |
+| Abstract | unchanged | equal to release 1.2's LEF but for 63 antenna lines | - |
+| GDS repeats | same SHA-256 on a rebuild | 5dd3dfe8... in both clones | 9b27280a... |
+| Routing, DRC, LVS, antennas, IR | clean; 3% | clean, LVS 10 of 10; 0.025% | clean; 0.012% |
 | Scan chains, control outputs after reset | 8 shift; never X | 8 chains, 9,119 flops shift; none X or Z | the same |
 
 ### Release 1.2
@@ -226,8 +228,28 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `release/1.0/` | the release's smaller hand-off views and reports as `make handoff` wrote them from run 8 (generated; `doc/release.rst`) |
 | `release/1.1/` | the same for release 1.1, from the ECO database of run 10 (generated; `doc/release.rst`) |
 | `release/1.2/` | the same for release 1.2, from the routed database of run 13 (generated; `doc/release.rst`) |
+| `release/1.3/` | the same for release 1.3, from the routed database of run 16 (generated; `doc/release.rst`) |
 
 ## Open items and known weaknesses
+
+Release 1.3:
+
+- The route marker repair (`flow/route_marker_repair.tcl`) runs in the
+  detailed-route stage's session, where the router, called a third time,
+  does not start again from the database: in run 16 its rounds read up to
+  9 markers, and its report 2 left, that the sign-off did not find in the
+  written database (routing 0 markers, DRC clean). The sign-off judged the
+  result; a variant in a session of its own was tried on run 15's database
+  only (`runs/run16.rst`).
+- The notch at `u_filterbank/C1/macro_dout0[0]`'s pin is filled with a
+  patch of the net's own met3, since the router drew it again from the
+  same access point in every trial (`runs/run15.rst`).
+- The met1 and met2 on `clk_dsp` tree nets above the leaves remain (642
+  nets, 11,362 um in run 15, mostly at pins; 48 nets with diodes,
+  2,335 um): the default-width rule lowered the count of such nets at
+  global route, not the metal after routing.
+- The tree trials now judge the flop clock pins' slew at the typical
+  corner on placement estimates by hand (OpenSTA), not by a project check.
 
 Release 1.2:
 
