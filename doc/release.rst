@@ -126,7 +126,7 @@ Command                                                                Time     
                                                                        min      (113.59 mW, 649,980 um2) and so did the own checks
 ``make handoff`` on the same build, four threads                       7 min    ``handoff-check``, ``check-liberty``, ``check-lef-gds`` and
                                                                                 ``lef-unchanged`` passed
-``signoff run signoff/honeyguide_rch.toml --release``                  23 min   ``SIGNOFF PASS honeyguide_rch: 29 passed``; the record check
+``signoff run signoff/honeyguide_rch.toml --release``                  21 min   ``SIGNOFF PASS honeyguide_rch: 29 passed``; the record check
                                                                                 found the 16 recorded figures equal
 ``make flow`` in a second clean clone, then the GDS compared           88 min   the same SHA-256, 5dd3dfe8...
 =====================================================================  =======  ================================================================

@@ -89,6 +89,9 @@ GDS repeat                  the second clone's ``6_final.gds`` has the SHA-256 o
                             build's, 5dd3dfe8...
 ``make handoff``            four threads, 13:28 to 13:35 beside the sign-off: handoff-check,
                             check-liberty, check-lef-gds and lef-unchanged passed
+release run                 ``signoff run signoff/honeyguide_rch.toml --release`` on the
+                            same build, 13:43 to 14:05: ``SIGNOFF PASS honeyguide_rch: 29
+                            passed``, the record check 16 of 16
 ==========================  ==============================================================
 
 The figures that do not depend on the three rerouted nets are run 15's:
