@@ -71,6 +71,19 @@ clock slew at the typical corner behind the local gates, and run 15
 at SRAM pins that the router left at its iteration limit. Commit e90afe0
 adds the route marker repair to run 15's flow.
 
+Release 1.3 misses the ``clk_dsp`` insertion delay target at the slow
+corner with max RC, which is how the sign-off times that corner. The trunk
+report on run 16's max-RC extraction reads 3.539 ns against 3.5 ns (root
+region) and 0.484 ns of skew. The own check of ``make signoff`` had read
+3.379 ns on the flow's ``6_final.spef``, whose single RC set is none of the
+kit's corners. The hand-off trunk report in ``release/1.3`` is incomplete:
+the hand-off ran the report in a work folder of its own, where the
+synthesized netlist that it counted the local gates from was not found, so
+every corner stopped without a verdict, and the hand-off's completeness test
+passed on the failure line. Its region tables, printed before it stopped,
+are on the max-RC extraction: 3.539 ns in the root region, 3.516 ns in
+packet and 3.501 ns in filter.
+
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -60,6 +60,14 @@ repair (`runs/`).
 | Gates, flops behind a gate, local gates | within 0.3 ns, 85%; each local gate in its region | 0.005 ns, 91.8%; 88 local gates in 243 copies, 0 off their region, 3.176 ns of enable setup | 0.001 ns, 91.8%; none |
 | Setup and hold, every mode and corner | no negative slack | met (48 of 48); +1.257 ns, +0.053 ns | +1.523 ns, +0.034 ns |
 | Outputs against release 1.2 | equal | 18 of 18 bench runs equal, 87,591 output changes (`make equivalence-outputs`) | - |
+
+Release 1.3 misses the `clk_dsp` insertion delay target at the slow corner
+with max RC, which is how the sign-off times that corner: the trunk report
+on run 16's max-RC extraction reads 3.539 ns against 3.5 ns. The 3.379 ns
+above was read on the flow's own SPEF, whose single RC set is none of the
+kit's corners. Release 1.3's hand-off trunk report is incomplete: each
+corner stopped on the local gate count and gives no verdict. The miss is
+listed in `signoff/pending`.
 | Bench, mutants, coverage | all pass; 85%, 70%; 90% | 17 of 17; 27 of 30, 20 of 20; 99.7% | 17 of 17; the same |
 | Spare cells | at least 630, by region | 693 in 63 clusters | 704 in 64 |
 | Abstract | unchanged | equal to release 1.2's LEF but for 63 antenna lines | - |
