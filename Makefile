@@ -63,9 +63,11 @@ help:
 	@echo "  make check-floorplan-spares-bad   the spare count on SPARES_ODB (default 4_cts.odb) without its spares"
 	@echo "  make scan-enable-check   scan_en shift timing and tree slews, slow and fast (SCAN_ENABLE_ODB)"
 	@echo "  make scan-enable-check-bad   the same with every sink on the port's net, which must fail"
-	@echo "  make trunk-report   clk_dsp trunk, regions and gates at three corners, judged at slow"
-	@echo "                      (TRUNK_ODB, SPEF or SPEF_SLOW/_TYPICAL/_FAST, or TRUNK_PARASITICS=estimate)"
+	@echo "  make trunk-report   clk_dsp trunk, regions and gates at three corners, judged at slow on max RC"
+	@echo "                      (TRUNK_NETLIST, the synthesized netlist, must be given; TRUNK_ODB; SPEF_SLOW/_TYPICAL/_FAST,"
+	@echo "                      by default FINAL_ODB extracted at max, nominal and min RC; or TRUNK_PARASITICS=estimate)"
 	@echo "  make trunk-report-bad   the report on four faulty copies and a one-net SPEF, each of which must fail"
+	@echo "  make clock-nodes-gap    each clk_dsp tree node's latest sink on the tree's estimates and at max RC, and the gap"
 	@echo "  make images         layout pictures of the floorplan and the placement"
 	@echo "  make clock-picture  clk_dsp nets of the routed database, one colour per region"
 	@echo "  make spare-picture  a marker at every spare cluster of the routed database, one cluster drawn large"
@@ -143,8 +145,12 @@ global-route: | $(RESULTS)/4_cts.odb
 	done; \
 	if [ $$settled -eq 0 ]; then echo "global-route: slews not settled after $(GRT_REPAIR_ROUNDS) rounds"; fi
 
+# the stage's own session, then the route marker repair in a session of its own that reads the
+# stage's database (flow/route_marker_stage.tcl), then fill
 detail-route: | $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_marker_stage.tcl RUN_LOG_NAME_STEM=5_2_route_markers
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # the GDS writer stamps the time of the run into the stream; with the dates at zero a rebuild at the
 # same commit and thread count writes the same bytes
@@ -574,7 +580,7 @@ own-checks: | $(RESULTS)/6_final.odb
 	status=0; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory trunk-report trunk-report-bad || status=1; \
+	$(MAKE) --no-print-directory trunk-report trunk-report-bad TRUNK_NETLIST=$(RESULTS)/1_2_yosys.v || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final check-floorplan-spares-bad || status=1; \
 	$(MAKE) --no-print-directory lef-unchanged lef-unchanged-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "make own-checks: a part failed, see above"; fi; \
@@ -592,7 +598,7 @@ eco-checks: eco-final-netlist
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_NETLIST) GATESIM=$(ECO_WORK)/gatesim || status=1; \
 	$(MAKE) --no-print-directory xcheck NETLIST=$(ECO_NETLIST) GATESIM=$(ECO_WORK)/gatesim || status=1; \
 	$(MAKE) --no-print-directory trunk-report WORK_HOME=$(ECO_WORK) VIEWS=$(VIEWS) TRUNK_ODB=$(ECO_RESULTS)/6_final.odb \
-	  SPEF=$(ECO_RESULTS)/6_final.spef || status=1; \
+	  FINAL_ODB=$(ECO_RESULTS)/6_final.odb TRUNK_NETLIST=$(ECO_SYNTH_RESULTS)/1_2_yosys.v || status=1; \
 	openroad -python -exit scripts/check_floorplan.py $(ECO_RESULTS)/6_final.odb $(ECO_SYNTH_RESULTS)/1_synth.odb \
 	  flow/config.mk || status=1; \
 	$(MAKE) --no-print-directory eco-check-bad || status=1; \
@@ -691,7 +697,7 @@ view-lib:
 
 # Every check runs, and the MANIFEST records each one's result, so that a failed check stays on record
 # beside the views. The target fails if any check failed.
-HANDOFF_CHECKS = handoff-check check-liberty
+HANDOFF_CHECKS = handoff-check check-liberty view-trunk-bad
 CHECK_REPORTS = $(LIBERTY_REPORT)
 ifeq ($(PARASITICS),rcx)
 HANDOFF_CHECKS += check-lef-gds
@@ -807,17 +813,38 @@ handoff-check-bad: $(CHECKED_VIEWS)
 	@echo "handoff-check-bad: the checks failed all five bad copies, as they must"
 
 # the trunk report of the hand-off: the flow's target on the views' database and SPEFs, kept whatever its verdict
-# (1 is a missed target); a corner without a complete report stops the target
-$(TRUNK_VIEW): $(FINAL_ODB) $(SPEF_VIEWS) scripts/trunk_report.tcl constraints/func.sdc | $(HANDOFF_LOGS)
+# (1 is a missed target). A corner without its verdict line stops the target, and with it make handoff.
+# The local gate count comes from HANDOFF_NETLIST, the synthesized netlist of the database's build.
+HANDOFF_NETLIST ?= $(RESULTS)/1_2_yosys.v
+$(TRUNK_VIEW): $(FINAL_ODB) $(SPEF_VIEWS) $(HANDOFF_NETLIST) scripts/trunk_report.tcl constraints/func.sdc | $(HANDOFF_LOGS)
 	rm -f $@
-	$(MAKE) --no-print-directory trunk-report WORK_HOME=$(HANDOFF_LOGS)/trunk TRUNK_ODB=$(FINAL_ODB) \
-	  SPEF_SLOW=$(HANDOFF)/honeyguide_rch.max.spef SPEF_TYPICAL=$(HANDOFF)/honeyguide_rch.nom.spef \
-	  SPEF_FAST=$(HANDOFF)/honeyguide_rch.min.spef VIEWS=$(VIEWS) > $(HANDOFF_LOGS)/trunk.log 2>&1 || true
+	$(MAKE) --no-print-directory trunk-view TRUNK_VIEW_WORK=$(HANDOFF_LOGS)/trunk TRUNK_VIEW_NETLIST=$(HANDOFF_NETLIST) \
+	  TRUNK_VIEW_OUT=$@
+
+trunk-view:
+	rm -f $(TRUNK_VIEW_OUT)
+	$(MAKE) --no-print-directory trunk-report WORK_HOME=$(TRUNK_VIEW_WORK) TRUNK_ODB=$(FINAL_ODB) \
+	  TRUNK_NETLIST=$(TRUNK_VIEW_NETLIST) SPEF_SLOW=$(HANDOFF)/honeyguide_rch.max.spef \
+	  SPEF_TYPICAL=$(HANDOFF)/honeyguide_rch.nom.spef SPEF_FAST=$(HANDOFF)/honeyguide_rch.min.spef \
+	  VIEWS=$(VIEWS) > $(TRUNK_VIEW_WORK).log 2>&1 || true
 	for corner in slow typical fast; do \
-	  grep -q "^trunk_report: corner $$corner " $(HANDOFF_LOGS)/trunk/trunk_report.txt || \
-	    { tail -n 20 $(HANDOFF_LOGS)/trunk.log; echo "view-trunk: no complete report at $$corner"; exit 1; }; \
+	  grep -q -E "^trunk_report: corner $$corner verdict (PASS|FAIL)" $(TRUNK_VIEW_WORK)/trunk_report.txt || \
+	    { tail -n 20 $(TRUNK_VIEW_WORK).log; echo "view-trunk: no verdict at $$corner"; exit 1; }; \
 	done
-	cp $(HANDOFF_LOGS)/trunk/trunk_report.txt $@
+	cp $(TRUNK_VIEW_WORK)/trunk_report.txt $(TRUNK_VIEW_OUT)
+
+# the hand-off trunk view with the synthesized netlist missing: the view must not be written, and the
+# target must fail on the slow corner's missing verdict
+view-trunk-bad: $(FINAL_ODB) $(SPEF_VIEWS)
+	mkdir -p $(BAD)
+	rm -rf $(BAD)/trunk $(BAD)/trunk.log $(BAD)/trunk_view_bad.log
+	if $(MAKE) --no-print-directory trunk-view TRUNK_VIEW_WORK=$(BAD)/trunk TRUNK_VIEW_NETLIST=$(BAD)/missing_netlist.v \
+	  TRUNK_VIEW_OUT=$(BAD)/trunk_report.txt > $(BAD)/trunk_view_bad.log 2>&1; then \
+	  cat $(BAD)/trunk_view_bad.log; echo "view-trunk-bad: the view was written without a netlist"; exit 1; fi
+	grep -q "view-trunk: no verdict at slow" $(BAD)/trunk_view_bad.log
+	grep -q "trunk_report: ERROR: synthesized netlist $(BAD)/missing_netlist.v is missing" $(BAD)/trunk/trunk_report.txt
+	test ! -e $(BAD)/trunk_report.txt
+	@echo "view-trunk-bad: the view failed without its netlist, as it must"
 
 # the LEF against the GDS: pin shapes, labels and metal, supply pins, obstructions per layer, antenna areas
 check-lef-gds: $(LEF_VIEW) $(GDS_VIEW) $(PORT_PINS)
@@ -911,40 +938,45 @@ check-liberty-bad: $(LIB_VIEWS) $(NETLIST_VIEW) $(SPEF_VIEWS)
 	grep -E "^  hsel +setup .*FAIL$$" $(BAD)/liberty_check.txt
 	@echo "check-liberty-bad: the check failed on the changed arc, as it must"
 
-# clock trunk report, one openroad session per corner, judged at the slow corner
+# clock trunk report, one openroad session per corner, judged at the slow corner. Each cell corner reads
+# the extraction of the RC corner that the sign-off times it with: max RC at slow, nominal at typical, min
+# RC at fast. By default these are the hand-off's SPEF views of FINAL_ODB, extracted here if missing; the
+# flow's own SPEF (the platform's single RC set) gives no verdict.
 TRUNK_ODB ?= $(RESULTS)/6_final.odb
 TRUNK_PARASITICS ?= extracted
-SPEF ?= $(RESULTS)/6_final.spef
-SPEF_SLOW ?= $(SPEF)
-SPEF_TYPICAL ?= $(SPEF)
-SPEF_FAST ?= $(SPEF)
+SPEF_SLOW ?= $(HANDOFF)/honeyguide_rch.max.spef
+SPEF_TYPICAL ?= $(HANDOFF)/honeyguide_rch.nom.spef
+SPEF_FAST ?= $(HANDOFF)/honeyguide_rch.min.spef
+ifeq ($(TRUNK_PARASITICS),extracted)
+TRUNK_INPUTS = $(SPEF_SLOW) $(SPEF_TYPICAL) $(SPEF_FAST)
+endif
 TRUNK_LIB_slow = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
 TRUNK_LIB_typical = $(KIT_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
 TRUNK_LIB_fast = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 # the SRAM's only view, the typical one, at every corner
 TRUNK_SRAM_LIB = $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lib
-# local gates: every sdlclkp of the synthesized netlist but the four regional ones
-TRUNK_NETLIST ?= $(RESULTS)/1_2_yosys.v
-TRUNK_LOCAL_GATES = $$(( $$(grep -c '^ *sky130_fd_sc_hd__sdlclkp_4 ' $(TRUNK_NETLIST)) - 4 ))
+# local gates: every sdlclkp of the synthesized netlist but the four regional ones. The caller names the
+# netlist (TRUNK_NETLIST); without it no corner gives a verdict.
 TRUNK_RUN = HONEYGUIDE_CONSTRAINTS=$(CURDIR)/constraints TRUNK_SDC=constraints/func.sdc TRUNK_JUDGED=slow \
-	TRUNK_LOCAL_GATES=$(TRUNK_LOCAL_GATES) \
+	TRUNK_NETLIST=$(TRUNK_NETLIST) \
 	TRUNK_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl $(OPENROAD) scripts/trunk_report.tcl
 
-trunk-report:
+trunk-report: $(TRUNK_INPUTS)
 	mkdir -p $(WORK_HOME)
 	rm -f $(WORK_HOME)/trunk_report*
 	@status=0; \
 	for corner in slow typical fast; do \
 	  case $$corner in \
-	    slow) lib=$(TRUNK_LIB_slow) spef=$(SPEF_SLOW) ;; \
-	    typical) lib=$(TRUNK_LIB_typical) spef=$(SPEF_TYPICAL) ;; \
-	    fast) lib=$(TRUNK_LIB_fast) spef=$(SPEF_FAST) ;; \
+	    slow) lib=$(TRUNK_LIB_slow) spef=$(SPEF_SLOW) rc=max ;; \
+	    typical) lib=$(TRUNK_LIB_typical) spef=$(SPEF_TYPICAL) rc=nom ;; \
+	    fast) lib=$(TRUNK_LIB_fast) spef=$(SPEF_FAST) rc=min ;; \
 	  esac; \
 	  TRUNK_CORNER=$$corner TRUNK_ODB=$(TRUNK_ODB) TRUNK_PARASITICS=$(TRUNK_PARASITICS) TRUNK_SPEF=$$spef \
+	  TRUNK_RC_CORNER=$$rc \
 	    TRUNK_LIBS="$$lib $(TRUNK_SRAM_LIB)" TRUNK_OUT=$(WORK_HOME)/trunk_report_$$corner.txt \
 	    $(TRUNK_RUN) > $(WORK_HOME)/trunk_report_$$corner.log 2>&1 || status=1; \
-	  if ! grep -q "^trunk_report: corner $$corner " $(WORK_HOME)/trunk_report_$$corner.txt 2>/dev/null; then \
-	    echo "trunk_report: corner $$corner gave no complete report, see $(WORK_HOME)/trunk_report_$$corner.log" \
+	  if ! grep -q -E "^trunk_report: corner $$corner verdict (PASS|FAIL)" $(WORK_HOME)/trunk_report_$$corner.txt 2>/dev/null; then \
+	    echo "trunk_report: corner $$corner gave no verdict, see $(WORK_HOME)/trunk_report_$$corner.log" \
 	      >> $(WORK_HOME)/trunk_report_$$corner.txt; \
 	    status=1; \
 	  fi; \
@@ -953,6 +985,25 @@ trunk-report:
 	done; \
 	cat $(WORK_HOME)/trunk_report.txt; \
 	exit $$status
+
+# The latest sink under each second-level node and local gate drive of the clk_dsp trees, on the tree's
+# placement estimates (the database of the tree stage, as the balance saw it) and on FINAL_ODB's max-RC
+# extraction, both at the slow corner, and the gap between them (scripts/clock_nodes.tcl, joined by
+# scripts/clock_nodes_gap.py into $(CLOCK_NODES_WORK)/gap.txt)
+CLOCK_NODES_ESTIMATE_ODB ?= $(RESULTS)/4_cts.odb
+CLOCK_NODES_WORK = $(WORK_HOME)/clock_nodes
+CLOCK_NODES_RUN = CLOCK_NODES_LIBS="$(SLOW_LIB) $(SRAM_LIB)" HONEYGUIDE_CONSTRAINTS=$(CURDIR)/constraints \
+	$(OPENROAD) scripts/clock_nodes.tcl
+clock-nodes-gap: $(HANDOFF)/honeyguide_rch.max.spef scripts/clock_nodes.tcl scripts/clock_nodes_gap.py
+	mkdir -p $(CLOCK_NODES_WORK)
+	CLOCK_NODES_ODB=$(CLOCK_NODES_ESTIMATE_ODB) CLOCK_NODES_PARASITICS=estimate CLOCK_NODES_OUT=$(CLOCK_NODES_WORK)/estimate.txt \
+	  $(CLOCK_NODES_RUN) > $(CLOCK_NODES_WORK)/estimate.log 2>&1 || { tail -n 20 $(CLOCK_NODES_WORK)/estimate.log; exit 1; }
+	CLOCK_NODES_ODB=$(FINAL_ODB) CLOCK_NODES_PARASITICS=extracted CLOCK_NODES_SPEF=$(HANDOFF)/honeyguide_rch.max.spef \
+	  CLOCK_NODES_OUT=$(CLOCK_NODES_WORK)/max.txt \
+	  $(CLOCK_NODES_RUN) > $(CLOCK_NODES_WORK)/max.log 2>&1 || { tail -n 20 $(CLOCK_NODES_WORK)/max.log; exit 1; }
+	$(PYTHON) scripts/clock_nodes_gap.py --estimate $(CLOCK_NODES_WORK)/estimate.txt --extracted $(CLOCK_NODES_WORK)/max.txt \
+	  > $(CLOCK_NODES_WORK)/gap.txt
+	tail -n 8 $(CLOCK_NODES_WORK)/gap.txt
 
 # Each fault must fail its own target line at the slow corner, with exit 1 (a missed target), not 2
 # (a run that could not measure). The copies are timed on placement estimates, since their changed
@@ -984,6 +1035,7 @@ trunk-report-bad:
 	  > $(WORK_HOME)/trunk_bad_one_net.spef
 	@status=0; \
 	TRUNK_CORNER=slow TRUNK_ODB=$(TRUNK_ODB) TRUNK_PARASITICS=extracted TRUNK_SPEF=$(WORK_HOME)/trunk_bad_one_net.spef \
+	  TRUNK_RC_CORNER=max \
 	  TRUNK_LIBS="$(TRUNK_LIB_slow) $(TRUNK_SRAM_LIB)" \
 	  TRUNK_OUT=$(WORK_HOME)/trunk_bad_spef.txt $(TRUNK_RUN) > $(WORK_HOME)/trunk_bad_spef.log 2>&1 || status=$$?; \
 	cat $(WORK_HOME)/trunk_bad_spef.txt; \

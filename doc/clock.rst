@@ -15,13 +15,24 @@ Trunk
 ``sky130_fd_sc_hd__clkinv_16`` cells (``clk_dsp_trunk_buf_0`` to
 ``clk_dsp_trunk_buf_N``, driving the nets ``clk_dsp_trunk_0`` to
 ``clk_dsp_trunk_N``) runs north from the pin to the centre line of the logic
-band and then east along it. The cells are spaced evenly, at the even number
-of 1,000 um segments nearest to the route length, so that the trunk does not
-invert the clock, and the last of them drives the final segment to the tap
-itself. The tap's x position is the mean x of every ``clk_dsp`` sink, so the
-segment count follows the placement (two on run 4's placement). The trunk
-nets carry a non-default rule of double width and double spacing on met3
-and met4, and timing repair leaves the trunk cells and nets alone.
+band and then east along it. Their number is even, so that the trunk does
+not invert the clock. The first stands at the pin, the last at the tap and
+any others evenly between them, and there are as few as keep each segment
+within 2,200 um, so two on every placement so far (about 2,080 um of route).
+Every long trunk wire then drives an inverter input, and the tap net spans
+only the cells around the tap. The tap's x position is the mean x of every
+``clk_dsp`` sink. The trunk nets carry a non-default rule of double width
+and double spacing on met3 and met4, and timing repair leaves the trunk
+cells and nets alone.
+
+The global router gives a clock net the clock layers (met3 and met4) only
+when none of its loads is a register clock pin, and it counts a clock
+gate's CLK as one. Until release 1.3 the inverters were spaced evenly, and
+the last drove the final 1,040 um to the tap itself. Routed with the
+signal layers, that net carried 1,012 um of met1 in run 16 (1,983 ohm at
+max RC), and the gate clock pins read 0.240 ns of wire delay at the slow
+corner with max RC against 0.031 ns on placement estimates (runs, Run 17).
+The first trunk net, whose load is an inverter, kept to met3 and met4.
 
 The trunk uses inverters because a long wire is a load of about 0.2 pF a
 millimetre, and at the slow corner ``clkinv_16`` drives it in about 0.35 ns
@@ -334,39 +345,52 @@ Trunk report
 
 ``make trunk-report`` runs ``scripts/trunk_report.tcl`` in one OpenROAD
 session for each corner and joins the three reports in
-``build/flow/trunk_report.txt``, which it also prints. The make variables
-below select the input.
+``build/flow/trunk_report.txt``, which it also prints. ``make signoff`` runs
+it on the flow's database, ``make eco-checks`` on the ECO's and ``make
+handoff`` on the database of the views, each with the synthesized netlist of
+its own build. The make variables below select the input.
 
-==================  ================================  ==============================================
-Variable            Default                           Meaning
-==================  ================================  ==============================================
-``TRUNK_ODB``       ``6_final.odb`` of the results    database to report
-``PARASITICS``      ``extracted``                     ``extracted`` reads SPEF, ``estimate`` runs
-                                                      ``estimate_parasitics -placement``
-``SPEF``            ``6_final.spef`` of the results   SPEF for all three corners
-``SPEF_SLOW``       ``$(SPEF)``                       SPEF of the slow corner, for example a file
-                                                      that ``signoff`` extracted
-``SPEF_TYPICAL``    ``$(SPEF)``                       SPEF of the typical corner
-``SPEF_FAST``       ``$(SPEF)``                       SPEF of the fast corner
-==================  ================================  ==============================================
+======================  ====================================  ==============================================
+Variable                Default                               Meaning
+======================  ====================================  ==============================================
+``TRUNK_ODB``           ``6_final.odb`` of the results        database to report
+``TRUNK_NETLIST``       none, the caller must name it         synthesized netlist, for the count of local
+                                                              gates
+``TRUNK_PARASITICS``    ``extracted``                         ``extracted`` reads SPEF, ``estimate`` runs
+                                                              ``estimate_parasitics -placement``
+``SPEF_SLOW``           ``honeyguide_rch.max.spef`` of the    SPEF of the slow corner
+                        views of ``FINAL_ODB``
+``SPEF_TYPICAL``        ``honeyguide_rch.nom.spef``           SPEF of the typical corner
+``SPEF_FAST``           ``honeyguide_rch.min.spef``           SPEF of the fast corner
+======================  ====================================  ==============================================
 
-==========  ======================================  ===========================
-Corner      Standard-cell Liberty                   Use
-==========  ======================================  ===========================
-slow        ``sky130_fd_sc_hd__ss_100C_1v60``       targets judged
-typical     ``sky130_fd_sc_hd__tt_025C_1v80``       information
-fast        ``sky130_fd_sc_hd__ff_n40C_1v95``       information
-==========  ======================================  ===========================
+==========  ======================================  =========  ===========================
+Corner      Standard-cell Liberty                   RC corner  Use
+==========  ======================================  =========  ===========================
+slow        ``sky130_fd_sc_hd__ss_100C_1v60``       max        targets judged
+typical     ``sky130_fd_sc_hd__tt_025C_1v80``       nominal    information
+fast        ``sky130_fd_sc_hd__ff_n40C_1v95``       min        information
+==========  ======================================  =========  ===========================
 
-The SRAM has a typical Liberty view only, so the flow's run-time copy of it
-is read at every corner. The flow's ``6_final.spef`` is extracted with the
-platform's rules, which give one RC set, so the same parasitics are used at
-all three corners unless a file is named for each corner. With
-``TRUNK_PARASITICS=estimate`` every corner's header says "placement estimate, not
-extracted", and the platform's layer RC values are used. The other corners
-print their verdict lines too, marked as information.
+Each cell corner is read with the extraction of the RC corner that the
+sign-off times it with. The default SPEF files are those of the hand-off
+(Honeyguide-RCH hand-off), extracted by OpenRCX with the kit's calibre rules
+of each RC corner, and the target builds them when they are missing. The
+flow's own ``6_final.spef`` is extracted with the platform's single RC set,
+which is none of the three, and gives no verdict: on run 16 it read 3.379 ns
+of insertion where the max-RC extraction read 3.539 ns. The SRAM has a
+typical Liberty view only, so the flow's run-time copy of it is read at
+every corner. With ``TRUNK_PARASITICS=estimate`` every corner's header says
+"placement estimate, not extracted", and the platform's layer RC values are
+used.
 
-Each session reads the database and the corner's Liberty files, sets
+A corner's report ends with its verdict line, ``trunk_report: corner
+<corner> verdict PASS`` or ``FAIL``, followed by the count of missed
+targets; the typical and fast corners mark theirs as information. A report
+without that line is incomplete, whatever else it printed.
+
+Each session reads the database and the corner's Liberty files, counts the
+``sdlclkp_4`` cells of the synthesized netlist, sets
 ``::clock_tree_built`` so that ``constraints/func.sdc`` propagates the
 clocks, and then reads the parasitics. The SPEF is read after the SDC
 because the SDC sets the output loads. Every driver of a ``clk_dsp`` net
@@ -424,10 +448,13 @@ Exit status
 ~~~~~~~~~~~
 
 A session exits with 1 when a target is missed at the slow corner and with
-2 when it cannot measure: a missing file or variable, a SPEF that cannot be
-read or leaves a clock net unannotated, an unparsed annotation line, an
-unknown clock load, or a pin without an arrival. The make target fails when
-any session exits non-zero or leaves no final line in its report.
+2 when it cannot measure: a missing file or variable (the synthesized
+netlist included), a SPEF that cannot be read or leaves a clock net
+unannotated, an unparsed annotation line, an unknown clock load, or a pin
+without an arrival. The make target fails when any session exits non-zero or
+leaves no verdict line in its report. The hand-off's trunk view keeps the
+report whatever its verdicts, but ``make handoff`` fails when a corner has no
+verdict line.
 
 Bad inputs
 ~~~~~~~~~~
@@ -436,7 +463,10 @@ Bad inputs
 ``scripts/trunk_bad.tcl`` and requires each to fail its own line at the
 slow corner with exit 1. The copies are timed on placement estimates,
 because their changed nets have no extracted parasitics. A SPEF with a
-single net must then be refused with exit 2.
+single net must then be refused with exit 2. In ``make handoff``,
+``view-trunk-bad`` builds the trunk view with the synthesized netlist
+missing: the view must not be written, and the target must fail on the slow
+corner's missing verdict.
 
 =========  ===================================================  ==========================
 Fault      Change                                               Line that must fail
@@ -463,8 +493,6 @@ Limits of the report
   open, is not.
 * Clock slew and the enable timing at the gates are left to the sign-off's
   timing checks. Crosstalk and duty cycle are not measured.
-* With one SPEF for every corner, only the cells change between corners,
-  and the wires keep the one RC set.
 * Under placement estimates a gate's clock-pin arrival barely depends on
   its distance from the tap, so the gate spread can pass with the gates
   far from the tap. The gate positions are printed for that reason.

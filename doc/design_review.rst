@@ -239,3 +239,46 @@ LG-9   A gate copy drove its cluster, up to 24 flops       serious   Each copy d
        on clock slew                                                 corner
 =====  ==================================================  ========  ==============================================  ===========================
 
+
+Trunk review (release 1.4)
+--------------------------
+
+The change of release 1.4 moves the last trunk inverter from the middle of
+the route to the tap (Honeyguide-RCH clock distribution, Trunk). It was
+reviewed from the change to the trunk script, the clock document and the
+plan's trunk description, with timing at the slow corner on the tree
+stage's placement estimates of the first trial (run 17), once with the
+platform's wire RC and once with the trunk wire at run 16's max-RC
+resistance and capacitance per micrometre, ``check_placement`` around the
+tap, and the wire by layer and the summed R and C of the two trunk nets in
+run 16's database and max-RC SPEF. The antenna and current-density figures
+are arithmetic from the LEF, not checks.
+
+=====  ==================================================  ========  ==============================================  ===========================
+Item   Failing case                                        Severity  Fix                                             Covered by
+=====  ==================================================  ========  ==============================================  ===========================
+TR-1   The trials judge the tree on placement estimates,   serious   The change is taken only on the routed trial's  trunk report and
+       which model the trunk as single-width met3. On                max-RC trunk report and node gaps               ``make clock-nodes-gap``
+       the first trial the 2,080 um trunk wire read                                                                  on the routed trial and on
+       1.017 ns at the gate clock pins against 0.815 ns                                                              the release build (runs,
+       with run 16's max-RC figures, so run 16's gap                                                                 Run 17 and Run 18)
+       (+0.089 ns at the latest sink) does not carry
+       over
+TR-2   The inverter count, sized for segments of one       minor     The count is the smallest even one that keeps   the trunk line of the tree
+       pitch, gives a single segment of up to about                  each segment within 2,200 um                    stage's log (runs, Run 17)
+       3,000 um once the last inverter stands at the tap
+TR-3   The met3 leg of the first trunk net, about          minor     None in the design: the global-route stage's    sign-off antenna check
+       1,290 um, ends on one ``clkinv_16`` gate, a side-             antenna repair may place a diode on the trunk   (runs, Run 18)
+       area ratio near 450 against 400                               net, whose dont_touch it lifts
+TR-4   The tap net still drives clock gate pins, so it     minor     None: its loads now lie within about 86 by      ``scripts/clock_net_layers.tcl``
+       can still take met1 and met2                                  37 um                                           on the routed trial (runs,
+                                                                                                                     Run 17)
+TR-5   The slew at the far end of the first trunk net      note      None: 0.539 ns on the platform's RC, 0.382 ns   sign-off transition check
+       grows with its length                                         with run 16's max-RC figures, limit 0.75 ns
+TR-6   The inverter at the tap could meet the root         note      None: the gates and enable flops stand 40 um    ``check_placement`` in the
+       buffer, the gates or their enable flops                       to either side and the root buffer four rows    flow
+                                                                     below
+TR-7   The first trunk net carries about twice the         note      None. The flow has no current-density check     not checked
+       charge of a release 1.3 segment through the via               on signal nets
+       stack at the first inverter's output
+=====  ==================================================  ========  ==============================================  ===========================

@@ -5,7 +5,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
-set trunk_pitch [expr {1000 * $dbu}]
 set ::trunk_placed {}
 source flow/port_clock_buffers.tcl
 
@@ -96,15 +95,29 @@ set pin_box [[$block findBTerm clk_dsp] getBBox]
 set start_x [expr {[$core xMin] + 5 * $dbu}]
 set start_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-# trunk buffers at even spacing near the pitch, the last one driving the tap net itself.
-# A buffer at the tap cost a whole stage (0.3 ns at the slow corner) for 40 um of wire.
+# Trunk inverters, an even number so that the trunk does not invert the clock: the first at the pin,
+# the last at the tap and any others evenly between them, so that every long trunk wire drives an
+# inverter input and the tap net spans only the cells around the tap. The count is the smallest that
+# keeps each segment within trunk_segment (two on the placements so far, for about 2,080 um). On
+# run 16's placement a 2,080 um segment gave 0.539 ns of slew at the far inverter on placement
+# estimates at the slow corner, against the 0.75 ns limit.
+#
+# Until release 1.3 the last inverter stood one segment before the tap and drove the last 1,000 um
+# of wire itself. That net's loads are the gates' CLK pins, which the global router counts as leaf
+# pins, so it routed the net with the signal layers and not with the trunk's met3 and met4: in run
+# 16 (release 1.3) it carried 1,012 um of met1, 1,983 ohm at max RC, and the gates' CLK pins read
+# 0.240 ns of wire delay at the slow corner with max RC against 0.031 ns on placement estimates.
+set trunk_segment [expr {2200 * $dbu}]
 set route_length [expr {($band_middle - $start_y) + ($tap_x - $start_x)}]
-set stages [expr {2 * max(1, int(round(double($route_length) / (2 * $trunk_pitch))))}]
+set stages 2
+while {$route_length > ($stages - 1) * $trunk_segment} {
+  incr stages 2
+}
 set trunk_nets [list $clock_net]
 set trunk_insts {}
 set net $clock_net
 for {set stage 0} {$stage < $stages} {incr stage} {
-  set distance [expr {$stage * $route_length / $stages}]
+  set distance [expr {$stage * $route_length / ($stages - 1)}]
   if {$distance <= $band_middle - $start_y} {
     set x $start_x
     set y [expr {$start_y + $distance}]

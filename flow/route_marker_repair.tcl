@@ -1,11 +1,13 @@
-# Router markers left at the end of the detailed-route stage (detail_route_end.tcl), with the SRAM pin
-# obstructions still in place.
+# Router markers left by the detailed-route stage, repaired in a session of its own
+# (route_marker_stage.tcl) with the SRAM pin obstructions in place.
 #
 # The router stops after its iteration limit (DETAILED_ROUTE_END_ITERATION) whether or not markers are
 # left, and the flow's antenna round routes again with the same limit. In run 15 (commit 4da1d79) the
 # first route ended with 3 markers and the antenna round with the same 3 (met3 and met4 spacing at the
 # pins of u_fft/F1 and u_filterbank/C1), which the sign-off's routing and DRC checks then failed.
 #
+# The first markers are those of the router's checker on the database as read
+# ($::route_markers_read); each round's are those of its own route (5_route_drc.rpt).
 # Two kinds of marker are told apart:
 # - A marker between two objects: the nets that it names lose their wires and the router runs again
 #   from their guides, with the stage's own arguments, at most ROUTE_MARKER_ROUNDS times; from the
@@ -13,18 +15,21 @@
 #   database the first round cleared the two markers at u_fft/F1.
 # - A Metal Spacing marker that names one net and nothing else: a notch in that net's own metal. The
 #   router draws it again from the same access point: u_filterbank/C1/macro_dout0[0] leaves the via3
-#   on its pin's centre line with a 0.52 um met3 jog to the next track, and the via's met3 pad and
-#   the wire above it leave a gap of 0.21 um (spacing 0.30). It came back after three rounds with
-#   that net alone, after two with its neighbours too, after two with an obstruction on the gap, and
-#   after one route of 30 iterations. Such a notch is filled with a patch of the net's own metal on
-#   the marker's box (a rectangle of the net's wire, as the router's own patches), which joins the
-#   two shapes. Nothing else moves, and the connectivity is unchanged.
+#   on its pin's centre line, which lies off the met3 tracks, with a 0.52 um met3 jog to the next
+#   track, and the via's met3 pad and the wire above it leave a gap of 0.21 um (spacing 0.30). It
+#   came back after three rounds with that net alone, after two with its neighbours too, after two
+#   with an obstruction on the gap, and after one route of 30 iterations. A notch that the router
+#   still draws after the last round is filled with a patch of the net's own metal on the marker's
+#   box (a rectangle of the net's wire, as the router's own patches), which joins the two shapes.
+#   Nothing else moves, and the connectivity is unchanged. No patch is drawn where the router left
+#   no notch.
 # A report that cannot be read stops the flow. Markers other than notches still left after the last
 # round are printed and left to the sign-off's routing and DRC checks, which also judge the patches:
-# the flow does not check them again. On run 15's routed database after the first round, the
-# router's checker in a new session found no marker left around the patched notch.
+# the flow does not check them again. ::route_marker_changed tells the caller whether the database
+# changed.
 set block [ord::get_db_block]
 set marker_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set ::route_marker_changed 0
 
 # the markers of a report as {type layer nets box others}: the nets it names, its box in database
 # units and the count of its other sources (instances, obstructions); a line not understood stops
@@ -90,9 +95,26 @@ proc marker_net {name} {
   return $net
 }
 
+# The checker also marks li1 shapes inside the cells' pins (96 Metal Spacing and NS Metal markers on
+# run 16's database, which the sign-off's DRC passed). The router draws nothing below
+# MIN_ROUTING_LAYER, so those markers are counted and left to the sign-off's DRC.
 set marker_lines {}
-set markers [route_markers $marker_report]
-lappend marker_lines "route marker repair: [llength $markers] markers after the stage's route"
+set lowest [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set markers {}
+set below 0
+foreach marker [route_markers $::route_markers_read] {
+  set tech_layer [[ord::get_db_tech] findLayer [lindex $marker 1]]
+  if {$tech_layer eq "NULL"} {
+    utl::error FLW 7427 "route marker repair: no layer [lindex $marker 1] in the technology"
+  }
+  if {[$tech_layer getRoutingLevel] < $lowest} {
+    incr below
+  } else {
+    lappend markers $marker
+  }
+}
+lappend marker_lines "route marker repair: [llength $markers] markers in the stage's database (router's checker),\
+  and $below below $::env(MIN_ROUTING_LAYER) in cell pin shapes, left to the sign-off's DRC"
 puts [lindex $marker_lines end]
 # the first round takes the nets of every marker, later rounds run while a marker other than a
 # notch is left
@@ -138,6 +160,7 @@ for {set round 1} {$round <= $::env(ROUTE_MARKER_ROUNDS)} {incr round} {
   }
   lappend marker_lines "route marker repair: round $round, the wires of [llength $names] nets removed: [join $names {, }]"
   puts [lindex $marker_lines end]
+  set ::route_marker_changed 1
   log_cmd detailed_route {*}$::all_args
   set markers [route_markers $marker_report]
   lappend marker_lines "route marker repair: round $round, [llength $markers] markers"
@@ -165,6 +188,7 @@ foreach marker [lsort -unique $markers] {
   $encoder addPoint $x $y
   $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
   $encoder end
+  set ::route_marker_changed 1
   lappend patched $box
   lappend marker_lines "route marker repair: a $layer patch of [$net getName] on the notch at\
     [format {(%.3f, %.3f) - (%.3f, %.3f) um} {*}[lmap v $box { expr {double($v) / [$block getDbUnitsPerMicron]} }]]"
@@ -177,6 +201,9 @@ if {$left} {
   puts [lindex $marker_lines end]
 }
 lappend marker_lines "route marker repair: [llength $patched] notches patched; the sign-off's routing and DRC checks judge the result"
+if {!$::route_marker_changed} {
+  lappend marker_lines "route marker repair: nothing routed or patched, the stage's database is kept"
+}
 puts [lindex $marker_lines end]
 set handle [open $::env(REPORTS_DIR)/route_marker_repair.txt w]
 puts $handle [join $marker_lines \n]

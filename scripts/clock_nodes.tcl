@@ -1,7 +1,8 @@
 # The latest sink under each second-level node of the clk_dsp leaf trees (<net>_buf_2_<n>, and the
 # local gates' drives <net>_gate_drive_<n>, whose loads are gates with a leaf buffer each), at one
 # corner, on placement estimates, on a new global route or on extracted parasitics, for comparing
-# them. Run by hand:
+# them. make clock-nodes-gap runs it on the tree stage's estimates and on the max-RC extraction and joins
+# the two (scripts/clock_nodes_gap.py). Run by hand:
 #
 #   CLOCK_NODES_ODB=build/flow/results/sky130hd/honeyguide_rch/base/6_final.odb \
 #   CLOCK_NODES_LIBS="<cell Liberty> <SRAM Liberty>" CLOCK_NODES_PARASITICS=estimate|global_route|extracted \

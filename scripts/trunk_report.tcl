@@ -241,6 +241,11 @@ proc main {} {
   set sdc [need_file [need_env TRUNK_SDC] SDC]
   set libs [need_env TRUNK_LIBS]
   set parasitics [need_env TRUNK_PARASITICS]
+  # the synthesized netlist that the caller names, for the count of local gates
+  set ::netlist [need_file [need_env TRUNK_NETLIST] "synthesized netlist"]
+  set handle [open $::netlist]
+  set ::netlist_gates [llength [regexp -all -inline -line {^\s*sky130_fd_sc_hd__sdlclkp_4\s} [read $handle]]]
+  close $handle
   need_file [file join [need_env HONEYGUIDE_CONSTRAINTS] common.tcl] "constraints folder, file"
   foreach lib $libs {
     need_file $lib Liberty
@@ -249,6 +254,7 @@ proc main {} {
     set rc [need_file [need_env TRUNK_RC] "RC settings"]
   } elseif {$parasitics eq "extracted"} {
     set spef [need_file [need_env TRUNK_SPEF] SPEF]
+    set rc_corner [need_env TRUNK_RC_CORNER]
   } else {
     fail_run "TRUNK_PARASITICS is '$parasitics', not extracted or estimate"
   }
@@ -297,7 +303,7 @@ proc main {} {
     if {$counted != 2 || $found != [llength $unannotated]} {
       fail_run "report_parasitic_annotation: $counted of two counts, $found drivers counted, [llength $unannotated] listed"
     }
-    set parasitics_note "extracted, $spef"
+    set parasitics_note "extracted, RC corner $rc_corner, $spef"
   }
 
   # clock networks
@@ -392,6 +398,7 @@ proc main {} {
   out "  the SRAM has one Liberty view (typical), read at every corner"
   out "  database $odb"
   out "  parasitics: $parasitics_note"
+  out "  synthesized netlist $::netlist: $::netlist_gates sdlclkp_4 cells"
   if {$parasitics eq "extracted"} {
     out "  nets with unannotated drivers: [llength $unannotated], none on clk_dsp"
   }
@@ -585,13 +592,11 @@ proc main {} {
       set local_hold [expr {min($local_hold, [get_property [lindex $hold_paths 0] slack])}]
     }
   }
-  # the synthesized netlist's count, where the flow passes it, is the least the layout may hold
-  set expected 0
-  if {[info exists ::env(TRUNK_LOCAL_GATES)]} {
-    set expected $::env(TRUNK_LOCAL_GATES)
-    if {![string is integer -strict $expected] || $expected < 0} {
-      fail_run "TRUNK_LOCAL_GATES is '$expected', not a count of local gates from the synthesized netlist"
-    }
+  # the synthesized netlist's count is the least the layout may hold: every sdlclkp_4 instance of
+  # the netlist that the caller names, but the four regional gates
+  set expected [expr {$::netlist_gates - 4}]
+  if {$expected < 0} {
+    fail_run "the synthesized netlist $::netlist holds $::netlist_gates sdlclkp_4 cells, fewer than the four regional gates"
   }
   if {[llength $local_gates]} {
     set listing [join [lmap {region number} $local_count {expr {"$number on $region"}}] ", "]
@@ -645,11 +650,14 @@ proc main {} {
   verdict "local gates off their region" $local_misplaced 0 "" [expr {$local_misplaced == 0}]
   verdict "local gates on clk_dsp" [llength $local_gates] $expected "" [expr {[llength $local_gates] >= $expected}]
   verdict "local gate enable slack" [ns $local_slack] [ns 0.0] ns [expr {$local_slack >= 0.0}]
+  # the verdict line: the last line of a complete report, and the only one that the callers take as
+  # the corner's result
   if {$::corner ne $judged} {
-    out "trunk_report: corner $::corner done, targets missed: $::missed (information only)"
+    out "trunk_report: corner $::corner verdict [expr {$::missed ? "FAIL" : "PASS"}] (information only),\
+      targets missed: $::missed"
     return 0
   }
-  out "trunk_report: corner $::corner [expr {$::missed ? "FAIL" : "PASS"}], targets missed: $::missed"
+  out "trunk_report: corner $::corner verdict [expr {$::missed ? "FAIL" : "PASS"}], targets missed: $::missed"
   return [expr {$::missed ? 1 : 0}]
 }
 
