@@ -297,6 +297,79 @@ Cell            Input fF      at 30 fF    at 100 fF   at 200 fF
 ``sdlclkp_4``   4.0           0.429       0.606       0.838
 ==============  ============  ==========  ==========  ==========
 
+Budget at max RC
+~~~~~~~~~~~~~~~~
+
+The sign-off times the slow corner with the kit's max-RC extraction, and so
+does the trunk report. The table is the latest ``clk_dsp`` sink of run 17
+(release 1.4's tree on run 16's placement, routed and extracted at max RC),
+a packet-region flop behind a local gate whose drive needs no pad. Delay is
+the cell's, and wire the delay from its output to the next cell's input.
+
+=============  ================  ======  ==========  =========  ==========
+Stage          Cell              Fanout  Cell ns     Wire ns    Arrival ns
+=============  ================  ======  ==========  =========  ==========
+port           ``buf_4`` (SDC)   1       0.154       -          0.154
+trunk 0        ``clkinv_16``     1       0.340       0.130      0.624
+trunk 1, tap   ``clkinv_16``     5       0.263       0.002      0.889
+gate           ``sdlclkp_4``     5       0.502       0.001      1.392
+gate root      ``clkbuf_16``     32      0.454       0.035      1.881
+gate drive     ``clkbuf_8``      5       0.641       0.030      2.552
+local gate     ``sdlclkp_4``     1       0.491       0.001      3.044
+gate leaf      ``clkbuf_16``     17      0.331       0.009      3.384
+=============  ================  ======  ==========  =========  ==========
+
+The pin and trunk take 0.889 ns of the plan's 1.4 ns, the regional gate
+0.502 ns of its 0.45 ns and the tree below it 1.992 ns of its 1.6 ns. The
+latest sink of each region at max RC, from the trunk report, against the
+two releases before:
+
+========  ====================  ====================  =========================
+Region    Release 1.2 (run 13)  Release 1.3 (run 16)  Release 1.4 tree (run 17)
+========  ====================  ====================  =========================
+root      3.241 ns              3.539 ns              3.353 ns
+filter    3.193 ns              3.501 ns              3.358 ns
+fft       3.223 ns              3.414 ns              3.306 ns
+detector  3.180 ns              3.422 ns              3.283 ns
+packet    3.225 ns              3.516 ns              3.384 ns
+tap       0.739 ns              0.874 ns              0.889 ns
+========  ====================  ====================  =========================
+
+Release 1.2's tap net happened to route on met3, release 1.3's on met1
+(Trunk). In release 1.3 the slow edge at the tap also cost the regional
+gates 0.63 to 0.73 ns and the root buffer 0.464 ns, where release 1.4's
+sharp edge gives 0.50 to 0.60 ns and 0.304 ns. The local gates and their
+leaf buffers add the difference to release 1.2: a gated branch passes a
+gate root, a gate drive, the local gate and its leaf buffer, about
+1.9 ns below the regional gate, against about 1.3 ns for the three levels
+of an ungated branch.
+
+The tree is built to a latest sink of at most 3.4 ns at max RC, 0.1 ns
+inside the target, to cover the spread between routings of the same tree.
+The balance works on placement estimates, so the estimates' gap to max RC
+is measured for every second-level node and gate drive (``make
+clock-nodes-gap``):
+
+=============  ==========================  ==========================
+Region         Run 16 (release 1.3 trunk)  Run 17 (release 1.4 trunk)
+=============  ==========================  ==========================
+root           +0.049 to +0.114 ns         -0.163 to -0.077 ns
+filter         -0.082 to +0.158 ns         -0.278 to -0.068 ns
+fft            -0.062 to +0.049 ns         -0.253 to -0.154 ns
+detector       -0.062 to +0.071 ns         -0.268 to -0.132 ns
+packet         +0.017 to +0.133 ns         -0.165 to -0.020 ns
+latest sink    3.450 estimated, 3.539 max  3.522 estimated, 3.384 max
+=============  ==========================  ==========================
+
+With the new trunk every node reads earlier at max RC than on the
+estimates, because the estimates take the 2,130 um trunk wire as
+single-width met3 where it is routed at double width. The gaps still
+differ by up to 0.26 ns between nodes, so the branch that is latest on the
+estimates (``clk_fft_buf_2_19``, 3.522 ns) is not the latest at max RC. A
+tree stage whose estimated latest sink is within 3.52 ns has, with run
+17's smallest gap (0.020 ns), a latest max-RC sink within 3.5 ns, and with
+its mean gap (0.158 ns) within 3.37 ns.
+
 Targets
 -------
 

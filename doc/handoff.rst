@@ -48,7 +48,11 @@ SDC         ``honeyguide_rch.func.sdc``,            ``view-sdc``           ``wri
             ``honeyguide_rch.shift.sdc``                                   or ``constraints/shift.sdc`` is read on the
                                                                            database with the three SPEFs
 Trunk       ``trunk_report.txt``                    ``view-trunk``         ``make trunk-report`` on the database with
-report                                                                     the three SPEFs, from ``constraints/func.sdc``
+report                                                                     the three SPEFs (max RC at slow, nominal at
+                                                                           typical, min RC at fast) and the build's
+                                                                           synthesized netlist, from
+                                                                           ``constraints/func.sdc``; a corner without
+                                                                           its verdict line stops ``make handoff``
 ==========  ======================================  =====================  ===========================================
 
 The GDS, LEF, netlists and SPEFs are taken from the database alone and
@@ -278,6 +282,15 @@ by the block's insertion delay, 0.6 ns on ``hclk`` and 2.9 ns on
 
 ``make check-liberty-bad`` adds 0.1 ns to the setup of ``hsel`` in a copy of
 the slow model and requires the check to fail on that figure.
+
+The trunk view is complete only with a verdict line at each of the three
+corners, and ``make handoff`` stops without one. ``make view-trunk-bad``,
+one of the checks that ``make handoff`` runs and records, builds the view
+with the synthesized netlist missing and requires it to fail on the slow
+corner's missing verdict without writing the view. Release 1.3's view was
+written without any verdict, because its local gate count read a netlist
+path under the view's own work folder (Honeyguide-RCH release notes,
+Release 1.3).
 
 Known limits
 ------------
