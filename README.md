@@ -60,6 +60,12 @@ repair (`runs/`).
 | Gates, flops behind a gate, local gates | within 0.3 ns, 85%; each local gate in its region | 0.005 ns, 91.8%; 88 local gates in 243 copies, 0 off their region, 3.176 ns of enable setup | 0.001 ns, 91.8%; none |
 | Setup and hold, every mode and corner | no negative slack | met (48 of 48); +1.257 ns, +0.053 ns | +1.523 ns, +0.034 ns |
 | Outputs against release 1.2 | equal | 18 of 18 bench runs equal, 87,591 output changes (`make equivalence-outputs`) | - |
+| Bench, mutants, coverage | all pass; 85%, 70%; 90% | 17 of 17; 27 of 30, 20 of 20; 99.7% | 17 of 17; the same |
+| Spare cells | at least 630, by region | 693 in 63 clusters | 704 in 64 |
+| Abstract | unchanged | equal to release 1.2's LEF but for 63 antenna lines | - |
+| GDS repeats | same SHA-256 on a rebuild | 5dd3dfe8... in both clones | 9b27280a... |
+| Routing, DRC, LVS, antennas, IR | clean; 3% | clean, LVS 10 of 10; 0.025% | clean; 0.012% |
+| Scan chains, control outputs after reset | 8 shift; never X | 8 chains, 9,119 flops shift; none X or Z | the same |
 
 Release 1.3 misses the `clk_dsp` insertion delay target at the slow corner
 with max RC, which is how the sign-off times that corner: the trunk report
@@ -68,12 +74,6 @@ above was read on the flow's own SPEF, whose single RC set is none of the
 kit's corners. Release 1.3's hand-off trunk report is incomplete: each
 corner stopped on the local gate count and gives no verdict. The miss is
 listed in `signoff/pending`.
-| Bench, mutants, coverage | all pass; 85%, 70%; 90% | 17 of 17; 27 of 30, 20 of 20; 99.7% | 17 of 17; the same |
-| Spare cells | at least 630, by region | 693 in 63 clusters | 704 in 64 |
-| Abstract | unchanged | equal to release 1.2's LEF but for 63 antenna lines | - |
-| GDS repeats | same SHA-256 on a rebuild | 5dd3dfe8... in both clones | 9b27280a... |
-| Routing, DRC, LVS, antennas, IR | clean; 3% | clean, LVS 10 of 10; 0.025% | clean; 0.012% |
-| Scan chains, control outputs after reset | 8 shift; never X | 8 chains, 9,119 flops shift; none X or Z | the same |
 
 ### Release 1.2
 
