@@ -145,11 +145,20 @@ global-route: | $(RESULTS)/4_cts.odb
 	done; \
 	if [ $$settled -eq 0 ]; then echo "global-route: slews not settled after $(GRT_REPAIR_ROUNDS) rounds"; fi
 
-# the stage's own session, then the route marker repair in a session of its own that reads the
-# stage's database (flow/route_marker_stage.tcl), then fill
+# the stage's own session, then the route marker and antenna repairs in sessions of their own that
+# read the stage's database (flow/route_marker_stage.tcl), one antenna round each, until a round
+# leaves no net over the antenna ratio or ROUTE_ANTENNA_ROUNDS have run, then fill. Nets still over
+# the ratio are printed and left to the sign-off.
+ROUTE_ANTENNA_ROUNDS = 4
 detail-route: | $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_marker_stage.tcl RUN_LOG_NAME_STEM=5_2_route_markers
+	rm -f $(GRT_REPORTS)/route_antenna_closures.txt $(GRT_REPORTS)/route_antenna_repair_*.txt
+	@for round in $$(seq 1 $(ROUTE_ANTENNA_ROUNDS)); do \
+	  ROUTE_ANTENNA_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_marker_stage.tcl \
+	    RUN_LOG_NAME_STEM=5_2_route_markers_$$round || { rm -f $(RESULTS)/5_2_route.odb; exit 1; }; \
+	  cat $(GRT_REPORTS)/route_antenna_repair_$$round.txt || { rm -f $(RESULTS)/5_2_route.odb; exit 1; }; \
+	  if grep -q '^route antenna repair: clean' $(GRT_REPORTS)/route_antenna_repair_$$round.txt; then break; fi; \
+	done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # the GDS writer stamps the time of the run into the stream; with the dates at zero a rebuild at the

@@ -105,9 +105,6 @@ export ROUTE_SLEW_ROUNDS = 4
 # marker, and from the second round those whose guides cover one, routed again in at most 3 rounds while
 # a marker other than a notch is left; a notch in one net's own metal gets a patch of that metal
 export ROUTE_MARKER_ROUNDS = 3
-# nets over the antenna ratio after the stage (flow/route_antenna_repair.tcl), routed again in at
-# most 4 rounds
-export ROUTE_ANTENNA_ROUNDS = 4
 # The repair legalises the upsized cells with the padding of the flow's detail placement
 # (CELL_PAD_IN_SITES_DETAIL_PLACEMENT, at its default of 0 here). The route stage erases that variable
 # (erase_non_stage_variables), and run 13's first attempt stopped there on its first upsize ("no such

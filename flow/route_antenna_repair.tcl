@@ -1,5 +1,5 @@
-# Antenna violations left by the detailed-route stage, repaired in the route marker stage's session
-# (route_marker_stage.tcl).
+# Antenna violations left by the detailed-route stage, one round in each session of the route marker
+# stage (route_marker_stage.tcl, run by the Makefile up to ROUTE_ANTENNA_ROUNDS times).
 #
 # The stage's antenna rounds put their diodes beside the net's driver, which protects a macro input
 # only if the input's met3 reaches them through lower metal. In run 18 (commit cb17abc) the router
@@ -7,17 +7,29 @@
 # the pin, where the global route had guided it on met3 all the way: the met3 on the pin's side of
 # the jog kept no diode (side-area ratio 3,308 against 400), its 19 diodes stood 150 um away beside
 # the driver, and the sign-off's antenna check failed. No row lies under the macro's edge for a
-# diode beside the pin, and the net routed again, alone or with its neighbours, jogged on met4
-# again. So in each round, at most ROUTE_ANTENNA_ROUNDS, the met4 pieces of each net still over the
-# ratio, away from its pins, are closed on met4 to within 2 um by obstructions, the net loses its
-# wire, and so does every net whose met3 guide covers such a piece, where the jog squeezed past
-# them. The router then routes them again from their guides. The obstructions stay until the last
-# round, since a jog closed to one net moved to its neighbour in the next, and are then removed. A
-# jog on met2 keeps the met3 joined to the diodes through lower metal. In run 16 the same net,
-# routed on met3 to its diodes, passed.
+# diode beside the pin, and the net routed again, alone or with its neighbours, jogged on met4 at
+# the same place. So the met4 pieces of each net over the ratio, away from its macro pins, are
+# closed on met4 to within 2 um by obstructions, the net loses its wire, and so does every net
+# whose met3 guide covers such a piece. The router then routes them again from their guides. A jog
+# on met2 keeps the met3 joined to the diodes through lower metal.
+#
+# The closures are made before the router's first call in the session, because a router already
+# set up in the session did not see obstructions added later (run 18's database: the jog came back
+# inside the closure), and they are kept in a file for the later rounds, since a jog closed to one
+# net moved to its neighbour in the next round. They are removed before the database is written.
 set block [ord::get_db_block]
-set antenna_report $::env(REPORTS_DIR)/5_route_antennas_read.log
-set antenna_lines {}
+set met3 [[ord::get_db_tech] findLayer met3]
+set met4 [[ord::get_db_tech] findLayer met4]
+set round $::env(ROUTE_ANTENNA_ROUND)
+set closure_file $::env(REPORTS_DIR)/route_antenna_closures.txt
+set ::route_antenna_lines {}
+set ::route_antenna_ripped 0
+set ::route_antenna_closures {}
+
+proc antenna_line {line} {
+  lappend ::route_antenna_lines $line
+  puts $line
+}
 
 # the pins over the ratio in a check_antennas report; a line not understood stops the flow
 proc antenna_pins {file} {
@@ -46,16 +58,13 @@ proc antenna_pins {file} {
   lsort -unique $pins
 }
 
-file delete -force $antenna_report
-set violations [check_antennas -report_file $antenna_report]
-set pins [antenna_pins $antenna_report]
-lappend antenna_lines "route antenna repair: $violations nets over the antenna ratio in the database, [llength $pins] pins"
-puts [lindex $antenna_lines end]
-
-# a point within 3 um of one of the net's pins
+# a point within 3 um of one of the net's macro pins, whose met4 access must stay open
 proc near_pin {net first second} {
   set margin [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
     set box [$iterm getBBox]
     foreach point [list $first $second] {
       lassign $point x y
@@ -68,10 +77,56 @@ proc near_pin {net first second} {
   return 0
 }
 
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+# the met4 pieces of a net's wire, away from its macro pins
+proc met4_pieces {net met4} {
+  set pieces {}
+  if {[$net getWire] eq "NULL"} {
+    return $pieces
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set layer ""
+  set last ""
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION ||
+        $opcode == $::odb::dbWireDecoder_SHORT} {
+      set layer [$decoder getLayer]
+      set last ""
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne "" && $layer eq $met4 && ![near_pin $net $last $point]} {
+        lappend pieces [list [expr {min([lindex $last 0], [lindex $point 0])}] [expr {min([lindex $last 1], [lindex $point 1])}] \
+          [expr {max([lindex $last 0], [lindex $point 0])}] [expr {max([lindex $last 1], [lindex $point 1])}]]
+      }
+      set last $point
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set layer [expr {[$via getTopLayer] eq $layer ? [$via getBottomLayer] : [$via getTopLayer]}]
+    }
+  }
+  return $pieces
+}
+
+# the closures of the earlier rounds
 set closures {}
-for {set round 1} {[llength $pins] && $round <= $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
-  set names {}
+if {[file exists $closure_file]} {
+  set handle [open $closure_file]
+  foreach line [split [string trim [read $handle]] \n] {
+    if {![regexp {^(-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> x1 y1 x2 y2]} {
+      utl::error FLW 7435 "route antenna repair: line not understood in $closure_file: $line"
+    }
+    lappend closures [list $x1 $y1 $x2 $y2]
+  }
+  close $handle
+}
+
+set antenna_report $::env(REPORTS_DIR)/5_route_antennas_$round.log
+file delete -force $antenna_report
+set violations [check_antennas -report_file $antenna_report]
+set pins [antenna_pins $antenna_report]
+antenna_line "route antenna repair: round $round, $violations nets over the antenna ratio in the database, [llength $pins] pins"
+
+if {[llength $pins]} {
   set nets {}
   foreach name $pins {
     set split [string last / $name]
@@ -89,41 +144,19 @@ for {set round 1} {[llength $pins] && $round <= $::env(ROUTE_ANTENNA_ROUNDS)} {i
     }
     lappend nets [$iterm getNet]
   }
-  # the met4 pieces of the nets over the ratio, and the nets whose met3 guides cover them
-  set met3 [[ord::get_db_tech] findLayer met3]
-  set met4 [[ord::get_db_tech] findLayer met4]
+  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
   set pieces {}
   foreach net [lsort -unique $nets] {
-    if {[$net getWire] eq "NULL"} {
-      continue
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    set layer ""
-    set last ""
-    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-      if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION ||
-          $opcode == $::odb::dbWireDecoder_SHORT} {
-        set layer [$decoder getLayer]
-        set last ""
-      } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
-        set point [lrange [$decoder getPoint] 0 1]
-        if {$last ne "" && $layer eq $met4 && ![near_pin $net $last $point]} {
-          lappend pieces [list [expr {min([lindex $last 0], [lindex $point 0])}] [expr {min([lindex $last 1], [lindex $point 1])}] \
-            [expr {max([lindex $last 0], [lindex $point 0])}] [expr {max([lindex $last 1], [lindex $point 1])}]]
-        }
-        set last $point
-      } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
-        set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-        set layer [expr {[$via getTopLayer] eq $layer ? [$via getBottomLayer] : [$via getTopLayer]}]
-      }
-    }
+    lappend pieces {*}[met4_pieces $net $met4]
   }
+  set handle [open $closure_file a]
   foreach piece $pieces {
     lassign $piece x1 y1 x2 y2
-    lappend closures [odb::dbObstruction_create $block $met4 [expr {$x1 - $reach}] [expr {$y1 - $reach}] \
-      [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+    set closure [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+    lappend closures $closure
+    puts $handle [join $closure " "]
   }
+  close $handle
   foreach other [$block getNets] {
     foreach guide [$other getGuides] {
       if {[$guide getLayer] ne $met3} {
@@ -138,6 +171,7 @@ for {set round 1} {[llength $pins] && $round <= $::env(ROUTE_ANTENNA_ROUNDS)} {i
       }
     }
   }
+  set names {}
   foreach net [lsort -unique $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -145,25 +179,36 @@ for {set round 1} {[llength $pins] && $round <= $::env(ROUTE_ANTENNA_ROUNDS)} {i
     lappend names [$net getName]
   }
   set names [lsort -unique $names]
-  lappend antenna_lines "route antenna repair: round $round, [llength $pieces] met4 pieces on the nets over the ratio closed on met4"
-  puts [lindex $antenna_lines end]
-  lappend antenna_lines "route antenna repair: round $round, the wires of [llength $names] nets removed: [join $names {, }]"
-  puts [lindex $antenna_lines end]
+  antenna_line "route antenna repair: round $round, [llength $pieces] met4 pieces of the nets over the ratio closed on met4,\
+    [llength $closures] closures in all"
+  antenna_line "route antenna repair: round $round, the wires of [llength $names] nets removed: [join $names {, }]"
+  set ::route_antenna_ripped 1
   set ::route_marker_changed 1
-  log_cmd detailed_route {*}$::all_args
-  set antenna_report $::env(REPORTS_DIR)/5_route_antennas_$round.log
-  set violations [check_antennas -report_file $antenna_report]
-  set pins [antenna_pins $antenna_report]
-  lappend antenna_lines "route antenna repair: round $round, $violations nets over the antenna ratio, [llength $pins] pins"
-  puts [lindex $antenna_lines end]
 }
-foreach closure $closures {
-  odb::dbObstruction_destroy $closure
+if {$::route_antenna_ripped} {
+  foreach closure $closures {
+    lappend ::route_antenna_closures [odb::dbObstruction_create $block $met4 {*}$closure]
+  }
 }
-if {[llength $pins]} {
-  lappend antenna_lines "route antenna repair: pins still over the ratio, for the sign-off: [join $pins {, }]"
-  puts [lindex $antenna_lines end]
+
+# after the session's route: the result, and the closures taken out again
+proc route_antenna_finish {} {
+  set round $::env(ROUTE_ANTENNA_ROUND)
+  if {$::route_antenna_ripped} {
+    set report $::env(REPORTS_DIR)/5_route_antennas_${round}_routed.log
+    set violations [check_antennas -report_file $report]
+    set pins [antenna_pins $report]
+    foreach closure $::route_antenna_closures {
+      odb::dbObstruction_destroy $closure
+    }
+    antenna_line "route antenna repair: round $round, $violations nets over the antenna ratio after the route: [join $pins {, }]"
+  } else {
+    set violations 0
+  }
+  if {$violations == 0} {
+    antenna_line "route antenna repair: clean"
+  }
+  set handle [open $::env(REPORTS_DIR)/route_antenna_repair_$round.txt w]
+  puts $handle [join $::route_antenna_lines \n]
+  close $handle
 }
-set handle [open $::env(REPORTS_DIR)/route_antenna_repair.txt w]
-puts $handle [join $antenna_lines \n]
-close $handle

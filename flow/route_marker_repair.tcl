@@ -25,11 +25,10 @@
 #   no notch.
 # A report that cannot be read stops the flow. Markers other than notches still left after the last
 # round are printed and left to the sign-off's routing and DRC checks, which also judge the patches:
-# the flow does not check them again. ::route_marker_changed tells the caller whether the database
-# changed.
+# the flow does not check them again. ::route_marker_changed and ::route_marker_routed tell the
+# caller whether the database changed and whether the router ran.
 set block [ord::get_db_block]
 set marker_report $::env(REPORTS_DIR)/5_route_drc.rpt
-set ::route_marker_changed 0
 
 # the markers of a report as {type layer nets box others}: the nets it names, its box in database
 # units and the count of its other sources (instances, obstructions); a line not understood stops
@@ -161,6 +160,7 @@ for {set round 1} {$round <= $::env(ROUTE_MARKER_ROUNDS)} {incr round} {
   lappend marker_lines "route marker repair: round $round, the wires of [llength $names] nets removed: [join $names {, }]"
   puts [lindex $marker_lines end]
   set ::route_marker_changed 1
+  set ::route_marker_routed 1
   log_cmd detailed_route {*}$::all_args
   set markers [route_markers $marker_report]
   lappend marker_lines "route marker repair: round $round, [llength $markers] markers"
