@@ -268,8 +268,8 @@ TR-2   The inverter count, sized for segments of one       minor     The count i
        pitch, gives a single segment of up to about                  each segment within 2,200 um                    stage's log (runs, Run 17)
        3,000 um once the last inverter stands at the tap
 TR-3   The met3 leg of the first trunk net, about          minor     None in the design: the global-route stage's    sign-off antenna check
-       1,290 um, ends on one ``clkinv_16`` gate, a side-             antenna repair may place a diode on the trunk   (runs, Run 18)
-       area ratio near 450 against 400                               net, whose dont_touch it lifts
+       1,290 um, ends on one ``clkinv_16`` gate, a side-             antenna repair may place a diode on the trunk   (runs, Run 18: passed,
+       area ratio near 450 against 400                               net, whose dont_touch it lifts                  no diode on the net)
 TR-4   The tap net still drives clock gate pins, so it     minor     None: its loads now lie within about 86 by      ``scripts/clock_net_layers.tcl``
        can still take met1 and met2                                  37 um                                           on the routed trial (runs,
                                                                                                                      Run 17)

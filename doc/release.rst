@@ -26,7 +26,10 @@ Release  Commit    Command                                          Result
 1.3      e90afe0   ``make signoff``                                 the same, with the SHA-256 of
                                                                     ``release/1.3/MANIFEST`` (``make gds-repeat
                                                                     GDS_MANIFEST=release/1.3/MANIFEST``), and its
-                                                                    sign-off
+                                                                    sign-off; the trunk report of that commit reads
+                                                                    the flow's single-RC SPEF (3.379 ns), and
+                                                                    ``make trunk-report`` of a later commit reads
+                                                                    3.539 ns at max RC on the same database
 =======  ========  ===============================================  =====================================================
 
 ``make handoff`` then writes a release's views from that database
@@ -48,6 +51,87 @@ not released.
 Release 1.3 was built by run 16 at commit e90afe0 (runs, Run 16), after
 run 14 at ec38f23 and run 15 at 4da1d79 (runs, Run 14 and Run 15), which
 failed their sign-off and were not released.
+Release 1.4 is not released: its clean builds, run 18 at cb17abc and run
+19 at f39eba4 (runs, Run 18 and Run 19), failed their sign-off.
+
+Release 1.4 (not released)
+--------------------------
+
+Release 1.4 is to be release 1.3's RTL with the ``clk_dsp`` trunk rebuilt,
+so that the insertion delay meets its target at the slow corner with max
+RC, which is how the sign-off times that corner. Its tree meets every
+trunk and gate target there (runs, Run 17 and Run 18), but neither clean
+build has signed off yet.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+===========================================================  ===============================================================
+Change                                                       Reason and gain
+===========================================================  ===============================================================
+the last trunk inverter stands at the tap, the first at the  release 1.3's tap net, whose loads are gate clock pins, was
+pin (``flow/clock_trunk.tcl``)                               routed on 1,012 um of met1 (0.240 ns of wire at max RC);
+                                                             insertion at slow, max RC 3.539 to 3.384 ns, skew 0.484 to
+                                                             0.420 ns (runs, Run 17)
+the trunk report reads max, nominal and min RC at slow,      the flow's single-RC SPEF read 3.379 ns where max RC read
+typical and fast, counts the local gates from a named        3.539 ns; release 1.3's hand-off report stopped on the gate
+netlist and ends each corner with a verdict line             count and passed without a verdict
+``make handoff`` fails on a corner without a verdict          release 1.3's hand-off passed on the failure line
+(``view-trunk-bad``)
+route marker repair in a session of its own that starts      in the detailed-route stage's session the router did not start
+from the router's checker (``flow/route_marker_stage.tcl``)  again from the database (run 16)
+route antenna repair in sessions of their own                run 18's one antenna violation at an SRAM pin, where a met4 jog
+(``flow/route_antenna_repair.tcl``)                          cut the pin's met3 from its diodes
+``make clock-nodes-gap``                                     each tree node's gap between the tree's estimates and max RC
+===========================================================  ===============================================================
+
+The local gates, the RTL and the bench are release 1.3's; run 18's power
+(113.56 mW) and cell area (649,532 um2) are release 1.3's within 0.1%.
+
+Builds
+~~~~~~
+
+===  ========  ==================================================  ==========================================================
+Run  Commit    Verdict                                             Cause, and the change since
+===  ========  ==================================================  ==========================================================
+18   cb17abc   ``SIGNOFF FAIL``: antenna (one net at                a met4 jog cut the pin's met3 from its diodes; the route
+               ``u_filterbank/C1/macro/addr0[1]``); every other     antenna repair (f39eba4)
+               check and every own check passed
+19   f39eba4   ``SIGNOFF FAIL``: routing, DRC, LVS and             the antenna repair's route, in a session of its own, cut
+               parasitics, on one open at the ``clk_dsp`` port;     the port stub of ``clk_dsp``, a trunk net; the trunk nets
+               the antenna check passed                             are now routed again whole in that session
+===  ========  ==================================================  ==========================================================
+
+The change since run 19 was tried on run 18's routed database, which is
+also the input of run 19's repair: after fill and finish, the sign-off's
+antenna, parasitics, routing and LVS checks passed, and the trunk report
+read 3.380 ns of insertion and 0.421 ns of skew at the slow corner with
+max RC (runs, Run 19). The other sign-off checks were not run on it, and a
+clean build at the commit has not run.
+
+Correction to release 1.3's clock figures: release 1.3's insertion delay
+at the slow corner with max RC is 3.539 ns, over the 3.5 ns target, not
+the 3.379 ns that its notes gave from the flow's single-RC SPEF (Release
+1.3).
+
+Open items
+~~~~~~~~~~
+
+- Tree nets above the leaves that drive local gates or SRAM clock pins
+  are routed with the signal layers, since the global router gives the
+  clock layers only to a net without register clock pins; in run 17, 643
+  such nets carried 9,638 um of met1 and met2.
+- The tree is balanced on placement estimates, whose gaps to max RC differ
+  by up to 0.26 ns between nodes (run 17), so the latest branch on the
+  estimates is not the latest at max RC.
+- The first trunk net, 2,130 um, has no current-density check (Design
+  review, Trunk review, TR-7).
+- The router's checker marks li1 shapes inside cell pins (90 markers in
+  runs 17 to 19), which the route marker repair leaves to the sign-off's
+  DRC.
+- The output comparison with release 1.2 is a simulation on the bench's
+  stimulus, not a formal proof; the RTL is release 1.3's.
+
 
 Release 1.3
 -----------

@@ -161,7 +161,7 @@ for {set round 1} {$round <= $::env(ROUTE_MARKER_ROUNDS)} {incr round} {
   puts [lindex $marker_lines end]
   set ::route_marker_changed 1
   set ::route_marker_routed 1
-  log_cmd detailed_route {*}$::all_args
+  route_session
   set markers [route_markers $marker_report]
   lappend marker_lines "route marker repair: round $round, [llength $markers] markers"
   puts [lindex $marker_lines end]

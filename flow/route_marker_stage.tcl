@@ -20,13 +20,28 @@ set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maz
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
 set ::route_marker_changed 0
 set ::route_marker_routed 0
+
+# The router set up in this session, routing the repairs' nets, also cut the port stub of clk_dsp,
+# a trunk net with its own non-default rule, and reported nothing (run 19: clk_dsp open at its pin,
+# found by the sign-off's routing and LVS checks). The ECO flow met the same with the trunk nets
+# (flow/eco_place.tcl). So before each route in this session the trunk nets lose their wires too,
+# and the router routes them again whole.
+proc route_session {} {
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clk_trunk" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  log_cmd detailed_route {*}$::all_args
+}
 source flow/route_antenna_repair.tcl
 set ::route_markers_read $::env(REPORTS_DIR)/5_route_markers_read.rpt
 file delete -force $::route_markers_read
 drt::check_drc -output_file $::route_markers_read
 source flow/route_marker_repair.tcl
 if {$::route_antenna_ripped && !$::route_marker_routed} {
-  log_cmd detailed_route {*}$::all_args
+  route_session
 }
 route_antenna_finish
 if {$::route_marker_changed} {

@@ -79,9 +79,20 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
                    sign-off, handoff  sign-off)                                         113.59 mW           route marker repair;
                    and release run                                                                          clock 3.379 ns, skew
                    (PASS)                                                                                   0.488 ns; GDS repeats
+17     cb17abc     detailed route     n/a         n/a       n/a     0         0         run 16's placement  release 1.3 at max RC:
+       (trial)     from run 16's                                                                            3.539 ns (tap net on
+                   placement                                                                                met1); new trunk 3.384 ns,
+                                                                                                            skew 0.420 ns at max RC
+18     cb17abc     GDS, whole         0 (+1.091   0         met     0         0         649,532 um2,        antenna fails at one SRAM
+                   sign-off (FAIL:    sign-off)                                         113.56 mW           pin (met4 jog); every
+                   antenna)                                                                                 other check passed
+19     f39eba4     GDS, whole         0 (+1.092   0         met     0         1 (m3     649,530 um2,        antenna repaired; the
+                   sign-off (FAIL:    sign-off)                               area)     113.58 mW           repair's route cut the
+                   routing, DRC,                                                                            clk_dsp port stub; GDS
+                   LVS, parasitics)                                                                         repeats
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run16.rst``. The sign-off figures of run 10,
+itself is in brackets. Records: ``run0.rst`` to ``run19.rst``. The sign-off figures of run 10,
 for release 1.0 (the same as run 8's) and for the ECO of release 1.1, are
 recorded in ``signoff.csv``.

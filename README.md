@@ -30,6 +30,21 @@ kind is `runs/images/run13_spare_clusters.png`, and release 1.1's is
 
 ## Targets and results
 
+Release 1.3 is the released design. Release 1.4, release 1.3's function
+with the `clk_dsp` trunk rebuilt so that the insertion delay meets its
+target at the slow corner with max RC (which is how the sign-off times
+that corner), is not released yet. Its tree meets every trunk and gate
+target at max RC in runs 17 and 18 (3.384 ns and 0.420 ns,
+against release 1.3's 3.539 ns and 0.484 ns), but neither of its two
+clean builds signed off:
+
+| Run | Commit | Verdict | Cause, and fix since |
+|---|---|---|---|
+| 18 | cb17abc | `SIGNOFF FAIL`: antenna (1 net); every other check and the own checks passed, 113.56 mW, 649,532 um2 | a met4 jog cut an SRAM pin's met3 from its diodes; the route antenna repair (`flow/route_antenna_repair.tcl`) closes the jog on met4 and routes the net and its neighbours again (`runs/run18.rst`) |
+| 19 | f39eba4 | `SIGNOFF FAIL`: routing, DRC, LVS and parasitics, on one open at the `clk_dsp` port; antenna passed | the repair's route, in a session of its own, cut the port stub of `clk_dsp`, a trunk net; the trunk nets are now routed again whole in that session (`runs/run19.rst`) |
+
+### Release 1.3
+
 Release 1.3 is a new implementation of release 1.2's function with local
 clock gates in the RTL on the banks that hold in most cycles, chosen from
 the workload's activity on release 1.2's build (`doc/power.rst`), with
@@ -49,7 +64,6 @@ the typical corner), fixed by a leaf buffer after each gate, and run 15
 (4da1d79) on three router markers at SRAM pins, fixed by the route marker
 repair (`runs/`).
 
-### Release 1.3
 
 | Target | Specification | Release 1.3 (run 16) | Release 1.2 (run 13) |
 |---|---|---|---|
@@ -240,24 +254,44 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 
 ## Open items and known weaknesses
 
+Release 1.4 (not released):
+
+- `clk_dsp` tree nets above the leaves that drive local gates or SRAM clock
+  pins are routed with the signal layers: the global router gives the
+  clock layers (met3 and met4) only to a clock net none of whose loads is
+  a register clock pin, and a gate's CLK is one (`doc/clock.rst`, Trunk).
+  In run 17, 643 such nets carried 9,638 um of met1 and met2.
+- The tree is balanced on placement estimates; their gap to max RC differs
+  by up to 0.26 ns between nodes (run 17), so the latest branch on the
+  estimates (fft) is not the latest at max RC (packet). The 0.116 ns
+  left below 3.5 ns in runs 17 and 18 covers it, not by construction.
+- The route antenna repair closes met4 around a net's jog and routes it
+  and its neighbours again; it does not place a diode beside a macro pin,
+  where no row lies. On run 18's database one round cleared the one
+  violation (run 19's flow did the same).
+- A route in a session of its own cut the `clk_dsp` port stub (run 19);
+  the trunk nets are now routed again whole in such a session, which was
+  checked on run 18's database as written in `runs/run19.rst`, not in a
+  clean build.
+- The notch patch of the route marker repair stays for a notch that the
+  router still draws after its rounds; its cause (a via3 on an SRAM pin's
+  centre line, which lies off the met3 tracks) is traced; runs 17 to 19
+  drew no notch.
+- The router's checker marks li1 shapes inside cell pins (90 markers),
+  which the route marker repair counts and leaves to the sign-off's DRC.
+- The first trunk net (2,130 um) has no current-density check.
+
 Release 1.3:
 
-- The route marker repair (`flow/route_marker_repair.tcl`) runs in the
-  detailed-route stage's session, where the router, called a third time,
-  does not start again from the database: in run 16 its rounds read up to
-  9 markers, and its report 2 left, that the sign-off did not find in the
-  written database (routing 0 markers, DRC clean). The sign-off judged the
-  result; a variant in a session of its own was tried on run 15's database
-  only (`runs/run16.rst`).
-- The notch at `u_filterbank/C1/macro_dout0[0]`'s pin is filled with a
-  patch of the net's own met3, since the router drew it again from the
-  same access point in every trial (`runs/run15.rst`).
-- The met1 and met2 on `clk_dsp` tree nets above the leaves remain (642
-  nets, 11,362 um in run 15, mostly at pins; 48 nets with diodes,
-  2,335 um): the default-width rule lowered the count of such nets at
-  global route, not the metal after routing.
-- The tree trials now judge the flop clock pins' slew at the typical
-  corner on placement estimates by hand (OpenSTA), not by a project check.
+- Its `clk_dsp` insertion delay at the slow corner with max RC is
+  3.539 ns, over the 3.5 ns target (listed in `signoff/pending` until
+  release 1.4), and its hand-off trunk report gives no verdict.
+- The route marker repair ran in the detailed-route stage's session, where
+  the router did not start again from the database (`runs/run16.rst`).
+- The met1 and met2 on `clk_dsp` tree nets above the leaves (642 nets,
+  11,362 um in run 15).
+- The tree trials judge the flop clock pins' slew at the typical corner
+  on placement estimates by hand (OpenSTA), not by a project check.
 
 Release 1.2:
 
