@@ -90,9 +90,13 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
                    sign-off (FAIL:    sign-off)                               area)     113.58 mW           repair's route cut the
                    routing, DRC,                                                                            clk_dsp port stub; GDS
                    LVS, parasitics)                                                                         repeats
+20     0567d17     GDS, whole         0 (+1.092   0         met     0         0         649,532 um2,        release 1.4 (PASS): trunk
+                   sign-off, handoff  sign-off)                                         113.58 mW           nets routed again whole;
+                   and release run                                                                          3.380 ns, skew 0.421 ns
+                   (PASS)                                                                                   at max RC; GDS repeats
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run19.rst``. The sign-off figures of run 10,
+itself is in brackets. Records: ``run0.rst`` to ``run20.rst``. The sign-off figures of run 10,
 for release 1.0 (the same as run 8's) and for the ECO of release 1.1, are
 recorded in ``signoff.csv``.
