@@ -320,20 +320,24 @@ gate leaf      ``clkbuf_16``     17      0.331       0.009      3.384
 =============  ================  ======  ==========  =========  ==========
 
 The pin and trunk take 0.889 ns of the plan's 1.4 ns, the regional gate
-0.502 ns of its 0.45 ns and the tree below it 1.992 ns of its 1.6 ns. The
+0.502 ns of its 0.45 ns and the tree below it 1.992 ns of its 1.6 ns.
+Release 1.4's build, run 20, has the same tree on the same placement, and
+its latest sink (``u_compressor/buffer_im_q[1]``, on the same kind of
+path) reads 3.380 ns: 0.882 ns to the tap, 0.503 ns for the gate and
+1.994 ns below it (runs, Run 20). The
 latest sink of each region at max RC, from the trunk report, against the
 two releases before:
 
-========  ====================  ====================  =========================
-Region    Release 1.2 (run 13)  Release 1.3 (run 16)  Release 1.4 tree (run 17)
-========  ====================  ====================  =========================
-root      3.241 ns              3.539 ns              3.353 ns
-filter    3.193 ns              3.501 ns              3.358 ns
-fft       3.223 ns              3.414 ns              3.306 ns
-detector  3.180 ns              3.422 ns              3.283 ns
-packet    3.225 ns              3.516 ns              3.384 ns
-tap       0.739 ns              0.874 ns              0.889 ns
-========  ====================  ====================  =========================
+========  ====================  ====================  =========================  ====================
+Region    Release 1.2 (run 13)  Release 1.3 (run 16)  Release 1.4 tree (run 17)  Release 1.4 (run 20)
+========  ====================  ====================  =========================  ====================
+root      3.241 ns              3.539 ns              3.353 ns                   3.349 ns
+filter    3.193 ns              3.501 ns              3.358 ns                   3.356 ns
+fft       3.223 ns              3.414 ns              3.306 ns                   3.302 ns
+detector  3.180 ns              3.422 ns              3.283 ns                   3.279 ns
+packet    3.225 ns              3.516 ns              3.384 ns                   3.380 ns
+tap       0.739 ns              0.874 ns              0.889 ns                   0.882 ns
+========  ====================  ====================  =========================  ====================
 
 Release 1.2's tap net happened to route on met3, release 1.3's on met1
 (Trunk). In release 1.3 the slow edge at the tap also cost the regional
@@ -350,16 +354,16 @@ The balance works on placement estimates, so the estimates' gap to max RC
 is measured for every second-level node and gate drive (``make
 clock-nodes-gap``):
 
-=============  ==========================  ==========================
-Region         Run 16 (release 1.3 trunk)  Run 17 (release 1.4 trunk)
-=============  ==========================  ==========================
-root           +0.049 to +0.114 ns         -0.163 to -0.077 ns
-filter         -0.082 to +0.158 ns         -0.278 to -0.068 ns
-fft            -0.062 to +0.049 ns         -0.253 to -0.154 ns
-detector       -0.062 to +0.071 ns         -0.268 to -0.132 ns
-packet         +0.017 to +0.133 ns         -0.165 to -0.020 ns
-latest sink    3.450 estimated, 3.539 max  3.522 estimated, 3.384 max
-=============  ==========================  ==========================
+=============  ==========================  ==========================  ==========================
+Region         Run 16 (release 1.3 trunk)  Run 17 (release 1.4 trunk)  Run 20 (release 1.4)
+=============  ==========================  ==========================  ==========================
+root           +0.049 to +0.114 ns         -0.163 to -0.077 ns         -0.168 to -0.081 ns
+filter         -0.082 to +0.158 ns         -0.278 to -0.068 ns         -0.283 to -0.071 ns
+fft            -0.062 to +0.049 ns         -0.253 to -0.154 ns         -0.258 to -0.160 ns
+detector       -0.062 to +0.071 ns         -0.268 to -0.132 ns         -0.272 to -0.136 ns
+packet         +0.017 to +0.133 ns         -0.165 to -0.020 ns         -0.169 to -0.024 ns
+latest sink    3.450 estimated, 3.539 max  3.522 estimated, 3.384 max  3.522 estimated, 3.380 max
+=============  ==========================  ==========================  ==========================
 
 With the new trunk every node reads earlier at max RC than on the
 estimates, because the estimates take the 2,130 um trunk wire as

@@ -260,21 +260,23 @@ Item   Failing case                                        Severity  Fix        
 TR-1   The trials judge the tree on placement estimates,   serious   The change is taken only on the routed trial's  trunk report and
        which model the trunk as single-width met3. On                max-RC trunk report and node gaps               ``make clock-nodes-gap``
        the first trial the 2,080 um trunk wire read                                                                  on the routed trial and on
-       1.017 ns at the gate clock pins against 0.815 ns                                                              the release build (runs,
-       with run 16's max-RC figures, so run 16's gap                                                                 Run 17 and Run 18)
+       1.017 ns at the gate clock pins against 0.815 ns                                                              the release builds (runs,
+       with run 16's max-RC figures, so run 16's gap                                                                 Run 17, Run 18 and Run 20)
        (+0.089 ns at the latest sink) does not carry
        over
 TR-2   The inverter count, sized for segments of one       minor     The count is the smallest even one that keeps   the trunk line of the tree
        pitch, gives a single segment of up to about                  each segment within 2,200 um                    stage's log (runs, Run 17)
        3,000 um once the last inverter stands at the tap
 TR-3   The met3 leg of the first trunk net, about          minor     None in the design: the global-route stage's    sign-off antenna check
-       1,290 um, ends on one ``clkinv_16`` gate, a side-             antenna repair may place a diode on the trunk   (runs, Run 18: passed,
-       area ratio near 450 against 400                               net, whose dont_touch it lifts                  no diode on the net)
+       1,290 um, ends on one ``clkinv_16`` gate, a side-             antenna repair may place a diode on the trunk   (runs, Run 18 and Run 20:
+       area ratio near 450 against 400                               net, whose dont_touch it lifts                  passed, no diode on the
+                                                                                                                     net)
 TR-4   The tap net still drives clock gate pins, so it     minor     None: its loads now lie within about 86 by      ``scripts/clock_net_layers.tcl``
-       can still take met1 and met2                                  37 um                                           on the routed trial (runs,
-                                                                                                                     Run 17)
+       can still take met1 and met2                                  37 um                                           on the routed trial and on
+                                                                                                                     release 1.4 (runs, Run 17
+                                                                                                                     and Run 20)
 TR-5   The slew at the far end of the first trunk net      note      None: 0.539 ns on the platform's RC, 0.382 ns   sign-off transition check
-       grows with its length                                         with run 16's max-RC figures, limit 0.75 ns
+       grows with its length                                         with run 16's max-RC figures, limit 0.75 ns     (runs, Run 20: passed)
 TR-6   The inverter at the tap could meet the root         note      None: the gates and enable flops stand 40 um    ``check_placement`` in the
        buffer, the gates or their enable flops                       to either side and the root buffer four rows    flow
                                                                      below

@@ -6,8 +6,8 @@ Rebuilding a release
 
 Each release is rebuilt from a clean clone of its commit, with an empty
 build folder, on eight threads (the Makefile's default). Release 1.1 is an
-ECO on release 1.0's database, and its commit rebuilds both. Releases 1.2
-and 1.3 are new implementations, each built from its own commit.
+ECO on release 1.0's database, and its commit rebuilds both. Releases 1.2,
+1.3 and 1.4 are new implementations, each built from its own commit.
 
 =======  ========  ===============================================  =====================================================
 Release  Commit    Command                                          Result
@@ -30,6 +30,11 @@ Release  Commit    Command                                          Result
                                                                     the flow's single-RC SPEF (3.379 ns), and
                                                                     ``make trunk-report`` of a later commit reads
                                                                     3.539 ns at max RC on the same database
+1.4      0567d17   ``make signoff``                                 the same, with the SHA-256 of
+                                                                    ``release/1.4/MANIFEST`` (``make gds-repeat
+                                                                    GDS_MANIFEST=release/1.4/MANIFEST``), and its
+                                                                    sign-off, with the trunk report judged at the
+                                                                    slow corner on the max-RC extraction
 =======  ========  ===============================================  =====================================================
 
 ``make handoff`` then writes a release's views from that database
@@ -51,17 +56,38 @@ not released.
 Release 1.3 was built by run 16 at commit e90afe0 (runs, Run 16), after
 run 14 at ec38f23 and run 15 at 4da1d79 (runs, Run 14 and Run 15), which
 failed their sign-off and were not released.
-Release 1.4 is not released: its clean builds, run 18 at cb17abc and run
-19 at f39eba4 (runs, Run 18 and Run 19), failed their sign-off.
+Release 1.4 was built by run 20 at commit 0567d17 (runs, Run 20), after
+run 18 at cb17abc and run 19 at f39eba4 (runs, Run 18 and Run 19), which
+failed their sign-off and were not released.
 
-Release 1.4 (not released)
---------------------------
+Release 1.4
+-----------
 
-Release 1.4 is to be release 1.3's RTL with the ``clk_dsp`` trunk rebuilt,
-so that the insertion delay meets its target at the slow corner with max
-RC, which is how the sign-off times that corner. Its tree meets every
-trunk and gate target there (runs, Run 17 and Run 18), but neither clean
-build has signed off yet.
+Release 1.4 is release 1.3's RTL, bench and constraints with the
+``clk_dsp`` trunk rebuilt, so that the insertion delay meets its target at
+the slow corner with max RC, which is how the sign-off times that corner.
+It is the routed database of run 20 (runs, Run 20), built by one ``make
+signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 0567d17 with
+an empty home folder and an empty build folder, on eight threads; ``make
+handoff`` and ``signoff run signoff/honeyguide_rch.toml --release`` then
+ran on the same build, and a second clean clone at the same commit wrote
+the same GDS. The commits after 0567d17 add the run record, the recorded
+figures (``runs/signoff.csv``, as that run's ``--record`` wrote them), the
+committed views and the documents, and take out the project's own row
+for release 1.3's insertion miss from ``signoff/pending``, a key that no
+sign-off check reads; none changes the RTL, the bench, the constraints or
+the flow.
+
+At the slow corner with max RC the insertion delay is 3.380 ns against
+3.5 ns and the skew 0.421 ns against 0.6 ns; the four regional gate pins
+lie within 0.001 ns, 91.8% of the flops are behind a regional gate, and
+the enables meet setup against their own gate's clock with 8.114 ns at the
+regional gates and 3.197 ns at the local gates (the trunk report, func
+mode), and with at least 30.990 ns in shift mode (an OpenSTA session on
+the same database; runs, Run 20). The
+clock pin slew at typical is 133.69 ps against 150 ps. The tree is built
+to a latest sink of at most 3.4 ns at max RC (Honeyguide-RCH clock
+distribution, Budget at max RC).
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -82,11 +108,14 @@ route marker repair in a session of its own that starts      in the detailed-rou
 from the router's checker (``flow/route_marker_stage.tcl``)  again from the database (run 16)
 route antenna repair in sessions of their own                run 18's one antenna violation at an SRAM pin, where a met4 jog
 (``flow/route_antenna_repair.tcl``)                          cut the pin's met3 from its diodes
+the trunk nets lose their wires before each route in the     run 19's antenna round cut the ``clk_dsp`` port stub without
+route marker stage's session and are routed again whole      a report (routing, DRC, LVS and parasitics failed); run 20
+                                                             passed
 ``make clock-nodes-gap``                                     each tree node's gap between the tree's estimates and max RC
 ===========================================================  ===============================================================
 
-The local gates, the RTL and the bench are release 1.3's; run 18's power
-(113.56 mW) and cell area (649,532 um2) are release 1.3's within 0.1%.
+The local gates, the RTL and the bench are release 1.3's; run 20's power
+(113.58 mW) and cell area (649,532 um2) are release 1.3's within 0.1%.
 
 Builds
 ~~~~~~
@@ -99,15 +128,44 @@ Run  Commit    Verdict                                             Cause, and th
                check and every own check passed
 19   f39eba4   ``SIGNOFF FAIL``: routing, DRC, LVS and             the antenna repair's route, in a session of its own, cut
                parasitics, on one open at the ``clk_dsp`` port;     the port stub of ``clk_dsp``, a trunk net; the trunk nets
-               the antenna check passed                             are now routed again whole in that session
+               the antenna check passed                             are now routed again whole in that session (0567d17)
+20   0567d17   ``SIGNOFF PASS``; every own check passed             release 1.4
 ===  ========  ==================================================  ==========================================================
 
-The change since run 19 was tried on run 18's routed database, which is
-also the input of run 19's repair: after fill and finish, the sign-off's
-antenna, parasitics, routing and LVS checks passed, and the trunk report
-read 3.380 ns of insertion and 0.421 ns of skew at the slow corner with
-max RC (runs, Run 19). The other sign-off checks were not run on it, and a
-clean build at the commit has not run.
+Verdicts
+~~~~~~~~
+
+=====================================================================  =======  ================================================================
+Command                                                                Time     Verdict
+=====================================================================  =======  ================================================================
+``make signoff SIGNOFF_ARGS=--record``                                 96 min   ``SIGNOFF PASS honeyguide_rch: 28 passed``; the goals passed
+                                                                                (113.58 mW, 649,532 um2) and so did the own checks, the trunk
+                                                                                report with verdict PASS at slow on max RC
+``make handoff`` on the same build, four threads                       6 min    ``handoff-check``, ``check-liberty``, ``view-trunk-bad``,
+                                                                                ``check-lef-gds`` and ``lef-unchanged`` passed; the trunk report
+                                                                                has a verdict at each of the three corners
+``signoff run signoff/honeyguide_rch.toml --release``                  18 min   ``SIGNOFF PASS honeyguide_rch: 29 passed``; the record check
+                                                                                found the 16 recorded figures equal
+``make flow`` in a second clean clone, then the GDS compared           77 min   the same SHA-256, 09b61881...
+=====================================================================  =======  ================================================================
+
+The release run's lock check is not applicable in a clean clone, which
+holds no locked originals beside it; ``signoff run --only lock`` in the
+working tree passed (3 of 3 items).
+
+What the node top takes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The views are in ``release/1.4`` from ``make handoff`` on the routed
+database, as for release 1.3, with their ``MANIFEST``. The manifest names
+the commit as ``0567d17-dirty`` and ``runs/signoff.csv`` as changed: the
+sign-off's ``--record`` had rewritten that file in the clone before the
+hand-off ran. The LEF equals release 1.2's but for 64 antenna lines
+(``lef-unchanged``), so the node top places release 1.4 where it placed
+releases 1.2 and 1.3. The trunk report in ``release/1.4`` ends each
+corner with its verdict: PASS at slow (3.380 ns, 0.421 ns), and PASS for
+information at typical (1.892 ns, 0.244 ns) and fast (1.274 ns,
+0.187 ns).
 
 Correction to release 1.3's clock figures: release 1.3's insertion delay
 at the slow corner with max RC is 3.539 ns, over the 3.5 ns target, not
@@ -119,16 +177,21 @@ Open items
 
 - Tree nets above the leaves that drive local gates or SRAM clock pins
   are routed with the signal layers, since the global router gives the
-  clock layers only to a net without register clock pins; in run 17, 643
-  such nets carried 9,638 um of met1 and met2.
+  clock layers only to a net without register clock pins; in run 20, 643
+  such nets carried 9,642 um of met1 and met2.
 - The tree is balanced on placement estimates, whose gaps to max RC differ
-  by up to 0.26 ns between nodes (run 17), so the latest branch on the
-  estimates is not the latest at max RC.
+  by up to 0.26 ns between nodes (runs 17 and 20), so the latest branch on
+  the estimates is not the latest at max RC; the 0.120 ns left below the
+  target covers it, not by construction.
 - The first trunk net, 2,130 um, has no current-density check (Design
   review, Trunk review, TR-7).
 - The router's checker marks li1 shapes inside cell pins (90 markers in
-  runs 17 to 19), which the route marker repair leaves to the sign-off's
+  runs 17 to 20), which the route marker repair leaves to the sign-off's
   DRC.
+- The sign-off's DRC did not check the density rules or the inside of the
+  SRAM macros, as its notes say.
+- The enable setup in shift mode was measured once by an OpenSTA session,
+  not by a project check.
 - The output comparison with release 1.2 is a simulation on the bench's
   stimulus, not a formal proof; the RTL is release 1.3's.
 

@@ -11,37 +11,64 @@ history. The block is one flat level in sky130hd, timed at the slow corner
 (ss, 1.60 V, 100 C), with eight 256x32 SRAMs and a regionally gated
 `clk_dsp`.
 
-![spare cells of the routed layout](runs/images/run16_spare_clusters.png)
+![clk_dsp tree of the routed layout by region](runs/images/run20_clock_regions.png)
 
-The picture is the routed database of release 1.3 (`doc/release.rst`), run
-16 (run records, `runs/`), drawn by `make spare-picture`. Its
-693 spare cells stand in 63 clusters of 11, each marked by a filled circle
-31 um across at the centre of its cells: the 55 clusters of the logic band
-in magenta, and the two at each of `u_regs`, `u_detector`, `u_compressor`
-and `u_framer` in amber, where the two markers of a pair lie almost on top
-of each other. The inset on the right is band cluster `band6_1_0` at
-(1301, 867) um in a 60 um square drawn 18 times larger, with each spare cell filled in the
-colour of its kind, and the legend gives the counts.
-The delay-line and FFT macros are in the north row, the coefficient,
-reorder and history macros in the south row, and the logic band lies
-between them. Release 1.2's picture of the same
-kind is `runs/images/run13_spare_clusters.png`, and release 1.1's is
+The picture is the routed database of release 1.4 (`doc/release.rst`), run
+20 (run records, `runs/`), drawn by `scripts/clock_picture.tcl` as `make
+clock-picture` runs it and reduced to 1,600 pixels: the macros and
+the `clk_dsp` nets only, in six highlight groups (the trunk from the port
+at the west end of the south edge to the tap at the centre of the logic
+band, the root region's tree, and the filter, fft, detector and packet
+trees, one colour each). The delay-line and FFT macros are in the north
+row, the coefficient, reorder and history macros in the south row, and
+the logic band lies between them. Release 1.3's picture, of its spare
+cells, is `runs/images/run16_spare_clusters.png`, release 1.2's
+`runs/images/run13_spare_clusters.png` and release 1.1's
 `runs/images/run10_eco_routed.png`.
 
 ## Targets and results
 
-Release 1.3 is the released design. Release 1.4, release 1.3's function
+Release 1.4 is the released design: release 1.3's function, RTL and bench
 with the `clk_dsp` trunk rebuilt so that the insertion delay meets its
-target at the slow corner with max RC (which is how the sign-off times
-that corner), is not released yet. Its tree meets every trunk and gate
-target at max RC in runs 17 and 18 (3.384 ns and 0.420 ns,
-against release 1.3's 3.539 ns and 0.484 ns), but neither of its two
-clean builds signed off:
+target at the slow corner with max RC, which is how the sign-off times
+that corner (release 1.3 read 3.539 ns there). It comes from run 20, one
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 0567d17
+with an empty home and build folder, which printed
+
+    SIGNOFF PASS honeyguide_rch: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The project's own checks passed, with the trunk report judged at the slow
+corner on the max-RC extraction. `make handoff` passed on the same build,
+its trunk report with a verdict at all three corners, `signoff run
+--release` passed (`doc/release.rst`), and a second clean clone at the
+same commit wrote the same GDS. Two clean builds came before it and failed
+their sign-off:
 
 | Run | Commit | Verdict | Cause, and fix since |
 |---|---|---|---|
 | 18 | cb17abc | `SIGNOFF FAIL`: antenna (1 net); every other check and the own checks passed, 113.56 mW, 649,532 um2 | a met4 jog cut an SRAM pin's met3 from its diodes; the route antenna repair (`flow/route_antenna_repair.tcl`) closes the jog on met4 and routes the net and its neighbours again (`runs/run18.rst`) |
 | 19 | f39eba4 | `SIGNOFF FAIL`: routing, DRC, LVS and parasitics, on one open at the `clk_dsp` port; antenna passed | the repair's route, in a session of its own, cut the port stub of `clk_dsp`, a trunk net; the trunk nets are now routed again whole in that session (`runs/run19.rst`) |
+
+Release 1.3's clock figures below are on run 16's max-RC extraction
+(`runs/run17.rst`), not the flow's single-RC SPEF that its notes first
+gave.
+
+| Target | Specification | Release 1.4 (run 20) | Release 1.3 (run 16) |
+|---|---|---|---|
+| `clk_dsp` insertion delay and skew, slow, max RC | at most 3.5 ns and 0.6 ns | 3.380 ns and 0.421 ns (met; typical 1.892 and 0.244 ns, fast 1.274 and 0.187 ns) | 3.539 ns and 0.484 ns (missed) |
+| Gates, flops behind a gate, local gates | within 0.3 ns, 85%; each local gate in its region | 0.001 ns, 91.8%; 243 local gate copies, 0 off their region; enable setup 8.114 ns at the regional gates, 3.197 ns at the local gates | 0.006 ns, 91.8%; 243, 0; 7.929 ns, 3.176 ns (local gates on the flow's SPEF) |
+| Power, typical corner, workload | goal: at most 117.5 mW | 113.58 mW (met) | 113.59 mW |
+| Cell area, spare cells included | goal: at most 680,000 um2 | 649,532 um2 (met) | 649,980 um2 |
+| Clock slew at typical | sign-off clocks check, 150 ps | 133.69 ps, 0 of 9,245 pins over | 135.06 ps |
+| Setup and hold, every mode and corner | no negative slack | met (48 of 48); +1.092 ns, +0.053 ns | +1.257 ns, +0.053 ns |
+| RTL and bench | release 1.3's | unchanged since e90afe0 (`rtl/`, `tb/`, `tests/`, `constraints/`) | - |
+| Bench, mutants, coverage | all pass; 85%, 70%; 90% | 17 of 17; 27 of 30, 20 of 20; 99.7% | the same |
+| Spare cells | at least 630, by region | 693 | 693 |
+| Abstract | unchanged | equal to release 1.2's LEF but for 64 antenna lines | but for 63 |
+| GDS repeats | same SHA-256 on a rebuild | 09b61881... in both clones | 5dd3dfe8... |
+| Routing, DRC, LVS, antennas, IR | clean; 3% | clean, LVS 10 of 10; 0.024% | clean; 0.025% |
+| Scan chains, control outputs after reset | 8 shift; never X | 8 chains, 9,119 flops shift; none X or Z | the same |
+| Hand-off views | checked, trunk report complete | `handoff-check`, `check-liberty`, `view-trunk-bad`, `check-lef-gds` and `lef-unchanged` passed; verdict PASS at slow | passed, but the trunk report gave no verdict |
 
 ### Release 1.3
 
@@ -70,7 +97,7 @@ repair (`runs/`).
 | Power, typical corner, workload | goal: at most 117.5 mW | 113.59 mW (met) | 119.90 mW |
 | Cell area, spare cells included | goal: at most 680,000 um2 | 649,980 um2 (met) | 657,232 um2 |
 | Clock slew at typical | sign-off clocks check, 150 ps | 135.06 ps, 0 of 9,245 pins over | 137.8 ps |
-| `clk_dsp` insertion delay and skew, slow, extracted | at most 3.5 ns and 0.6 ns | 3.379 ns and 0.488 ns | 3.168 ns and 0.485 ns |
+| `clk_dsp` insertion delay and skew, slow, extracted | at most 3.5 ns and 0.6 ns | 3.379 ns and 0.488 ns on the flow's single-RC SPEF (3.539 ns and 0.484 ns at max RC) | 3.168 ns and 0.485 ns (3.241 ns at max RC) |
 | Gates, flops behind a gate, local gates | within 0.3 ns, 85%; each local gate in its region | 0.005 ns, 91.8%; 88 local gates in 243 copies, 0 off their region, 3.176 ns of enable setup | 0.001 ns, 91.8%; none |
 | Setup and hold, every mode and corner | no negative slack | met (48 of 48); +1.257 ns, +0.053 ns | +1.523 ns, +0.034 ns |
 | Outputs against release 1.2 | equal | 18 of 18 bench runs equal, 87,591 output changes (`make equivalence-outputs`) | - |
@@ -86,8 +113,8 @@ with max RC, which is how the sign-off times that corner: the trunk report
 on run 16's max-RC extraction reads 3.539 ns against 3.5 ns. The 3.379 ns
 above was read on the flow's own SPEF, whose single RC set is none of the
 kit's corners. Release 1.3's hand-off trunk report is incomplete: each
-corner stopped on the local gate count and gives no verdict. The miss is
-listed in `signoff/pending`.
+corner stopped on the local gate count and gives no verdict. The miss
+stood in `signoff/pending` until release 1.4 met the target.
 
 ### Release 1.2
 
@@ -251,41 +278,44 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `release/1.1/` | the same for release 1.1, from the ECO database of run 10 (generated; `doc/release.rst`) |
 | `release/1.2/` | the same for release 1.2, from the routed database of run 13 (generated; `doc/release.rst`) |
 | `release/1.3/` | the same for release 1.3, from the routed database of run 16 (generated; `doc/release.rst`) |
+| `release/1.4/` | the same for release 1.4, from the routed database of run 20 (generated; `doc/release.rst`) |
 
 ## Open items and known weaknesses
 
-Release 1.4 (not released):
+Release 1.4:
 
 - `clk_dsp` tree nets above the leaves that drive local gates or SRAM clock
   pins are routed with the signal layers: the global router gives the
   clock layers (met3 and met4) only to a clock net none of whose loads is
   a register clock pin, and a gate's CLK is one (`doc/clock.rst`, Trunk).
-  In run 17, 643 such nets carried 9,638 um of met1 and met2.
+  In run 20, 643 such nets carried 9,642 um of met1 and met2.
 - The tree is balanced on placement estimates; their gap to max RC differs
-  by up to 0.26 ns between nodes (run 17), so the latest branch on the
-  estimates (fft) is not the latest at max RC (packet). The 0.116 ns
-  left below 3.5 ns in runs 17 and 18 covers it, not by construction.
+  by up to 0.26 ns between nodes (runs 17 and 20), so the latest branch on
+  the estimates (fft) is not the latest at max RC (packet). The 0.120 ns
+  left below 3.5 ns in run 20 covers it, not by construction.
 - The route antenna repair closes met4 around a net's jog and routes it
   and its neighbours again; it does not place a diode beside a macro pin,
-  where no row lies. On run 18's database one round cleared the one
-  violation (run 19's flow did the same).
-- A route in a session of its own cut the `clk_dsp` port stub (run 19);
-  the trunk nets are now routed again whole in such a session, which was
-  checked on run 18's database as written in `runs/run19.rst`, not in a
-  clean build.
+  where no row lies. In run 20 one round cleared the one violation, the
+  same net as in run 18.
+- The route marker stage routes the trunk nets again whole before each
+  route in its session, since such a route cut the `clk_dsp` port stub
+  without a report (run 19); nothing in the flow checks the trunk's
+  connectivity before the sign-off's routing and LVS checks.
 - The notch patch of the route marker repair stays for a notch that the
   router still draws after its rounds; its cause (a via3 on an SRAM pin's
-  centre line, which lies off the met3 tracks) is traced; runs 17 to 19
+  centre line, which lies off the met3 tracks) is traced; runs 17 to 20
   drew no notch.
 - The router's checker marks li1 shapes inside cell pins (90 markers),
   which the route marker repair counts and leaves to the sign-off's DRC.
 - The first trunk net (2,130 um) has no current-density check.
+- The sign-off's DRC leaves the density rules and the inside of the SRAM
+  macros unchecked, as it notes.
 
 Release 1.3:
 
 - Its `clk_dsp` insertion delay at the slow corner with max RC is
   3.539 ns, over the 3.5 ns target (listed in `signoff/pending` until
-  release 1.4), and its hand-off trunk report gives no verdict.
+  release 1.4 met it), and its hand-off trunk report gives no verdict.
 - The route marker repair ran in the detailed-route stage's session, where
   the router did not start again from the database (`runs/run16.rst`).
 - The met1 and met2 on `clk_dsp` tree nets above the leaves (642 nets,
