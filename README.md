@@ -17,7 +17,7 @@ The picture is the routed database of release 1.4 (`doc/release.rst`), run
 20 (run records, `runs/`), drawn by `scripts/clock_picture.tcl` as `make
 clock-picture` runs it and reduced to 1,600 pixels: the macros and
 the `clk_dsp` nets only, in six highlight groups (the trunk from the port
-at the west end of the south edge to the tap at the centre of the logic
+on the west edge near the south-west corner to the tap at the centre of the logic
 band, the root region's tree, and the filter, fft, detector and packet
 trees, one colour each). The delay-line and FFT macros are in the north
 row, the coefficient, reorder and history macros in the south row, and
