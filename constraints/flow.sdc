@@ -12,6 +12,6 @@ set_input_delay {*}$dsp_outside -max [expr {0.25 * $dsp_period}] $test_controls
 set_input_delay {*}$dsp_outside -min 0.0 $test_controls
 
 # scan_en reaches hclk and clk_xport flops as well. Against those clocks the clk_dsp budget above would be
-# judged at the functional periods' closest edges, which the shift mode never has; the shift SDC times
-# these paths at 40 ns.
+# judged at the functional periods' closest edges, which the shift mode never has. Both sign-off modes
+# hold scan_en by case analysis, so make scan-enable-check times these paths, in the shift mode at 40 ns.
 set_false_path -from $test_controls -to [get_clocks {hclk clk_xport}]

@@ -110,7 +110,7 @@ module bridge (
     end
   end
 
-  // error and read data are held on the clk_dsp side while the acknowledge is up
+  // error and read data are held on the clk_dsp side from the answer to the next access
   assign response = abort | complete;
   assign response_error = dsp_in_reset | error_q;
   assign response_rdata = access_rdata;
@@ -166,7 +166,6 @@ module bridge (
       state_q <= DSP_IDLE;
       seen_low_q <= 1'b0;
       ack_q <= 1'b0;
-      error_q <= 1'b0;
       idle_q <= 1'b0;
       strobe_q <= 1'b0;
     end else begin
@@ -175,9 +174,14 @@ module bridge (
       ack_q <= (state_next == DSP_ACK);
       idle_q <= (state_next == DSP_IDLE) & seen_low_next;
       strobe_q <= (state_q == DSP_IDLE) & (state_next == DSP_BUSY);
-      if (state_q == DSP_BUSY && access_done) begin
-        error_q <= access_error;
-      end
+    end
+  end
+
+  // no reset on the error: the synchronised acknowledge can still read high in hclk after
+  // dsp_rst_n has cleared ack_q, and the answer it completes must keep its error
+  always_ff @(posedge clk_dsp) begin
+    if (state_q == DSP_BUSY && access_done) begin
+      error_q <= access_error;
     end
   end
 

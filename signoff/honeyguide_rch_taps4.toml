@@ -85,9 +85,15 @@ reason = "the bridge holds address, data and direction from its request until th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bridge.error_q", "u_regs.access_rdata"]
-to = ["u_ahb.state_q", "u_ahb.hrdata"]
-reason = "answer and error are held on the clk_dsp side until the request drops; hclk takes them on the synchronised acknowledge"
+from = ["u_bridge.error_q"]
+to = ["u_ahb.state_q"]
+reason = "the bridge loads error_q with each answer before the acknowledge rises and has no reset on it, so it holds from the acknowledge to the next access, across rst_dsp_n too; hclk takes it on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_rdata"]
+to = ["u_ahb.hrdata"]
+reason = "the register file's read data has no reset and changes only in an access, which needs a new request, so it holds from the acknowledge until hclk takes it on the synchronised acknowledge; hrdata also loads it on an abort, whose response is ERROR, so that word is never read data"
 
 # the bench at other clock ratios and phases; design.json already holds the twelve runs that the
 # bench check takes, so these are run by the coverage and mutants checks only
