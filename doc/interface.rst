@@ -168,8 +168,9 @@ and ``hmastlock`` are not ports.
 
 All registers but ``ID`` and ``STATUS`` live in ``clk_dsp`` and are reached
 through the bridge: such an access holds ``hreadyout`` low for the crossing,
-typically 6 to 10 ``hclk`` cycles, and a history read for up to one frame
-(1.56 us). ``ID`` and ``STATUS`` are answered in ``hclk`` with no wait
+typically 6 to 10 ``hclk`` cycles and at most 20 ``hclk`` plus 20
+``clk_dsp`` cycles at any ratio of the clocks, and a history read up to 128
+``clk_dsp`` cycles more (one frame, 1.56 us). ``ID`` and ``STATUS`` are answered in ``hclk`` with no wait
 state, also while ``clk_dsp`` is in reset, and a write to either ends the
 same way and changes nothing. ``hrdata`` is valid in the last cycle of a
 read that ends OKAY, and has no defined value in other cycles.
@@ -245,7 +246,8 @@ Run control
 
 Writing ``CTRL.run`` with 1 while stopped and drained starts the block
 (Honeyguide-RCH specification, Frames). Writing it with 1 while running
-changes nothing and ends with OKAY. Writing it with 0 stops the block at the
+leaves the run as it is and ends with OKAY, and a ``hist_clear`` in the same
+write is taken. Writing it with 0 stops the block at the
 end of the frame in progress, or at once when no pair has been taken yet.
 The block is draining from that write until ``STATUS.busy`` falls, even
 while the port still takes the last frame. A write of ``CTRL`` with
@@ -307,7 +309,9 @@ NOTCH written mid-frame                             each bin uses the mask in fo
 BLANK written mid-frame                             the new threshold applies to the pairs in the port registers
                                                     from the second cycle after the write. A blanking window
                                                     already open keeps its length, and the next hot pair uses the
-                                                    new hold
+                                                    new hold. A hot pair restarts the window with the hold in
+                                                    force, so a window already open keeps its length only until
+                                                    the next hot pair
 DETECT threshold, shift or flag_enable written      each bin uses the values in force as it passes the flag
                                                     compare and the average step, so the frame in progress may mix
                                                     them
@@ -393,7 +397,10 @@ reset.
   interrupt follows, since ``IRQ_STATUS`` is cleared with the rest.
 
   The packet FIFO write pointer is cleared. The stream side sees the clear
-  through a synchroniser and stops reading. A packet that is open on its
+  through a synchroniser and stops reading. Until it sees the clear, at most
+  three ``clk_xport`` cycles after the assertion, the stream side sends words
+  as usual, and a packet that it opens meanwhile is closed the same way. A
+  packet that is open on its
   port is ended, once the word in the output register has moved, with a
   trailer whose truncation flag is set and whose count is the number of
   whole records sent. The stream side then clears its read pointer and
