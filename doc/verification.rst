@@ -129,7 +129,13 @@ reset_dsp       short       ``rst_dsp_n`` alone in a packet with a read in fligh
                             shows the reset, the registers read their reset values after it, and
                             ``dsp_reset`` reads clear at least eight ``clk_dsp`` periods and one
                             ``hclk`` period after the release, two ``clk_dsp`` periods earlier than
-                            the functional release measured before (within one ``hclk`` period)
+                            the functional release measured before (within one ``hclk`` period); last,
+                            refused accesses (C0 and C1 words while busy, unmapped addresses, writes
+                            and reads) with ``rst_dsp_n`` asserted at 0.75 ns steps from the address
+                            phase to 10 ``hclk`` plus 10 ``clk_dsp`` periods after it, past the end of
+                            each access: every one ends with the two-cycle ERROR, a refused
+                            coefficient write leaves its word unchanged, and the sweep fails if its
+                            last step falls inside an access
 reset_ahb       short       ``hresetn`` alone five times during history reads in update frames, then a
                             write in the first ``hclk`` cycle after the release and its read-back; once
                             during a pipelined run of writes; packets unbroken; H0 equals ``history.hex``

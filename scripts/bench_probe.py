@@ -67,8 +67,9 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     build_log = work / "build.log"
+    defines = {**design.get("defines", {}), **design["bench"].get("defines", {})}
     command = VERILATOR + ["-j", str(args.jobs), "--Mdir", str(work / "obj"), "--top-module", design["bench"]["top"],
-                           "-o", "bench"] + kit_models() + files
+                           "-o", "bench"] + [f"-D{name}={value}" for name, value in defines.items()] + kit_models() + files
     with build_log.open("w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
     if status != 0:
