@@ -93,6 +93,8 @@ help:
 	@echo "  make check-floorplan-spares-bad   the spare count on SPARES_ODB (default 4_cts.odb) without its spares"
 	@echo "  make scan-enable-check   scan_en shift timing and tree slews, slow and fast (SCAN_ENABLE_ODB)"
 	@echo "  make scan-enable-check-bad   the same with every sink on the port's net, which must fail"
+	@echo "  make scan-enable-check-routed   the same on FINAL_ODB, max RC at slow and min RC at fast, clocks propagated"
+	@echo "  make scan-enable-check-routed-bad   the routed check with every tree buffer at buf_1, which must fail"
 	@echo "  make trunk-report   clk_dsp trunk, regions and gates at three corners, judged at slow on max RC"
 	@echo "                      (TRUNK_NETLIST, the synthesized netlist, must be given; TRUNK_ODB; SPEF_SLOW/_TYPICAL/_FAST,"
 	@echo "                      by default FINAL_ODB extracted at max, nominal and min RC; or TRUNK_PARASITICS=estimate)"
@@ -633,6 +635,7 @@ own-checks: | $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory trunk-report trunk-report-bad TRUNK_NETLIST=$(RESULTS)/1_2_yosys.v || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final check-floorplan-spares-bad || status=1; \
 	$(MAKE) --no-print-directory clock-current clock-current-bad || status=1; \
+	$(MAKE) --no-print-directory scan-enable-check-routed scan-enable-check-routed-bad || status=1; \
 	for check in $(LEVEL_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	if [ $$status -ne 0 ]; then echo "make own-checks: a part failed, see above"; fi; \
 	exit $$status
@@ -1049,6 +1052,33 @@ trunk-report: $(TRUNK_INPUTS)
 	done; \
 	cat $(WORK_HOME)/trunk_report.txt; \
 	exit $$status
+
+# scan_en on the routed database, with the extraction that the sign-off times each corner with (max RC
+# at slow, min RC at fast) and the clocks propagated through the tree
+SCAN_ENABLE_ROUTED = CHECK_ODB=$(FINAL_ODB) CHECK_SLEW=0.75 CHECK_WORK=$(WORK_HOME) \
+	HONEYGUIDE_CONSTRAINTS=$(CURDIR)/constraints
+.PHONY: scan-enable-check-routed scan-enable-check-routed-bad
+scan-enable-check-routed: $(SPEF_SLOW) $(SPEF_FAST)
+	mkdir -p $(WORK_HOME)
+	$(SCAN_ENABLE_ROUTED) CHECK_SPEF=$(SPEF_SLOW) CHECK_CORNER=slow CHECK_LIBS="$(CHECK_LIBS)" \
+	  $(OPENROAD) scripts/scan_enable_check.tcl
+	$(SCAN_ENABLE_ROUTED) CHECK_SPEF=$(SPEF_FAST) CHECK_CORNER=fast CHECK_LIBS="$(FAST_CHECK_LIBS)" \
+	  $(OPENROAD) scripts/scan_enable_check.tcl
+
+# every buffer of the routed tree down to buf_1, on the same extraction: the check must fail on slew
+scan-enable-check-routed-bad: $(SPEF_SLOW)
+	mkdir -p $(WORK_HOME)
+	if $(SCAN_ENABLE_ROUTED) CHECK_SPEF=$(SPEF_SLOW) CHECK_WEAKEN=1 CHECK_CORNER=slow CHECK_LIBS="$(CHECK_LIBS)" \
+	    $(OPENROAD) scripts/scan_enable_check.tcl > $(WORK_HOME)/bad_scan_enable_routed.log 2>&1; then \
+	  cat $(WORK_HOME)/bad_scan_enable_routed.log; \
+	  echo "scan-enable-check-routed-bad: the check passed a tree of buf_1"; exit 1; \
+	fi
+	grep "tree buffers swapped to buf_1" $(WORK_HOME)/bad_scan_enable_routed.log
+	grep "FAIL: .* pins over the slew limit" $(WORK_HOME)/bad_scan_enable_routed.log
+	@if grep "FAIL: " $(WORK_HOME)/bad_scan_enable_routed.log | grep -v -e "FAIL: setup slack" -e "pins over the slew limit"; then \
+	  echo "scan-enable-check-routed-bad: the check failed for another reason than the weak tree"; exit 1; \
+	fi
+	@echo "scan-enable-check-routed-bad: the check failed the tree of buf_1, as it must"
 
 # clk_dsp current density against the technology LEF's limits, at the fast corner (fast Liberty, 1.95 V)
 # on the max-RC extraction of FINAL_ODB, which gives more current than the min-RC one

@@ -876,14 +876,22 @@ still running after 11 minutes.
 
 In the shift mode ``scan_en`` is launched by the tester on every shift
 clock, with an input delay of a quarter of the 40 ns period at most and 0
-at least. ``make scan-enable-check`` times this on a placed database
-(``SCAN_ENABLE_ODB``, by default ``3_3_place_gp.odb``) with placement
-estimates at the slow and fast corners. It fails when fewer than 9,000 SCE
-pins lie behind the port, when a setup or hold slack into a sink is
-negative, or when a pin of the tree is over the 0.75 ns slew limit.
-``make scan-enable-check-bad`` puts every sink back on the port's net and
-must fail on setup and on slew. Both run in the CI flow. Figures from the
-CI flow at commit e6e31cf:
+at least. Both sign-off modes hold ``scan_en`` by case analysis, so these
+paths are timed by ``make scan-enable-check`` alone. On a placed database
+(``SCAN_ENABLE_ODB``, by default ``3_3_place_gp.odb``) it uses placement
+estimates and ideal clocks, and it runs in the CI flow.
+``make scan-enable-check-routed`` reads the routed database (``FINAL_ODB``)
+with the extraction that the sign-off times each corner with (max RC at
+slow, min RC at fast) and the clocks propagated through the built tree,
+and it runs in the own checks of ``make signoff``. Each fails when fewer
+than 9,000 SCE pins lie behind the port, when a setup or hold slack from
+the port is negative, or when a pin of the tree is over the 0.75 ns slew
+limit, and the routed one also when a net of the tree is not wholly
+annotated. ``make scan-enable-check-bad`` puts every sink back on the
+port's net and must fail on setup and on slew, and
+``make scan-enable-check-routed-bad`` swaps every buffer of the routed tree
+for ``buf_1`` and must fail on slew. Figures from the CI flow at commit
+e6e31cf (placed) and from run 23's routed database (release 1.5):
 
 ============================  ==================  ==================
 Database, corner              Setup, hold (ns)    Worst slew (ns)
@@ -892,12 +900,21 @@ Database, corner              Setup, hold (ns)    Worst slew (ns)
 ``3_3_place_gp``, fast        +27.537, +0.744     0.241
 ``3_place``, slow             +24.404, +1.935     0.472
 ``3_place``, fast             +27.555, +0.743     0.248
+``6_final``, slow, max RC     +15.736, +0.344     0.515
+``6_final``, fast, min RC     +18.447, +0.071     0.228
 ============================  ==================  ==================
 
-The worst hold slack is at the SCE pin of a regional gate in each case. The
-tree has 717 buffers in that run (537, 130, 32, 8 and 4 by level, the root
-and five repeaters), and detailed placement moved them by 9.5 um on average
-and 20.6 um at most.
+On the placed databases the worst hold slack is at the SCE pin of a
+regional gate. On the routed one both worst slacks are at ``scan_out[7]``,
+since each ``scan_out`` port is the AND of its chain's last flop and
+``scan_en`` and carries the output delay of a quarter period. The worst
+setup slack into an SCE pin is +23.98 ns at slow. On the routed database the tree has 715 buffers
+and 9,373 sinks, 9,347 of them the SCE pins of the 9,119 scan flops and the
+228 clock gates, and its bad copy put 9,621 pins over the limit.
+
+In the CI flow at e6e31cf the tree has 717 buffers (537, 130, 32, 8 and 4
+by level, the root and five repeaters), and detailed placement moved them
+by 9.5 um on average and 20.6 um at most.
 
 Internal interfaces
 -------------------

@@ -388,6 +388,17 @@ the other 17 runs were equal. An enable that is too wide is therefore found
 only where a run exercises the extra load, which is a weakness of the
 comparison.
 
+Since the bridge holds its error across ``rst_dsp_n`` and the reset_dsp run
+ends with the refused-access sweep, the comparison no longer passes against
+release 1.2. At commit d1f0d08 it found 14 of the 18 runs equal. The four
+reset_dsp runs differ first on ``hreadyout``, at 357,153,100 ps (``clk_dsp``
+at 10 ns), 382,153,100 ps (nominal), 382,222,900 ps (other phases) and
+456,573,100 ps (``clk_dsp`` at 15 ns), each inside the sweep, which starts at
+281,883,100 ps in the nominal run. There release 1.2's bridge ends some
+refused accesses with OKAY and its bench run fails. The parts of those runs
+before the first difference compared equal, and the parts after it were not
+compared.
+
 Release 1.1
 -----------
 

@@ -1,7 +1,7 @@
-# scan_en in shift mode on a placed database, one corner a run: setup and hold from the port to
-# every sink, and the slews along its tree. The environment gives the database (CHECK_ODB), the
-# Liberty files (CHECK_LIBS), the corner's name (CHECK_CORNER) and the slew limit (CHECK_SLEW).
-# CHECK_COLLAPSE=1 first puts every sink back on the port's net, a copy that must fail.
+# scan_en in the shift mode, one corner a run: setup and hold from the port to every sink, and the
+# slews along its tree. Without CHECK_SPEF the database is a placed one (placement estimates, ideal
+# clocks), with it a routed one (its extraction, propagated clocks). CHECK_COLLAPSE=1 puts every sink
+# back on the port's net and CHECK_WEAKEN=1 every tree buffer down to buf_1, copies that must fail.
 set failures 0
 proc fail {message} {
   incr ::failures
@@ -49,6 +49,19 @@ if {[info exists ::env(CHECK_COLLAPSE)] && $::env(CHECK_COLLAPSE)} {
   puts "scan_enable_check: every sink moved to the port's net"
 }
 
+if {[info exists ::env(CHECK_WEAKEN)] && $::env(CHECK_WEAKEN)} {
+  set weak [[ord::get_db] findMaster sky130_fd_sc_hd__buf_1]
+  set weakened 0
+  foreach entry [enable_walk $port_net] {
+    lassign $entry iterm kind
+    if {$kind eq "buffer"} {
+      [$iterm getInst] swapMaster $weak
+      incr weakened
+    }
+  }
+  puts "scan_enable_check: $weakened tree buffers swapped to buf_1"
+}
+
 set entries [enable_walk $port_net]
 set sinks 0
 set sce 0
@@ -68,6 +81,10 @@ if {$sce < 9000} {
 }
 
 # shift mode with scan_en timed as data, launched from the tester on every shift clock
+set routed [expr {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc [file join $::env(HONEYGUIDE_CONSTRAINTS) shift.sdc]
 unset_case_analysis [get_ports scan_en]
 foreach clock {clk_dsp hclk clk_xport} {
@@ -75,8 +92,49 @@ foreach clock {clk_dsp hclk clk_xport} {
   set_input_delay {*}[at_mean_arrival $clock] -max [expr {0.25 * $period}] -add_delay [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival $clock] -min 0.0 -add_delay [get_ports scan_en]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(CHECK_SPEF)
+  puts "scan_enable_check: extracted parasitics from $::env(CHECK_SPEF), clocks propagated"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  puts "scan_enable_check: placement estimates, clocks ideal"
+}
+
+# every net of the tree annotated
+if {$routed} {
+  set drivers [list scan_en]
+  foreach entry $entries {
+    lassign $entry iterm kind
+    if {$kind eq "buffer"} {
+      lappend drivers "[[$iterm getInst] getName]/X"
+    }
+  }
+  set listing [file join $::env(CHECK_WORK) scan_enable_annotation_$corner.txt]
+  report_parasitic_annotation -report_unannotated > $listing
+  set handle [open $listing]
+  set annotation [split [read $handle] "\n"]
+  close $handle
+  set counted 0
+  set missing 0
+  foreach line $annotation {
+    if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
+      incr counted
+    } elseif {[regexp {^ (\S+)$} $line -> pin]} {
+      if {$pin in $drivers} {
+        incr missing
+      }
+    } elseif {![regexp {^  \S+$} $line] && [string trim $line] ne ""} {
+      fail "unparsed line in report_parasitic_annotation: $line"
+    }
+  }
+  if {$counted != 2} {
+    fail "report_parasitic_annotation gave $counted of its two counts"
+  }
+  if {$missing} {
+    fail "$missing of [llength $drivers] scan_en tree nets not fully annotated"
+  }
+}
 
 # setup and hold at the sinks
 foreach side {max min} check {setup hold} {

@@ -271,7 +271,7 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `make ci-flow` | synthesis to global placement, the flow checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and their bad-input copies, the floorplan check and its bad-input copy, the `scan_en` shift check and its bad-input copy, `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow`; `cts` starts with the spare cells (`flow/spare_cells.tcl`); `global-route` adds rounds of a second session (`flow/grt_repair.tcl`) that repair the nets with antenna diodes to 60% of the slew limit and every net to 80%, until the estimates plus a 17% extraction gap are inside the limits (at most five); `detail-route` ends with a slew repair on the extracted routed database (`flow/route_slew_repair.tcl`: drivers of data nets over 95% of the limit upsized, every net routed again, at most four rounds), then, in sessions of their own on the stage's database (`flow/route_marker_stage.tcl`), a repair of the markers that the router's checker finds there (`flow/route_marker_repair.tcl`: the nets of each marker, from the second round with the nets whose guides cover it, routed again, at most three rounds; a notch that the router still draws gets a patch of the net's own metal) and of the nets over the antenna ratio (`flow/route_antenna_repair.tcl`: each net's met4 pieces closed on met4, the net and the nets whose met3 guides cover those pieces routed again, one round a session, at most four); `place`'s pin placement fixes every signal pin where release 1.1's LEF has it (`flow/pins.tcl`); `finish` sets the GDS dates to zero (`scripts/gds_dates.py`) |
 | `make flow` | every missing stage up to the GDS |
-| `make signoff` | `make flow`, then the whole `signoff run` beside `make own-checks`: `scan-shift`, `xcheck`, `trunk-report` and `trunk-report-bad`, `check-floorplan-final` (with the spare count) and `check-floorplan-spares-bad`, `clock-current` and `clock-current-bad`, and for the three-tap level `lef-unchanged` and `lef-unchanged-bad`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | `make flow`, then the whole `signoff run` beside `make own-checks`: `scan-shift`, `xcheck`, `trunk-report` and `trunk-report-bad`, `check-floorplan-final` (with the spare count) and `check-floorplan-spares-bad`, `clock-current` and `clock-current-bad`, `scan-enable-check-routed` and `scan-enable-check-routed-bad`, and for the three-tap level `lef-unchanged` and `lef-unchanged-bad`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make lef-unchanged`, `lef-unchanged-bad` | the built abstract against release 1.1's LEF, which must be equal but for the pins' antenna areas (counted in the log); a copy with `hsel` moved must fail |
 | `make spare-picture` | a marker at every spare cluster of the routed database and one cluster drawn large beside the die (`SPARE_INSET` names it), in `build/spare_picture.png` |
 | `make gds-repeat`, `gds-repeat-bad` | the built GDS against the SHA-256 in `GDS_MANIFEST` (default `release/1.2/MANIFEST`); against release 1.1's it must fail |
@@ -280,11 +280,12 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `make eco-checks` | scan shift, four-state reset check, trunk report and floorplan check on the ECO database, and `eco-check-bad` (the ECO routing check on a copy without a trunk wire, which must fail) |
 | `make bridge-monitor`, `bridge-monitor-bad` | the bench with the bound bridge access monitor and the latency checker in every run; the bench on release 1.0's bridge and slave (`tests/bad/bridge_release_1_0.patch`), which must fail on I-1 and I-2 |
 | `make blank-latency`, `blank-latency-bad` | the bound check that the port register to the blanking multiplexer takes at most six cycles, in every run; the same on a blanker with one more stage, which must fail |
-| `make equivalence-outputs`, `equivalence-outputs-bad` | every change of the top-level outputs in the 18 bench runs, `rtl/` against `REFERENCE` (default 2c7fb39, release 1.2) extracted by `git archive`; the same on a copy with one reset value changed, which must fail on a difference |
+| `make equivalence-outputs`, `equivalence-outputs-bad` | every change of the top-level outputs in the 18 bench runs, `rtl/` against `REFERENCE` (default 2c7fb39, release 1.2) extracted by `git archive`; the same on a copy with one reset value changed, which must fail on a difference. Since the bridge holds its error across `rst_dsp_n`, the four reset_dsp runs differ from release 1.2 inside their refused-access sweep, where release 1.2 answers OKAY (`doc/verification.rst`) |
 | `make eco-picture` | the ECO database with the added cells highlighted |
 | `make scan-shift`, `xcheck` | the scan shift simulation of every chain and the four-state reset check on the final netlist (Icarus), with `scan-shift-bad`, `xcheck-bad` and `xcheck-gate-bad` |
 | `make prove-mutants` | `make prove-framer-busy`, then the F0 read-enable mutant proved equal to the RTL and two real changes proved different (Yosys, ABC) |
-| `make scan-enable-check` | `scan_en` in the shift mode on a placed database (`SCAN_ENABLE_ODB`, default `3_3_place_gp.odb`): setup and hold into every sink and the slews of its tree at the slow and fast corners; `scan-enable-check-bad` must fail |
+| `make scan-enable-check` | `scan_en` in the shift mode on a placed database (`SCAN_ENABLE_ODB`, default `3_3_place_gp.odb`) with placement estimates and ideal clocks: setup and hold into every sink and the slews of its tree at the slow and fast corners; `scan-enable-check-bad` (every sink on the port's net) must fail |
+| `make scan-enable-check-routed` | the same on the routed database (`FINAL_ODB`) with its extraction, max RC at slow and min RC at fast, and the clocks propagated through the tree; `scan-enable-check-routed-bad` (every tree buffer at `buf_1`) must fail on slew |
 | `make prove-framer-busy` | `framer_busy` stuck at 0 proved never to differ on a harness of the packet region (ABC's BDD reachability), with a copy with gaps in the bins and a full-queue cover that must each give a trace |
 | `make trunk-report` | `clk_dsp` trunk, region and gate figures at three corners in the functional and the shift mode, judged at the slow corner against the clock targets (`doc/clock.rst`); `TRUNK_PARASITICS=estimate TRUNK_ODB=...` for a database without SPEF |
 | `make trunk-report-bad` | the trunk report on four faulty copies, the shift mode with `clk_dsp` at 3 ns and a one-net SPEF, each of which must fail |
