@@ -101,8 +101,8 @@ neither file holds is checked for structure only.
 Runs
 ----
 
-All twelve runs together take about 8 s of Verilator time (the history run
-about 2.3 s, each other run 0.3 to 0.8 s). Twelve is the most that the
+All twelve runs together take about 10 s of Verilator time (the history and
+reset_dsp runs about 2.3 s each, each other run 0.3 to 0.8 s). Twelve is the most that the
 sign-off bench check takes, so new checks join the run whose setting they
 share rather than adding runs.
 

@@ -106,9 +106,16 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
                                                                                                             strongest driver; the
                                                                                                             three-tap rebuild gave
                                                                                                             release 1.4's GDS
+23     1aca1f7     GDS, whole         0 (+1.642   0         met     0         0         646,950 um2,        bridge error held across
+                   sign-off (PASS);   sign-off)                                         113.63 mW           rst_dsp_n; own checks
+                   own checks fail                                                                          fail: insertion 3.509 ns
+                                                                                                            (one node +0.031 ns over
+                                                                                                            its estimate), current
+                                                                                                            density 1.345, abstract
+                                                                                                            obstruction; not released
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run22.rst``. The sign-off figures of run 10,
+itself is in brackets. Records: ``run0.rst`` to ``run23.rst``. The sign-off figures of run 10,
 for release 1.0 (the same as run 8's) and for the ECO of release 1.1, are
 recorded in ``signoff.csv``.

@@ -64,7 +64,7 @@ gave.
 | Cell area, spare cells included | goal: at most 680,000 um2 | 649,532 um2 (met) | 649,980 um2 |
 | Clock slew at typical | sign-off clocks check, 150 ps | 133.69 ps, 0 of 9,245 pins over | 135.06 ps |
 | Setup and hold, every mode and corner | no negative slack | met (48 of 48); +1.092 ns, +0.053 ns | +1.257 ns, +0.053 ns |
-| RTL and bench | release 1.3's | unchanged since e90afe0 (`rtl/`, `tb/`, `tests/`, `constraints/`) | - |
+| RTL and bench | release 1.3's | unchanged from e90afe0 to 0567d17 (`rtl/`, `tb/`, `tests/`, `constraints/`); the bridge and the bench changed since (Since release 1.4, below) | - |
 | Bench, mutants, coverage | all pass; 85%, 70%; 90% | 17 of 17; 27 of 30, 20 of 20; 99.7% | the same |
 | Spare cells | at least 630, by region | 693 | 693 |
 | Abstract | unchanged | equal to release 1.2's LEF but for 64 antenna lines | but for 63 |
@@ -72,6 +72,38 @@ gave.
 | Routing, DRC, LVS, antennas, IR | clean; 3% | clean, LVS 10 of 10; 0.024% | clean; 0.025% |
 | Scan chains, control outputs after reset | 8 shift; never X | 8 chains, 9,119 flops shift; none X or Z | the same |
 | Hand-off views | checked, trunk report complete | `handoff-check`, `check-liberty`, `view-trunk-bad`, `check-lef-gds` and `lef-unchanged` passed; verdict PASS at slow | passed, but the trunk report gave no verdict |
+
+### Since release 1.4
+
+The bridge now holds its error across `rst_dsp_n` (`error_q` has no
+reset), so a refused access (C0 or C1 while busy, or an unmapped address)
+that `rst_dsp_n` meets while its acknowledge crosses into `hclk` ends with
+ERROR. Release 1.4 ends such an access with OKAY when `rst_dsp_n` falls
+between the two `hclk` synchroniser stages of the acknowledge, about 100 to
+140 ns after the address phase at the nominal clocks. The reset_dsp run
+ends with 432 refused accesses with `rst_dsp_n` asserted at 0.75 ns steps
+through each, which fails 54 of them on the bridge before the fix. The
+crossing entries for `error_q` and the register file's read data give
+reasons that hold across `rst_dsp_n`. `scan_en` is now also timed on the
+routed database with its extraction and the propagated clocks (`make
+scan-enable-check-routed`, in the own checks; Honeyguide-RCH specification,
+Scan enable).
+
+These changes are in no released layout yet. Run 23 built the level at
+commit 1aca1f7 from a clean clone and the sign-off printed
+`SIGNOFF PASS honeyguide_rch: 28 passed`, but three own checks failed, so
+release 1.5 is open (`runs/run23.rst`):
+
+| Own check | Run 23 | Cause |
+|---|---|---|
+| Trunk report, insertion delay at slow, max RC | 3.509 ns against 3.5 ns (skew 0.506 ns, the rest met) | one packet node, padded on the placement estimates, arrives 0.031 ns later at max RC than estimated; a trial upsizing its `clkbuf_8` read 3.485 ns |
+| Clock current density | 12 segments over, worst 1.345 of the rms limit on a 0.14 um met1 segment of `clk_filter_gate_drive_1_clk` | the three-tap flow gives the tree nets no wide rule on met1 and met2 |
+| `lef-unchanged` | the li1 to met4 obstruction reaches y = 1,691.49 um (1,687.605 um in releases 1.2 to 1.4) | a wire runs higher in this layout; pins unchanged |
+
+The other own checks passed: scan shift, the four-state check, the
+floorplan check with 693 spare cells, `scan-enable-check-routed` (setup
++15.736 ns and hold +0.344 ns at slow, +18.447 ns and +0.071 ns at fast,
+worst slew 0.515 ns), and each bad copy.
 
 ### Four-tap level
 
@@ -322,6 +354,24 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `release/1.4/` | the same for release 1.4, from the routed database of run 20 (generated; `doc/release.rst`) |
 
 ## Open items and known weaknesses
+
+Three-tap level since release 1.4:
+
+- Release 1.5 (the bridge fix in a layout) is not built: run 23 passed the
+  sign-off but failed three own checks, the insertion delay (3.509 ns),
+  the current density (1.345 of the rms limit) and `lef-unchanged` (the
+  obstruction's extent), as listed above (`runs/run23.rst`).
+- The bound of a bridged access in the interface document (20 `hclk` plus
+  20 `clk_dsp` cycles) is derived from the bridge's and the register
+  file's stages. No project check measures it. A wait-state probe bound
+  into the bench outside the project read at most 13 wait states at the
+  nominal clocks, 127 with `hclk` at 5 ns and `clk_dsp` at 40 ns, and 6
+  with `hclk` at 40 ns and `clk_dsp` at 5 ns, on the reset_ahb and
+  stop_restart runs.
+- `make equivalence-outputs` against release 1.2 now fails on the four
+  reset_dsp runs, inside their refused-access sweep, where release 1.2's
+  bridge answers OKAY; the other 14 runs are equal
+  (`doc/verification.rst`).
 
 Four-tap level:
 
