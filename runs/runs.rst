@@ -113,9 +113,15 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
                                                                                                             its estimate), current
                                                                                                             density 1.345, abstract
                                                                                                             obstruction; not released
+24     1aca1f7     clock repair on    -           -         -       -         99        -                   one upsized tree buffer
+       (run 23's   run 23's route,                                                                          (3.509 -> 3.485 ns in
+       database,   stopped                                                                                  trial); a route of its
+       scripts                                                                                              nets and the trunk left
+       not                                                                                                  99 markers, so a repair
+       committed)                                                                                           must route every net
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run23.rst``. The sign-off figures of run 10,
+itself is in brackets. Records: ``run0.rst`` to ``run24.rst``. The sign-off figures of run 10,
 for release 1.0 (the same as run 8's) and for the ECO of release 1.1, are
 recorded in ``signoff.csv``.

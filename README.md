@@ -360,7 +360,11 @@ Three-tap level since release 1.4:
 - Release 1.5 (the bridge fix in a layout) is not built: run 23 passed the
   sign-off but failed three own checks, the insertion delay (3.509 ns),
   the current density (1.345 of the rms limit) and `lef-unchanged` (the
-  obstruction's extent), as listed above (`runs/run23.rst`).
+  obstruction's extent), as listed above (`runs/run23.rst`). A clock
+  repair on its routed database chose the right buffer but its route of
+  the changed nets alone left 99 markers (`runs/run24.rst`); the next
+  build needs wide rules on the tree nets and a repair that routes every
+  net again.
 - The bound of a bridged access in the interface document (20 `hclk` plus
   20 `clk_dsp` cycles) is derived from the bridge's and the register
   file's stages. No project check measures it. A wait-state probe bound
