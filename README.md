@@ -79,8 +79,9 @@ The bridge now holds its error across `rst_dsp_n` (`error_q` has no
 reset), so a refused access (C0 or C1 while busy, or an unmapped address)
 that `rst_dsp_n` meets while its acknowledge crosses into `hclk` ends with
 ERROR. Release 1.4 ends such an access with OKAY when `rst_dsp_n` falls
-between the two `hclk` synchroniser stages of the acknowledge, about 100 to
-140 ns after the address phase at the nominal clocks. The reset_dsp run
+after the first `hclk` synchroniser stage has taken the acknowledge and
+before the slave has taken the response, 100 to 153 ns after the address
+phase in the bench's sweep at the nominal clocks. The reset_dsp run
 ends with 432 refused accesses with `rst_dsp_n` asserted at 0.75 ns steps
 through each, which fails 54 of them on the bridge before the fix. The
 crossing entries for `error_q` and the register file's read data give
