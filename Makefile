@@ -11,6 +11,8 @@ FLOW_CONFIG = flow/config.mk
 WORK_HOME ?= build/flow
 LEVEL_OWN_CHECKS = lef-unchanged lef-unchanged-bad
 LEVEL_HANDOFF_CHECKS = lef-unchanged
+# the line under which the flow keeps every wire (flow/config.mk), to which the abstract's obstructions reach
+ABSTRACT_TOP = $(shell sed -n 's/^export ABSTRACT_TOP = //p' flow/config.mk)
 else ifeq ($(LEVEL),honeyguide_rch_taps4)
 FLOW_VARIANT = taps4
 FLOW_CONFIG = flow/taps4.mk
@@ -791,7 +793,7 @@ $(GDS_VIEW).sha256: $(GDS_VIEW)
 # logs, scripts/handoff_lef.py adds the areas and trims the met5 obstruction, and a second session checks the
 # finished LEF against the database
 $(LEF_VIEW): $(FINAL_ODB) $(SRAM_LIB) scripts/handoff_lef.tcl scripts/handoff_lef.py | $(HANDOFF_LOGS)
-	$(call openroad_view,HANDOFF_ODB=$(FINAL_ODB) HANDOFF_LEF=$(HANDOFF_LOGS)/abstract.lef HANDOFF_PORT_PINS=$(PORT_PINS),\
+	$(call openroad_view,HANDOFF_ODB=$(FINAL_ODB) HANDOFF_LEF=$(HANDOFF_LOGS)/abstract.lef HANDOFF_PORT_PINS=$(PORT_PINS) HANDOFF_ABSTRACT_TOP=$(ABSTRACT_TOP),\
 	  scripts/handoff_lef.tcl,$(HANDOFF_LOGS)/lef.log,$(HANDOFF_LOGS)/abstract.lef $(PORT_PINS))
 	$(PYTHON) scripts/handoff_lef.py --lef $(HANDOFF_LOGS)/abstract.lef --port-pins $(PORT_PINS) \
 	  --cell-lef $(CELL_LEFS) --out $@

@@ -548,7 +548,8 @@ proc leaf_reach {names} {
 # check repeats until no new pad is over. In run 12 the balance had no such bound and raised the
 # latest sink in each pass, from 3.375 to 3.591 ns in seven passes, and the extracted tree missed
 # the 3.5 ns target; a check in one round only, against each pass's own latest sink, still let it
-# climb from 3.412 to 3.511 ns on a trial of the same placement.
+# climb from 3.412 to 3.511 ns on a trial of the same placement. No pad may take its node past
+# LEAF_PAD_CEILING either, since a node's estimate can fall short of its extracted arrival.
 proc leaf_node_latest {inst} {
   set node_latest 0.0
   foreach leaf [[[clock_output $inst] getNet] getITerms] {
@@ -595,7 +596,7 @@ proc leaf_balance {} {
       }
     }
     if {$pass == 1} {
-      set ceiling [expr {$latest + $tolerance}]
+      set ceiling [expr {min($latest + $tolerance, $::env(LEAF_PAD_CEILING))}]
     }
     set added {}
     foreach node $nodes {

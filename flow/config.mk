@@ -78,6 +78,10 @@ export GRT_DIODE_SLEW_MARGIN = 40
 
 # clock tree
 export PRE_CTS_TCL = flow/pre_cts.tcl
+# Balance pads stop at 3.44 ns on placement estimates (flow/clock_leaves.tcl). In run 23 a padded
+# packet node estimated at 3.478 ns arrived at 3.509 ns at max RC, 0.031 ns late, while 138 nodes
+# arrived 0.012 to 0.266 ns early.
+export LEAF_PAD_CEILING = 3.44
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -101,6 +105,11 @@ export ROUTE_SLEW_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.s
 export ROUTE_SLEW_LIMIT = 0.75
 export ROUTE_SLEW_RATIO = 0.95
 export ROUTE_SLEW_ROUNDS = 4
+# The same extraction times the clocks propagated at the slow corner, and while the latest register
+# clock pin is after 3.49 ns, up to 4 clock buffers on its path are upsized within their families in
+# the round, 0.01 ns inside the 3.5 ns target of the trunk report, which reads the same extraction.
+export ROUTE_CLOCK_TARGET = 3.49
+export ROUTE_CLOCK_CHANGES = 4
 # markers that the router leaves at its iteration limit (flow/route_marker_repair.tcl): the nets of every
 # marker, and from the second round those whose guides cover one, routed again in at most 3 rounds while
 # a marker other than a notch is left; a notch in one net's own metal gets a patch of that metal
@@ -115,5 +124,9 @@ export ROUTE_SLEW_PADDING = 0
 export DETAILED_ROUTE_END_ITERATION = 10
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
+# the top edge of the li1 to met4 obstructions in the abstract that the node top holds (releases 1.0
+# to 1.4); the flow keeps every wire under it (flow/pre_global_route.tcl)
+export ABSTRACT_TOP = 1687.605
+
 # finish
-export PRE_FINAL_REPORT_TCL = flow/pin_metal.tcl
+export PRE_FINAL_REPORT_TCL = flow/pre_final.tcl

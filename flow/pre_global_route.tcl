@@ -59,3 +59,25 @@ foreach net [tree_nets_above_leaves] {
   }
 }
 puts "pre global route: clk_tree rule on $tree_rules clk_dsp tree nets above the leaves"
+
+# The node top holds an abstract whose obstructions on li1 to met4 end at ABSTRACT_TOP, and the rows
+# end below it, so no wire may pass above that line. In run 23 three SRAM input nets ran met1 detours
+# up to 1,691.49 um. The obstructions go before the first global route and stay until the final
+# report (flow/pre_final.tcl).
+if {[info exists ::env(ABSTRACT_TOP)] && $::env(ABSTRACT_TOP) ne ""} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set top [expr {round($::env(ABSTRACT_TOP) * [$block getDbUnitsPerMicron])}]
+  set present 0
+  foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] yMin] == $top && [[$obstruction getBBox] yMax] == [$die yMax]} {
+      incr present
+    }
+  }
+  if {!$present} {
+    foreach layer {li1 met1 met2 met3 met4} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$die xMin] $top [$die xMax] [$die yMax]
+    }
+    puts "pre global route: routing obstructions above y $::env(ABSTRACT_TOP) um"
+  }
+}

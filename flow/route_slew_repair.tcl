@@ -13,6 +13,12 @@
 # cell is locked while they are legalised), every signal net is routed again from its global route,
 # and the next round extracts again. A data net still over the ratio after ROUTE_SLEW_ROUNDS rounds,
 # or one over the limit whose driver cannot be upsized, stops the flow.
+#
+# The tree is balanced on placement estimates, whose gap to the extraction differs from node to node
+# (-0.266 to +0.031 ns in run 23), so the same session also times the clocks propagated. While the latest
+# register clock pin is after ROUTE_CLOCK_TARGET, the clock buffers that it chooses on that pin's path
+# are upsized in the same round, and the next round extracts again. A latest pin still over the target
+# after the last round is printed and left to the trunk report.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS_DIR)
@@ -55,8 +61,9 @@ proc over_threshold {threshold round} {
   set ::env(ROUTE_SLEW_SPEF) $::env(RESULTS_DIR)/5_2_route_slew.spef
   set ::env(ROUTE_SLEW_LIST) $::env(REPORTS_DIR)/route_slew_$round.txt
   set ::env(ROUTE_SLEW_THRESHOLD) $threshold
+  set ::env(ROUTE_CLOCK_LIST) $::env(REPORTS_DIR)/route_clock_$round.txt
   write_db $::env(RESULTS_DIR)/$name
-  file delete $::env(ROUTE_SLEW_LIST)
+  file delete $::env(ROUTE_SLEW_LIST) $::env(ROUTE_CLOCK_LIST)
   set log $::env(LOG_DIR)/5_2_route_slew_$round.log
   if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) flow/route_slew_extract.tcl >& $log}]} {
     utl::error FLW 7407 "route slew repair: the extraction session failed, see $log"
@@ -70,6 +77,14 @@ proc over_threshold {threshold round} {
     utl::error FLW 7408 "route slew repair: $::env(ROUTE_SLEW_LIST) does not end with its count and worst slew"
   }
   set ::worst_slew [list $worst [string map {\\ {}} $worst_pin]]
+  set file [open $::env(ROUTE_CLOCK_LIST)]
+  set clock_lines [split [string trim [read $file]] \n]
+  close $file
+  if {[llength [lindex $clock_lines end]] != 3 || [lindex $clock_lines end 0] ne "latest"} {
+    utl::error FLW 7423 "route slew repair: $::env(ROUTE_CLOCK_LIST) does not end with the latest clock arrival"
+  }
+  set ::clock_changes [lrange $clock_lines 0 end-1]
+  set ::clock_latest [lrange [lindex $clock_lines end] 1 2]
   set over {}
   foreach line [lrange $lines 0 end-1] {
     lassign $line inst_name pin_name slew
@@ -150,6 +165,10 @@ while 1 {
   lappend summary_lines "route slew repair: round $rounds, [llength $over] pins over $threshold ns\
     (worst of all data pins [format %.4f $worst] ns at $worst_pin)"
   puts [lindex $summary_lines end]
+  lassign $::clock_latest clock_latest clock_pin
+  lappend summary_lines "route slew repair: round $rounds, latest clock pin [format %.4f $clock_latest] ns at\
+    $clock_pin after [llength $::clock_changes] trial changes, target $::env(ROUTE_CLOCK_TARGET) ns"
+  puts [lindex $summary_lines end]
   foreach entry $over {
     set driver [slew_driver $entry]
     if {$driver eq "" || [llength [stronger_masters [[$driver getMaster] getName]]] || [lindex $entry 1] > $limit} {
@@ -175,7 +194,7 @@ while 1 {
     }
     set entry
   }]
-  if {[llength $over] == 0} {
+  if {[llength $over] == 0 && ([llength $::clock_changes] == 0 || $rounds == $::env(ROUTE_SLEW_ROUNDS))} {
     break
   }
   if {$rounds == $::env(ROUTE_SLEW_ROUNDS)} {
@@ -216,6 +235,27 @@ while 1 {
     lappend summary_lines "route slew repair: round $rounds, $name $before -> [[lindex $stronger 0] getName]"
     puts [lindex $summary_lines end]
   }
+
+  # clock cells on the latest clock pin's path, to the cells that the extraction session chose
+  set firm {}
+  foreach change $::clock_changes {
+    lassign $change name before master from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $before} {
+      utl::error FLW 7425 "route slew repair: no $before named $name"
+    }
+    if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+      utl::error FLW 7426 "route slew repair: $name could not take $master"
+    }
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend firm $inst
+    }
+    lappend resized $inst
+    lappend summary_lines "route slew repair: round $rounds, clock cell $name $before -> $master, latest clock pin\
+      [format %.4f $from] -> [format %.4f $to] ns in the extraction session"
+    puts [lindex $summary_lines end]
+  }
   incr resized_total [llength $resized]
 
   # legalise the resized cells alone
@@ -233,6 +273,9 @@ while 1 {
   log_cmd detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
   }
   check_placement -verbose
 
@@ -257,7 +300,12 @@ while 1 {
     route_again $rounds
   }
 }
-lappend summary_lines "route slew repair: $resized_total drivers upsized in $rounds rounds"
+if {[lindex $::clock_latest 0] > $::env(ROUTE_CLOCK_TARGET)} {
+  lappend summary_lines "route slew repair: the latest clock pin stays at [format %.4f [lindex $::clock_latest 0]] ns,\
+    over the $::env(ROUTE_CLOCK_TARGET) ns target"
+  puts [lindex $summary_lines end]
+}
+lappend summary_lines "route slew repair: $resized_total cells upsized in $rounds rounds"
 puts [lindex $summary_lines end]
 set file [open $reports/route_slew_repair.txt w]
 puts $file [join $summary_lines \n]

@@ -14,6 +14,10 @@ export PIN_SCALE = 1
 
 # the trunk's met1 and met2 stubs at double width, for the current of the longer first trunk net
 export TRUNK_WIDE_LOW_LAYERS = 1
+export LEAF_PAD_CEILING = 99
+
+# a new abstract, with no line of an earlier one to keep
+export ABSTRACT_TOP =
 
 # macro rows with the SRAM pins' centre lines 0.1 to 0.2 um from a met3 track (flow/macro_place.tcl)
 export MACRO_PIN_CLEARANCE_MAX = 0.2

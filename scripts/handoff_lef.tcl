@@ -5,6 +5,15 @@ set die [$block getDieArea]
 set lef $::env(HANDOFF_LEF)
 
 if {![info exists ::env(HANDOFF_CHECK_ONLY)]} {
+  # The abstract's obstructions span the layout's bounding box. Where the level keeps its wires under
+  # a line that the node top's abstract gives, the obstructions reach that line, so that they do not
+  # follow the highest wire of each build. A shape above the line still raises them.
+  if {[info exists ::env(HANDOFF_ABSTRACT_TOP)] && $::env(HANDOFF_ABSTRACT_TOP) ne ""} {
+    set top [expr {round($::env(HANDOFF_ABSTRACT_TOP) * $dbu)}]
+    puts "handoff_lef: layout bounding box top [expr {[[$block getBBox] yMax] / double($dbu)}] um,\
+      obstructions to at least $::env(HANDOFF_ABSTRACT_TOP) um"
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer met1] [$die xMin] [expr {$top - 1}] [$die xMax] $top
+  }
   write_abstract_lef -bloat_occupied_layers $lef
 
   # cell pins on each port net, for the antenna areas that scripts/handoff_lef.py adds to the LEF
