@@ -1097,7 +1097,7 @@ clock-current: $(CURRENT_SPEF)
 	grep -q "^clock current density: PASS" $(WORK_HOME)/clock_current.log || status=1; \
 	exit $$status
 
-# a copy of FINAL_ODB with the clk_trunk rule at half width: the check must fail on clk_dsp_trunk_0
+# a copy of FINAL_ODB with the tree's met1 and met2 a quarter as wide: the check must fail, clk_dsp_trunk_0 over
 clock-current-bad: $(CURRENT_SPEF)
 	mkdir -p $(WORK_HOME)
 	CURRENT_IN=$(FINAL_ODB) CURRENT_BAD=$(WORK_HOME)/clock_current_bad.odb $(OPENROAD) scripts/current_density_bad.tcl \
@@ -1107,9 +1107,12 @@ clock-current-bad: $(CURRENT_SPEF)
 	CURRENT_ODB=$(WORK_HOME)/clock_current_bad.odb $(CURRENT_RUN) >> $(WORK_HOME)/clock_current_bad.log 2>&1 || status=$$?; \
 	grep -E "^(worst|clock current density)" $(WORK_HOME)/clock_current_bad.log; \
 	if [ $$status -ne 1 ]; then echo "clock-current-bad: the check exited $$status, not 1 for a limit exceeded"; exit 1; fi; \
-	grep -q -E "^clock current density: FAIL, .* on clk_dsp_trunk_0 met[0-9]" $(WORK_HOME)/clock_current_bad.log || \
-	  { echo "clock-current-bad: the check did not fail on clk_dsp_trunk_0"; exit 1; }; \
-	echo "clock-current-bad: failed on clk_dsp_trunk_0, as it must"
+	grep -q -E "^clock current density: FAIL, " $(WORK_HOME)/clock_current_bad.log || \
+	  { echo "clock-current-bad: the check did not fail"; exit 1; }; \
+	awk '/^trunk and root nets/ { table = 1 } table && $$1 == "clk_dsp_trunk_0" && $$2 == "wire" && $$3 == "ac" && $$NF > 1 { over = 1 } \
+	  END { exit !over }' $(WORK_HOME)/clock_current_bad.log || \
+	  { echo "clock-current-bad: clk_dsp_trunk_0 is not over the rms limit"; exit 1; }; \
+	echo "clock-current-bad: failed, with clk_dsp_trunk_0 over the rms limit, as it must"
 
 # The latest sink under each second-level node and local gate drive of the clk_dsp trees, on the tree's
 # placement estimates (the database of the tree stage, as the balance saw it) and on FINAL_ODB's max-RC

@@ -607,18 +607,46 @@ the project's own checks of each level). Each segment and via is taken to
 carry the whole net's charge C·V per edge, which overstates the current
 beyond the driver's stub. C is the wire capacitance of the max-RC
 extraction plus the load pins, and V is 1.95 V at the fast corner. The
-average current is C·V·f, and the rms current counts both edges as
-triangular pulses as long as the driver's transition, so
-I\ :sub:`rms` = C·V·sqrt(8f / 3t). A copy of the database with the trunk's
-rule at half width must fail (``make clock-current-bad``).
+average current is C·V·f. The rms current counts both edges as triangular
+pulses as long as the driver's whole edge T, so
+I\ :sub:`rms` = C·V·sqrt(8f / 3T). The Liberty gives the driver's
+transition between its slew thresholds (20% and 80%), so T is that
+transition divided by 0.6, the share of a linear edge that the thresholds
+span. A copy of the database whose tree wires on met1 and met2 are a
+quarter as wide must fail, with ``clk_dsp_trunk_0`` over the rms limit
+(``make clock-current-bad``).
 
-On release 1.4 (run 20) the worst ratios are 0.155 of the average limit on
-wires, 0.999 of the rms limit on wires and 0.210 of the average limit on
-vias, all on ``clk_dsp_trunk_0``, whose driver reaches met3 through a met2
-stub of the default 0.14 um width. The check passes there without margin
-(0.897 on the min-RC extraction). The four-tap level's first trunk net is
-about 5% longer, so its trunk rule also doubles the width of met1 and met2
-(``TRUNK_WIDE_LOW_LAYERS`` in ``flow/taps4.mk``).
+Only met1 and met2 bind. Their rms limit is 6.1 mA/um, so a segment of the
+default 0.14 um width carries at most 0.854 mA, while met3 and met4 allow
+14.9 mA/um. The router tapers every wire with a non-default rule to the
+default width within three pitches of a pin, so a driver's stub is 0.14 um
+wide whatever the rule, and a wider rule helps only along the net.
+
+Up to run 24 the check took the 20 to 80% transition itself as the
+edge, which overstated the rms current by 29%. Run 23 (the three-tap level
+at 1aca1f7) read 1.345 of the rms limit that way, and 1.042 with the edge
+corrected, on ``clk_filter_gate_drive_1_clk``. That drive to a local gate
+copy counts as a leaf net for the router, which ran 514 um of it on 0.14 um
+met2 from the driver, so its pin saw a 0.076 ns edge behind the wire's
+resistance (0.149 ns on ``clk_filter_gate_drive_13_clk``, a net of the
+same capacitance routed on met3 and met4). The tree rule of the nets above
+the leaves therefore doubles met1 and met2. ``clk_dsp_trunk_0`` (2,216 um of
+double-width met3 and met4, 0.404 pF) read 1.040 uncorrected and 0.805
+corrected; its driver stub is a 1.36 um met2 segment.
+
+On release 1.4 (run 20), with the uncorrected edge, the worst ratios are
+0.155 of the average limit on wires, 0.999 of the rms limit on wires and
+0.210 of the average limit on vias, all on ``clk_dsp_trunk_0``. The
+four-tap level's first trunk net is about 5% longer, so its trunk rule
+also doubles the width of met1 and met2 (``TRUNK_WIDE_LOW_LAYERS`` in
+``flow/taps4.mk``), which the taper leaves out at the stubs.
+
+Splitting the first trunk net was tried on run 23's placement (runs, Run 25): four trunk
+inverters at most 1,100 um apart raised the latest sink of the balance
+from 3.526 to 3.676 ns on placement estimates, so the trunk keeps two.
+A weaker first inverter (``clkinv_8``) gives a slower edge and 0.795 of
+the uncorrected limit, but delays the tap by 0.197 ns at the slow corner
+(run 25, an OpenSTA trial on run 23's routed database).
 
 Targets
 -------

@@ -106,9 +106,10 @@ export ROUTE_SLEW_LIMIT = 0.75
 export ROUTE_SLEW_RATIO = 0.95
 export ROUTE_SLEW_ROUNDS = 4
 # The same extraction times the clocks propagated at the slow corner, and while the latest register
-# clock pin is after 3.49 ns, up to 4 clock buffers on its path are upsized within their families in
-# the round, 0.01 ns inside the 3.5 ns target of the trunk report, which reads the same extraction.
-export ROUTE_CLOCK_TARGET = 3.49
+# clock pin is after 3.48 ns, up to 4 clock buffers on its path are upsized within their families in
+# the round, 0.02 ns inside the 3.5 ns target of the trunk report, which reads the same extraction; the
+# marker and antenna rounds that follow route a few nets again and add diodes.
+export ROUTE_CLOCK_TARGET = 3.48
 export ROUTE_CLOCK_CHANGES = 4
 # markers that the router leaves at its iteration limit (flow/route_marker_repair.tcl): the nets of every
 # marker, and from the second round those whose guides cover one, routed again in at most 3 rounds while

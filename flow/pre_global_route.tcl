@@ -10,7 +10,13 @@ set_global_routing_layer_adjustment met4 0.15
 # drops that edge below them and lowers the net's range for the rest. In release 1.2 that put
 # 2,270 um of met1 and met2 guides on 23 clk_dsp tree nets above the leaves, most of them along the
 # SRAM rows, already in the first route. Nets with a non-default rule are assigned first, so those
-# tree nets take a rule of the default width and spacing. The trunk keeps its own wider rule.
+# tree nets take a rule of their own. The trunk keeps its own wider rule.
+#
+# A drive to a local gate copy counts as a leaf net for the router, which may then run it on met2: in
+# run 23 clk_filter_gate_drive_1_clk had 514 um of 0.14 um met2 from its driver, whose pin then saw a
+# 0.076 ns edge behind the wire's resistance and 1.042 of the rms current limit. The rule doubles met1
+# and met2, which halves that resistance and the density along such runs. The router still tapers each
+# wire to the default width within three pitches of a pin.
 proc tree_nets_above_leaves {} {
   set block [ord::get_db_block]
   set pending [list [$block findNet clk_dsp]]
@@ -49,7 +55,7 @@ proc tree_nets_above_leaves {} {
   return $found
 }
 if {[[ord::get_db_block] findNonDefaultRule clk_tree] eq "NULL"} {
-  create_ndr -name clk_tree -spacing {met1:met5 *1} -width {met1:met5 *1}
+  create_ndr -name clk_tree -spacing {met1:met5 *1} -width {met1:met2 *2 met3:met5 *1}
 }
 set tree_rules 0
 foreach net [tree_nets_above_leaves] {

@@ -2,16 +2,19 @@
 # gates to the register and SRAM clock pins, against the limits of the kit's technology LEF. Every
 # segment and via of a net is taken to carry the whole net's charge C*V per edge, which overstates
 # the current beyond the driver's stub. The average current is the charging current alone, C*V*f, and
-# the rms current counts both edges as triangular pulses as long as the driver's transition, so
-# I_rms = C*V*sqrt(8f/(3t)).
+# the rms current counts both edges as triangular pulses as long as the driver's whole edge, so
+# I_rms = C*V*sqrt(8f/(3T)).
 #
 #   CURRENT_ODB=<routed database> CURRENT_SPEF=<SPEF> CURRENT_LIBS="<cell Liberty> <SRAM Liberty>" \
 #   CURRENT_VOLTS=1.95 CURRENT_TLEF=$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 #   CURRENT_SDC=constraints/func.sdc HONEYGUIDE_CONSTRAINTS=$PWD/constraints \
 #   openroad -no_init -exit scripts/clock_current_density.tcl
 #
-# C is the net's extracted wire capacitance plus its load pins, t the shorter of the driver's rise and
-# fall transitions and f the clk_dsp frequency of the SDC. The fast corner gives the most current. With
+# C is the net's extracted wire capacitance plus its load pins and f the clk_dsp frequency of the SDC.
+# T is the shorter of the driver's rise and fall transitions, which the Liberty measures between its
+# slew thresholds (20% and 80% in the kit's libraries), extended to the whole edge as for a linear
+# ramp, t / 0.6. Until run 25 the check took t itself as the edge, which overstated I_rms by 29%.
+# The fast corner gives the most current. With
 # the fast Liberty the max-RC extraction gives more current than the min-RC one in spite of its slower
 # edges, so the Makefile passes that one. Exit status 1 is a limit exceeded and 2 a run that could not
 # measure.
@@ -25,6 +28,30 @@ proc need_env {name} {
     fail_run "environment variable $name is not set"
   }
   return $::env($name)
+}
+
+# the share of a whole edge that the Liberty's slew thresholds span, the same for rise and fall
+proc slew_span {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach name {slew_lower_threshold_pct_rise slew_lower_threshold_pct_fall slew_upper_threshold_pct_rise
+                slew_upper_threshold_pct_fall slew_derate_from_library} {
+    if {![regexp "\\m$name\\s*:\\s*(\[0-9.eE+-\]+)\\s*;" $text -> value] || ![string is double -strict $value]} {
+      fail_run "$path: no $name"
+    }
+    dict set values $name $value
+  }
+  if {[dict get $values slew_derate_from_library] != 1.0} {
+    fail_run "$path: slew_derate_from_library is [dict get $values slew_derate_from_library], not 1"
+  }
+  set rise [expr {[dict get $values slew_upper_threshold_pct_rise] - [dict get $values slew_lower_threshold_pct_rise]}]
+  set fall [expr {[dict get $values slew_upper_threshold_pct_fall] - [dict get $values slew_lower_threshold_pct_fall]}]
+  if {$rise != $fall || $rise <= 0.0 || $rise > 100.0} {
+    fail_run "$path: slew thresholds span $rise% rising and $fall% falling"
+  }
+  return [expr {$rise / 100.0}]
 }
 
 proc need_file {path what} {
@@ -248,6 +275,7 @@ proc main {} {
   foreach lib $libs {
     need_file $lib Liberty
   }
+  set span [slew_span [lindex $libs 0]]
   set ::limits [read_limits $tlef]
   if {![dict size $::limits]} {
     fail_run "$tlef holds no layers"
@@ -279,6 +307,7 @@ proc main {} {
   puts [format "  clk_dsp at %.3f MHz, %.2f V, %d nets from the port to the clock pins" \
     [expr {$frequency / 1e6}] $volts [llength $nets]]
   puts "  every segment and via carries its whole net's charge per edge"
+  puts [format "  rms over triangular pulses as long as the whole edge, the driver's transition / %.2f" $span]
   puts ""
 
   # currents and ratios
@@ -303,9 +332,10 @@ proc main {} {
       }
       set transition [expr {min($transition, $value * 1e-9)}]
     }
+    set edge [expr {$transition / $span}]
     set charge [expr {$capacitance * $volts}]
     set average [expr {1e3 * $charge * $frequency}]
-    set rms [expr {1e3 * $charge * sqrt(8.0 * $frequency / (3.0 * $transition))}]
+    set rms [expr {1e3 * $charge * sqrt(8.0 * $frequency / (3.0 * $edge))}]
 
     lassign [wire_items $net] segments vias
     foreach segment $segments {

@@ -1,6 +1,7 @@
-# A copy of a database in which the clk_trunk rule is half as wide on every layer, so the segments
-# of the trunk nets that carry the rule (clk_dsp_trunk_0's driver stub among them) are narrowed, for
-# the clock current density check to fail on. The copy keeps the original's extraction, so the
+# A copy of a database in which every met1 and met2 segment of the clock tree is a quarter as wide:
+# the layers' default widths and the non-default rules' widths on them are cut to a quarter, so the
+# driver stubs that the router draws at the default width (clk_dsp_trunk_0's among them) are narrowed,
+# for the clock current density check to fail on. The copy keeps the original's extraction, so the
 # capacitance read for it is that of the full-width wires.
 #
 #   CURRENT_IN=<database> CURRENT_BAD=<copy> openroad -no_init -exit scripts/current_density_bad.tcl
@@ -12,33 +13,27 @@ foreach name {CURRENT_IN CURRENT_BAD} {
 }
 read_db $::env(CURRENT_IN)
 set block [ord::get_db_block]
-set rule [$block findNonDefaultRule clk_trunk]
-if {$rule eq "NULL"} {
-  error "current_density_bad: no non-default rule clk_trunk"
+set tech [[ord::get_db] getTech]
+set grid [$tech getManufacturingGrid]
+proc quarter {width} {
+  return [expr {max($::grid, $width / 4 / $::grid * $::grid)}]
 }
 
-# nets on the rule
-set nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq $rule} {
-    lappend nets [$net getName]
+foreach name {met1 met2} {
+  set layer [$tech findLayer $name]
+  set width [$layer getWidth]
+  $layer setWidth [quarter $width]
+  puts "current_density_bad: $name default width $width to [$layer getWidth]"
+  foreach rule [$block getNonDefaultRules] {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      set width [$layer_rule getWidth]
+      $layer_rule setWidth [quarter $width]
+      puts "current_density_bad: $name in rule [$rule getName] $width to [$layer_rule getWidth]"
+    }
   }
 }
-if {"clk_dsp_trunk_0" ni $nets} {
-  error "current_density_bad: clk_dsp_trunk_0 does not carry the clk_trunk rule"
+if {[$block findNet clk_dsp_trunk_0] eq "NULL"} {
+  error "current_density_bad: no net clk_dsp_trunk_0"
 }
-
-# half width, to the manufacturing grid
-set grid [[[ord::get_db] getTech] getManufacturingGrid]
-foreach layer [[[ord::get_db] getTech] getLayers] {
-  set layer_rule [$rule getLayerRule $layer]
-  if {$layer_rule eq "NULL"} {
-    continue
-  }
-  set width [$layer_rule getWidth]
-  set narrow [expr {max($grid, $width / 2 / $grid * $grid)}]
-  $layer_rule setWidth $narrow
-  puts "current_density_bad: [$layer getName] $width to $narrow"
-}
-puts "current_density_bad: nets on clk_trunk: [join [lsort $nets] {, }]"
 write_db $::env(CURRENT_BAD)
