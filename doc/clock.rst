@@ -374,6 +374,24 @@ tree stage whose estimated latest sink is within 3.52 ns has, with run
 17's smallest gap (0.020 ns), a latest max-RC sink within 3.5 ns, and with
 its mean gap (0.158 ns) within 3.37 ns.
 
+Run 23 broke that rule on one padded node. ``clk_packet_gate_drive_27``,
+estimated at 3.478 ns, arrived 0.031 ns later at max RC (3.509 ns),
+while the 138 other nodes arrived 0.012 to 0.266 ns earlier than
+estimated. Pads therefore stop at 3.44 ns on the estimates
+(``LEAF_PAD_CEILING``): on run 23's placement the balance then kept 167 pads
+instead of 209, with the same latest sink (3.521 ns, unpadded) and the
+earliest register clock pin at 3.072 ns instead of 3.102 ns (runs, Run 25).
+The routed database is checked as well. The route slew repair's extraction
+session (``flow/route_slew_extract.tcl``, max-RC rules) also times the
+clocks propagated at the slow corner, and while the latest register clock
+pin is after 3.48 ns (``ROUTE_CLOCK_TARGET``) it tries every stronger cell
+of each buffer's family on that pin's path below the trunk and keeps the
+trial that leaves the latest pin earliest, at most four times. The repair
+upsizes those cells in the same round as the slew drivers, legalises them
+alone and routes every net again, and the next round extracts again. A
+route of only the changed nets and the trunk left 99 markers on run 23's
+database (runs, Run 24).
+
 Four-tap level
 --------------
 

@@ -142,7 +142,14 @@ edges, and ``VDD`` and ``VSS`` are the met5 straps of the power grid, which
 the grid makes block pins. Each routing layer from li1 to met4 is covered by
 an obstruction over the bounding box of its shapes, so the parent routes
 nothing over the block. The box can stop short of the outline where a layer
-has no shape near an edge. Met5 holds nothing but the straps, and its
+has no shape near an edge. At the three-tap level it stops at
+y = 1,687.605 um, the top of the obstructions in the abstract that the node
+top holds (releases 1.0 to 1.4): the flow keeps every wire under that line
+with routing obstructions above it from the first global route to the final
+report (``ABSTRACT_TOP`` in ``flow/config.mk``), and the abstract writer's
+session adds the line to the box, so that the box does not follow the
+highest wire of each build. A shape above the line still raises the box,
+and ``lef-unchanged`` then fails. Met5 holds nothing but the straps, and its
 obstruction is cut back to their extent, so that the parent can bring its
 own met5 in across the margin at either end of each strap.
 

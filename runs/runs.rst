@@ -119,9 +119,16 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
        scripts                                                                                              nets and the trunk left
        not                                                                                                  99 markers, so a repair
        committed)                                                                                           must route every net
+25     1aca1f7     trials on run      -           -         -       -         -         -                   pads capped at 3.44 ns;
+       (run 23's   23's placement                                                                           four trunk inverters cost
+       databases)  and route                                                                                0.15 ns; the current check
+                                                                                                            takes the whole edge; met2
+                                                                                                            runs on gate drives; an
+                                                                                                            obstruction line for the
+                                                                                                            abstract
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run24.rst``. The sign-off figures of run 10,
+itself is in brackets. Records: ``run0.rst`` to ``run25.rst``. The sign-off figures of run 10,
 for release 1.0 (the same as run 8's) and for the ECO of release 1.1, are
 recorded in ``signoff.csv``.

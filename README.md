@@ -302,7 +302,7 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `LEVEL=honeyguide_rch_taps4` | on any target below: the four-tap level (`flow/taps4.mk`, `signoff/honeyguide_rch_taps4.toml`, `build/taps4`); the default is the three-tap level `honeyguide_rch` |
 | `make ci` | the test command: the model self-test at three and four taps, then for each level `signoff run --only lock,design,bench,coverage,mutants` beside `make ci-flow`, and for the three-tap level `make prove-mutants`, the blanker latency checks and the bridge access monitor with their bad copies; the logs are printed at the end |
 | `make ci-flow` | synthesis to global placement, the flow checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and their bad-input copies, the floorplan check and its bad-input copy, the `scan_en` shift check and its bad-input copy, `signoff run --early` on the placed database |
-| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow`; `cts` starts with the spare cells (`flow/spare_cells.tcl`); `global-route` adds rounds of a second session (`flow/grt_repair.tcl`) that repair the nets with antenna diodes to 60% of the slew limit and every net to 80%, until the estimates plus a 17% extraction gap are inside the limits (at most five); `detail-route` ends with a slew repair on the extracted routed database (`flow/route_slew_repair.tcl`: drivers of data nets over 95% of the limit upsized, every net routed again, at most four rounds), then, in sessions of their own on the stage's database (`flow/route_marker_stage.tcl`), a repair of the markers that the router's checker finds there (`flow/route_marker_repair.tcl`: the nets of each marker, from the second round with the nets whose guides cover it, routed again, at most three rounds; a notch that the router still draws gets a patch of the net's own metal) and of the nets over the antenna ratio (`flow/route_antenna_repair.tcl`: each net's met4 pieces closed on met4, the net and the nets whose met3 guides cover those pieces routed again, one round a session, at most four); `place`'s pin placement fixes every signal pin where release 1.1's LEF has it (`flow/pins.tcl`); `finish` sets the GDS dates to zero (`scripts/gds_dates.py`) |
+| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow`; `cts` starts with the spare cells (`flow/spare_cells.tcl`); `global-route` adds rounds of a second session (`flow/grt_repair.tcl`) that repair the nets with antenna diodes to 60% of the slew limit and every net to 80%, until the estimates plus a 17% extraction gap are inside the limits (at most five); `detail-route` ends with a slew repair on the extracted routed database (`flow/route_slew_repair.tcl`: drivers of data nets over 95% of the limit upsized, and while the latest register clock pin is after 3.48 ns at max RC up to four clock buffers on its path, every net routed again, at most four rounds), then, in sessions of their own on the stage's database (`flow/route_marker_stage.tcl`), a repair of the markers that the router's checker finds there (`flow/route_marker_repair.tcl`: the nets of each marker, from the second round with the nets whose guides cover it, routed again, at most three rounds; a notch that the router still draws gets a patch of the net's own metal) and of the nets over the antenna ratio (`flow/route_antenna_repair.tcl`: each net's met4 pieces closed on met4, the net and the nets whose met3 guides cover those pieces routed again, one round a session, at most four); `place`'s pin placement fixes every signal pin where release 1.1's LEF has it (`flow/pins.tcl`); `finish` sets the GDS dates to zero (`scripts/gds_dates.py`) |
 | `make flow` | every missing stage up to the GDS |
 | `make signoff` | `make flow`, then the whole `signoff run` beside `make own-checks`: `scan-shift`, `xcheck`, `trunk-report` and `trunk-report-bad`, `check-floorplan-final` (with the spare count) and `check-floorplan-spares-bad`, `clock-current` and `clock-current-bad`, `scan-enable-check-routed` and `scan-enable-check-routed-bad`, and for the three-tap level `lef-unchanged` and `lef-unchanged-bad`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make lef-unchanged`, `lef-unchanged-bad` | the built abstract against release 1.1's LEF, which must be equal but for the pins' antenna areas (counted in the log); a copy with `hsel` moved must fail |
@@ -322,7 +322,7 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `make prove-framer-busy` | `framer_busy` stuck at 0 proved never to differ on a harness of the packet region (ABC's BDD reachability), with a copy with gaps in the bins and a full-queue cover that must each give a trace |
 | `make trunk-report` | `clk_dsp` trunk, region and gate figures at three corners in the functional and the shift mode, judged at the slow corner against the clock targets (`doc/clock.rst`); `TRUNK_PARASITICS=estimate TRUNK_ODB=...` for a database without SPEF |
 | `make trunk-report-bad` | the trunk report on four faulty copies, the shift mode with `clk_dsp` at 3 ns and a one-net SPEF, each of which must fail |
-| `make clock-current`, `clock-current-bad` | current density of every `clk_dsp` net against the technology LEF's limits at the fast corner on the max-RC extraction; a copy with the trunk rule at half width must fail |
+| `make clock-current`, `clock-current-bad` | current density of every `clk_dsp` net against the technology LEF's limits at the fast corner on the max-RC extraction, each net's charge in triangular pulses over the driver's whole edge; a copy with the tree's met1 and met2 at a quarter width must fail with `clk_dsp_trunk_0` over |
 | `python3 scripts/power_area_breakdown.py` | power by group and unit and cell area by stage and kind of a signed-off build (run 11) |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model; with `--taps 4`, `tests/cases/taps4` |
 | `openroad -python -exit scripts/outline.py SYNTH.odb` | the outline at 46%, 3:2, of a synthesized netlist with its macros |
