@@ -126,9 +126,14 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
                                                                                                             runs on gate drives; an
                                                                                                             obstruction line for the
                                                                                                             abstract
+26     4774d5e     route slew         -           -         -       0         -         -                   latest clock pin 3.405 ns
+                   repair's round 1,                                                                        at max RC (run 23: 3.509);
+                   not finished                                                                             2 slew drivers routed every
+                                                                                                            net again; stopped by the
+                                                                                                            session's end
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run25.rst``. The sign-off figures of run 10,
+itself is in brackets. Records: ``run0.rst`` to ``run26.rst``. The sign-off figures of run 10,
 for release 1.0 (the same as run 8's) and for the ECO of release 1.1, are
 recorded in ``signoff.csv``.

@@ -106,6 +106,28 @@ floorplan check with 693 spare cells, `scan-enable-check-routed` (setup
 +15.736 ns and hold +0.344 ns at slow, +18.447 ns and +0.071 ns at fast,
 worst slew 0.515 ns), and each bad copy.
 
+Since run 23 the flow caps the balance pads at 3.44 ns on the placement
+estimates, and the route slew repair's extraction also times the clocks
+and upsizes buffers on the latest clock pin's path while it is after
+3.48 ns at max RC. The tree nets above the leaves take double-width met1
+and met2. Routing obstructions keep every wire under y = 1,687.605 um, the
+top of the abstract's obstructions that the node top holds, and the
+abstract writer's session adds that line. The current-density check takes
+the driver's whole edge (its 20 to 80% transition / 0.6) where it had
+taken the transition itself, which read run 23's worst net at 1.345
+instead of 1.042 of the rms limit. Its bad copy now narrows the tree's met1
+and met2 to a quarter (`runs/run25.rst`, Honeyguide-RCH clock
+distribution, Current density).
+
+Run 26 built these from a clean clone of 4774d5e but did not finish in
+the session (`runs/run26.rst`). On the same placement as run 23 its
+route stage read the latest register clock pin at 3.405 ns at max RC
+(run 23: 3.509 ns) before any clock change. The route slew repair then
+upsized two data drivers and routed every net again (65 minutes), and the
+router was running again after an antenna repair when the session ended.
+The abstract's line, the current density, the sign-off and the own checks
+were not reached.
+
 ### Four-tap level
 
 `honeyguide_rch_taps4` is the three-tap level's RTL with `TAPS` = 4 (the
@@ -361,11 +383,17 @@ Three-tap level since release 1.4:
 - Release 1.5 (the bridge fix in a layout) is not built: run 23 passed the
   sign-off but failed three own checks, the insertion delay (3.509 ns),
   the current density (1.345 of the rms limit) and `lef-unchanged` (the
-  obstruction's extent), as listed above (`runs/run23.rst`). A clock
-  repair on its routed database chose the right buffer but its route of
-  the changed nets alone left 99 markers (`runs/run24.rst`); the next
-  build needs wide rules on the tree nets and a repair that routes every
-  net again.
+  obstruction's extent), as listed above (`runs/run23.rst`). The flow's
+  answers to all three (runs 25 and 26) are committed, but run 26 did not
+  reach the finish, so none is measured on a finished layout.
+- The current-density check's change of edge (whole edge instead of the
+  20 to 80% transition) was made after run 23 failed it. Without it, run
+  23's first trunk net reads 1.040 of the rms limit on its driver's 0.14 um
+  met2 stub, which the router draws at the default width whatever the
+  rule (its taper near pins), and a split trunk costs 0.15 ns of insertion
+  on the estimates (`runs/run25.rst`). With it, that stub reads 0.805.
+- The clock repair in the route slew repair has chosen no change in a
+  finished build yet; its trials ran once, in run 24's session.
 - The bound of a bridged access in the interface document (20 `hclk` plus
   20 `clk_dsp` cycles) is derived from the bridge's and the register
   file's stages. No project check measures it. A wait-state probe bound
@@ -516,7 +544,8 @@ Release 1.0:
   aim of 20 minutes. Before them it took 12.0
   minutes at commit 1954fec, CI's own run at an earlier landing took 28.5
   minutes (1,709 s), and `make ci` took 30.5 minutes at commit 95f3091, so
-  the aim is not met on every machine.
+  the aim is not met on every machine. At commit 5d35fa6 it passed in 25.7
+  minutes (1,540 s) on a clean clone while run 26 routed beside it.
 - The synthesized netlist has 63,200 cells against the planned 39,000. The
   26 pipelined multipliers, the FFT's flip-flop delays and the compressor are
   larger than the plan's estimates (run record 0).
