@@ -10,8 +10,8 @@
 # this extraction read the sign-off's 0.754 ns at the same pin (the platform's own rules, which the final
 # report uses, read 0.717 ns). The later stages add filler cells and the pin metal only, so the ratio
 # of 0.95 leaves a small margin for them and for rounding. Only the upsized cells move (every other
-# cell is locked while they are legalised), every signal net is routed again from its global route,
-# and the next round extracts again. A data net still over the ratio after ROUTE_SLEW_ROUNDS rounds,
+# cell is locked while they are legalised), the nets of those cells and the trunk nets lose their
+# wires and are routed again from their global routes, and the next round extracts again. A data net still over the ratio after ROUTE_SLEW_ROUNDS rounds,
 # or one over the limit whose driver cannot be upsized, stops the flow.
 #
 # The tree is balanced on placement estimates, whose gap to the extraction differs from node to node
@@ -279,19 +279,44 @@ while 1 {
   }
   check_placement -verbose
 
-  # Every signal net loses its wires and is routed again from the global routes. A router run on the
-  # wires of the other nets (tried on run 12's database with the 29 nets of the upsized cells stripped)
-  # first stopped on DRT-1231 at an untouched reset pin, as release 1.1's ECO did, and then ended with
-  # 160 violations, 46 of them shorts on the clk_dsp trunk nets, which it had patched beside the
-  # changed cells.
-  set stripped 0
+  # The nets of the changed cells lose their wires, and the trunk nets too, and the router routes
+  # them in this session beside the other nets' wires, as the stage's antenna rounds do after they
+  # add diodes. A router run on the other nets' wires was first tried on run 12's database with the
+  # 29 nets of the upsized cells stripped: it stopped on DRT-1231 at an untouched reset pin, as
+  # release 1.1's ECO did, and ended with 160 violations, 46 of them shorts on the clk_dsp trunk
+  # nets, which it had patched beside the changed cells. route_again now strips a net whose pin has
+  # no access point and routes again, and the trunk nets are routed whole, as in the route marker
+  # stage (run 19). Until this change every signal net lost its wires instead, which in run 26 took
+  # 65 minutes for two upsized drivers and ended with 78 router markers.
+  set strip {}
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set strip [$net getName] $net
+      }
+    }
+  }
+  set trunk_nets 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clk_trunk"} {
+      dict set strip [$net getName] $net
+      incr trunk_nets
+    }
+  }
+  if {$trunk_nets == 0} {
+    utl::error FLW 7440 "route slew repair: no net with the clk_trunk rule to route again whole"
+  }
+  set stripped 0
+  dict for {name net} $strip {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr stripped
     }
   }
-  lappend summary_lines "route slew repair: round $rounds, [llength $resized] drivers upsized, the wires of all $stripped signal nets removed"
+  lappend summary_lines "route slew repair: round $rounds, [llength $resized] cells upsized, the wires of $stripped nets\
+    removed (the nets of those cells and $trunk_nets trunk nets)"
   puts [lindex $summary_lines end]
   log_cmd global_route -end_incremental
   route_again $rounds
