@@ -388,9 +388,17 @@ pin is after 3.48 ns (``ROUTE_CLOCK_TARGET``) it tries every stronger cell
 of each buffer's family on that pin's path below the trunk and keeps the
 trial that leaves the latest pin earliest, at most four times. The repair
 upsizes those cells in the same round as the slew drivers, legalises them
-alone and routes every net again, and the next round extracts again. A
-route of only the changed nets and the trunk left 99 markers on run 23's
-database (runs, Run 24).
+alone, removes the wires of their nets and of the trunk nets and routes
+those in the stage's session beside the other nets' wires, as the stage's
+antenna rounds do after adding diodes, and the next round extracts again.
+Until commit 9f71253 the repair routed every net again, which in run 26
+took 65 minutes for two upsized data drivers and ended with 78 markers
+(runs, Run 26). A route of only the changed nets has failed twice before:
+on run 12's database without the trunk nets (160 violations, 46 of them
+shorts on the trunk nets), and on run 23's database with the trunk nets,
+in a session of its own, for an upsized tree buffer beside the tap (99
+markers, runs, Run 24). Run 27 is the first build with the partial route
+(runs, Run 27).
 
 Four-tap level
 --------------

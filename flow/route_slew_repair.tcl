@@ -286,8 +286,11 @@ while 1 {
   # release 1.1's ECO did, and ended with 160 violations, 46 of them shorts on the clk_dsp trunk
   # nets, which it had patched beside the changed cells. route_again now strips a net whose pin has
   # no access point and routes again, and the trunk nets are routed whole, as in the route marker
-  # stage (run 19). Until this change every signal net lost its wires instead, which in run 26 took
-  # 65 minutes for two upsized drivers and ended with 78 router markers.
+  # stage (run 19). Run 24 did the same in a session of its own, on run 23's database, for a tree
+  # buffer beside the tap, and ended with 99 markers, most of them shorts on met3 between that buffer's
+  # output net and the trunk nets, where the other routes left them no room. Until this change every
+  # signal net lost its wires instead, which in run 26 took 65 minutes for two upsized data drivers and
+  # ended with 78 router markers.
   set strip {}
   foreach inst $resized {
     foreach iterm [$inst getITerms] {
