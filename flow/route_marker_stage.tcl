@@ -26,14 +26,49 @@ set ::route_marker_routed 0
 # found by the sign-off's routing and LVS checks). The ECO flow met the same with the trunk nets
 # (flow/eco_place.tcl). So before each route in this session the trunk nets lose their wires too,
 # and the router routes them again whole.
+#
+# The router of this session can also stop on a pin without an access point (DRT-1231) on a net that
+# no repair touched: run 27 stopped here at u_regs/channel_first[39]'s reset pin after the route slew
+# repair's partial route, as release 1.1's ECO and run 24 did. That net then loses its wires too and
+# the router runs again, at most five times, as in the route slew repair (route_again).
 proc route_session {} {
-  foreach net [[ord::get_db_block] getNets] {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule ne "NULL" && [$rule getName] eq "clk_trunk" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  log_cmd detailed_route {*}$::all_args
+  for {set attempt 1} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {log_cmd detailed_route {*}$::all_args} message]
+    set output [utl::redirectStringEnd]
+    puts $output
+    if {!$failed} {
+      return
+    }
+    if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+      utl::error FLW 7441 "route marker stage: detailed routing failed: $message"
+    }
+    set pin [string map {\\ {}} $pin]
+    set split [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst ""
+    foreach candidate [$block getInsts] {
+      if {[string map {\\ {}} [$candidate getName]] eq $inst_name} {
+        set inst $candidate
+        break
+      }
+    }
+    if {$inst eq ""} {
+      utl::error FLW 7442 "route marker stage: no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "route marker stage: [$net getName] routed again, since $pin had no access point"
+  }
 }
 source flow/route_antenna_repair.tcl
 set ::route_markers_read $::env(REPORTS_DIR)/5_route_markers_read.rpt

@@ -131,9 +131,16 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
                    not finished                                                                             2 slew drivers routed every
                                                                                                             net again; stopped by the
                                                                                                             session's end
+27     0f5a053,    route marker       -           -         -       0         12        -                   the slew repair's partial
+       9f71253,    stage, stopped                                             router                        route: 9 nets, 2,031 s,
+       d4a8e0f     on DRT-1231                                                markers                       12 violations (run 26's
+       (see                                                                                                 full route: 65 min, 78);
+       record)                                                                                              latest clock pin 3.406 ns;
+                                                                                                            the marker stage's route
+                                                                                                            needs the DRT-1231 retry
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run26.rst``. The sign-off figures of run 10,
+itself is in brackets. Records: ``run0.rst`` to ``run27.rst``. The sign-off figures of run 10,
 for release 1.0 (the same as run 8's) and for the ECO of release 1.1, are
 recorded in ``signoff.csv``.

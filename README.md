@@ -128,6 +128,22 @@ router was running again after an antenna repair when the session ended.
 The abstract's line, the current density, the sign-off and the own checks
 were not reached.
 
+Since commit 9f71253 the route slew repair routes again only the nets of
+the cells that it upsizes and the trunk nets, beside the other nets'
+wires, as the stage's antenna rounds do after adding diodes. Run 27, a
+clean clone of 0f5a053 moved to 9f71253 and d4a8e0f during its first
+detailed route (those commits change only the repair's script before the
+point where the stage reads it), reached the same two upsized drivers as
+run 26. Its partial route took 2,031 s for 9 nets and ended with 12
+violations, each on a tree net, against run 26's full route (65 minutes, 78
+violations); the next extraction found no pin over 0.7125 ns (worst
+0.7076 ns) and the latest register clock pin at 3.406 ns at max RC
+(`runs/run27.rst`). The route marker stage's route that followed then
+stopped on a pin without an access point (DRT-1231) at an untouched reset
+pin, which that stage did not retry, and the detail-route target removed
+the route stage's database, so run 27 ended there. The marker stage now
+retries such a stop as the slew repair does; that retry has not run.
+
 ### Four-tap level
 
 `honeyguide_rch_taps4` is the three-tap level's RTL with `TAPS` = 4 (the
@@ -384,8 +400,23 @@ Three-tap level since release 1.4:
   sign-off but failed three own checks, the insertion delay (3.509 ns),
   the current density (1.345 of the rms limit) and `lef-unchanged` (the
   obstruction's extent), as listed above (`runs/run23.rst`). The flow's
-  answers to all three (runs 25 and 26) are committed, but run 26 did not
-  reach the finish, so none is measured on a finished layout.
+  answers to all three (runs 25 and 26) are committed. Run 26 did not
+  reach the finish, and run 27 stopped in the route marker stage, so none
+  is measured on a finished layout.
+- When a route marker round fails, the detail-route target removes
+  `5_2_route.odb`, and the target always runs the route stage again, so a
+  build cannot resume after the route stage; in run 27 that cost the whole
+  route stage (about five hours on that machine).
+- A clean build of the level takes longer than a session leaves for it on
+  the machine of run 27: its first detailed route alone took 8,329 s
+  (run 23: 2,473 s), of which iterations 6 to 8 ran on one thread for 67
+  minutes at 56 to 55 violations. The 78 markers that run 26's full route
+  left named `clk_dsp` tree nets in 92 of their 146 net entries, and each
+  of the 12 of run 27's partial route named one; the tree nets above the
+  leaves carry the double-width met1 and met2 rule since 4774d5e. Run 23's
+  rule kept the default widths, and its iterations 6 to 10 took about a
+  second each. Whether the rule causes the slow iterations, and whether a
+  narrower rule holds the current-density limit, was not tried.
 - The current-density check's change of edge (whole edge instead of the
   20 to 80% transition) was made after run 23 failed it. Without it, run
   23's first trunk net reads 1.040 of the rms limit on its driver's 0.14 um
@@ -394,6 +425,10 @@ Three-tap level since release 1.4:
   on the estimates (`runs/run25.rst`). With it, that stub reads 0.805.
 - The clock repair in the route slew repair has chosen no change in a
   finished build yet; its trials ran once, in run 24's session.
+- The route slew repair's partial route has run once (run 27), for two
+  data drivers; the same kind of route failed for a tree buffer beside
+  the tap in run 24 (99 markers), and the repair would route such a
+  buffer's nets in the same way.
 - The bound of a bridged access in the interface document (20 `hclk` plus
   20 `clk_dsp` cycles) is derived from the bridge's and the register
   file's stages. No project check measures it. A wait-state probe bound
@@ -545,7 +580,8 @@ Release 1.0:
   minutes at commit 1954fec, CI's own run at an earlier landing took 28.5
   minutes (1,709 s), and `make ci` took 30.5 minutes at commit 95f3091, so
   the aim is not met on every machine. At commit 5d35fa6 it passed in 25.7
-  minutes (1,540 s) on a clean clone while run 26 routed beside it.
+  minutes (1,540 s) on a clean clone while run 26 routed beside it, and at
+  commit 9f71253 in 33.3 minutes (1,995 s) while run 27 routed beside it.
 - The synthesized netlist has 63,200 cells against the planned 39,000. The
   26 pipelined multipliers, the FFT's flip-flop delays and the compressor are
   larger than the plan's estimates (run record 0).
