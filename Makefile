@@ -183,14 +183,23 @@ global-route: | $(RESULTS)/4_cts.odb
 # read the stage's database (flow/route_marker_stage.tcl), one antenna round each, until a round
 # leaves no net over the antenna ratio or ROUTE_ANTENNA_ROUNDS have run, then fill. Nets still over
 # the ratio are printed and left to the sign-off.
+# As for every other stage, the build goes on from what it holds: where the stage's database
+# 5_2_route.odb exists, the stage does not run again and the rounds start on that database. A round
+# writes over it only when it ends (flow/route_marker_stage.tcl), so a failed round leaves the
+# database as the stage or the last finished round wrote it, and the next make starts the rounds
+# again from there. Remove 5_2_route.odb to route again.
 ROUTE_ANTENNA_ROUNDS = 4
 detail-route: | $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route
+	@if [ -s $(RESULTS)/5_2_route.odb ]; then \
+	  echo "detail-route: $(RESULTS)/5_2_route.odb exists; the route stage does not run again"; \
+	else \
+	  $(ORFS) do-5_2_route; \
+	fi
 	rm -f $(GRT_REPORTS)/route_antenna_closures.txt $(GRT_REPORTS)/route_antenna_repair_*.txt
 	@for round in $$(seq 1 $(ROUTE_ANTENNA_ROUNDS)); do \
 	  ROUTE_ANTENNA_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_marker_stage.tcl \
-	    RUN_LOG_NAME_STEM=5_2_route_markers_$$round || { rm -f $(RESULTS)/5_2_route.odb; exit 1; }; \
-	  cat $(GRT_REPORTS)/route_antenna_repair_$$round.txt || { rm -f $(RESULTS)/5_2_route.odb; exit 1; }; \
+	    RUN_LOG_NAME_STEM=5_2_route_markers_$$round || exit 1; \
+	  cat $(GRT_REPORTS)/route_antenna_repair_$$round.txt || exit 1; \
 	  if grep -q '^route antenna repair: clean' $(GRT_REPORTS)/route_antenna_repair_$$round.txt; then break; fi; \
 	done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

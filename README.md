@@ -403,10 +403,11 @@ Three-tap level since release 1.4:
   answers to all three (runs 25 and 26) are committed. Run 26 did not
   reach the finish, and run 27 stopped in the route marker stage, so none
   is measured on a finished layout.
-- When a route marker round fails, the detail-route target removes
-  `5_2_route.odb`, and the target always runs the route stage again, so a
-  build cannot resume after the route stage; in run 27 that cost the whole
-  route stage (about five hours on that machine).
+- The detail-route target goes on from the route stage's database
+  `5_2_route.odb` where it exists, and a failed route marker round leaves
+  that database in place. A build that goes on after a failed round with
+  a changed script ends on a database that no clean build of one commit
+  writes; a run record of such a build says so.
 - A clean build of the level takes longer than a session leaves for it on
   the machine of run 27: its first detailed route alone took 8,329 s
   (run 23: 2,473 s), of which iterations 6 to 8 ran on one thread for 67
