@@ -583,6 +583,7 @@ Release 1.0:
   the aim is not met on every machine. At commit 5d35fa6 it passed in 25.7
   minutes (1,540 s) on a clean clone while run 26 routed beside it, and at
   commit 9f71253 in 33.3 minutes (1,995 s) while run 27 routed beside it.
+  CI's own run at the landing of commit 799077b took 36.1 minutes (2,164 s).
 - The synthesized netlist has 63,200 cells against the planned 39,000. The
   26 pipelined multipliers, the FFT's flip-flop delays and the compressor are
   larger than the plan's estimates (run record 0).
