@@ -397,8 +397,9 @@ took 65 minutes for two upsized data drivers and ended with 78 markers
 on run 12's database without the trunk nets (160 violations, 46 of them
 shorts on the trunk nets), and on run 23's database with the trunk nets,
 in a session of its own, for an upsized tree buffer beside the tap (99
-markers, runs, Run 24). Run 27 is the first build with the partial route
-(runs, Run 27).
+markers, runs, Run 24). Runs 27 and 28 built with the partial route on the
+same routed database: two upsized data drivers, 9 nets routed again, 12
+violations left, each on a tree net (runs, Run 27 and Run 28).
 
 Four-tap level
 --------------

@@ -138,9 +138,20 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
        record)                                                                                              latest clock pin 3.406 ns;
                                                                                                             the marker stage's route
                                                                                                             needs the DRT-1231 retry
+28     0f5a053     route marker       -           -         -       0         31        -                   route stage 4 h 21 min,
+       (to global  stage, stopped by                                          checker                       same counts as run 27;
+       route, run  the session's end                                          markers                       the DRT-1231 retry
+       27),                                                                   (30                           routes on; markers
+       8e946eb,                                                               inside                        inside their own wire
+       73b6fb4                                                                own                           left to the sign-off;
+       (see                                                                   wire);                        the build resumes from
+       record)                                                                309                           the route stage
+                                                                              after a
+                                                                              round of
+                                                                              18 nets
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run27.rst``. The sign-off figures of run 10,
+itself is in brackets. Records: ``run0.rst`` to ``run28.rst``. The sign-off figures of run 10,
 for release 1.0 (the same as run 8's) and for the ECO of release 1.1, are
 recorded in ``signoff.csv``.

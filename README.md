@@ -141,8 +141,21 @@ violations); the next extraction found no pin over 0.7125 ns (worst
 (`runs/run27.rst`). The route marker stage's route that followed then
 stopped on a pin without an access point (DRT-1231) at an untouched reset
 pin, which that stage did not retry, and the detail-route target removed
-the route stage's database, so run 27 ended there. The marker stage now
-retries such a stop as the slew repair does; that retry has not run.
+the route stage's database, so run 27 ended there.
+
+Run 28 (`runs/run28.rst`) built on from run 27's global route in a clean
+clone of 8e946eb, since no file that the stages before the route read had
+changed. Its route stage repeated run 27's counts at every step in 4
+hours 21 minutes. In the route marker stage the retry of a pin without an
+access point took twice and the route went on, but routing again the 18
+tree nets that the stage database's 31 markers name, most of them beside
+the tap, ended with 309 markers. Thirty of those 31 markers each lie
+inside one rectangle of their own net's double-width wire, where the wire
+steps between tracks, so they mark no gap in the metal. Since 73b6fb4 the
+route marker repair leaves such markers to the sign-off's DRC and routes
+only the others (here one met2 short between two tree nets). Since 8e946eb
+the detail-route target goes on from the route stage's database where it
+exists, and run 28 went on that way at 73b6fb4.
 
 ### Four-tap level
 
@@ -340,7 +353,7 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `LEVEL=honeyguide_rch_taps4` | on any target below: the four-tap level (`flow/taps4.mk`, `signoff/honeyguide_rch_taps4.toml`, `build/taps4`); the default is the three-tap level `honeyguide_rch` |
 | `make ci` | the test command: the model self-test at three and four taps, then for each level `signoff run --only lock,design,bench,coverage,mutants` beside `make ci-flow`, and for the three-tap level `make prove-mutants`, the blanker latency checks and the bridge access monitor with their bad copies; the logs are printed at the end |
 | `make ci-flow` | synthesis to global placement, the flow checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and their bad-input copies, the floorplan check and its bad-input copy, the `scan_en` shift check and its bad-input copy, `signoff run --early` on the placed database |
-| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow`; `cts` starts with the spare cells (`flow/spare_cells.tcl`); `global-route` adds rounds of a second session (`flow/grt_repair.tcl`) that repair the nets with antenna diodes to 60% of the slew limit and every net to 80%, until the estimates plus a 17% extraction gap are inside the limits (at most five); `detail-route` ends with a slew repair on the extracted routed database (`flow/route_slew_repair.tcl`: drivers of data nets over 95% of the limit upsized, and while the latest register clock pin is after 3.48 ns at max RC up to four clock buffers on its path, every net routed again, at most four rounds), then, in sessions of their own on the stage's database (`flow/route_marker_stage.tcl`), a repair of the markers that the router's checker finds there (`flow/route_marker_repair.tcl`: the nets of each marker, from the second round with the nets whose guides cover it, routed again, at most three rounds; a notch that the router still draws gets a patch of the net's own metal) and of the nets over the antenna ratio (`flow/route_antenna_repair.tcl`: each net's met4 pieces closed on met4, the net and the nets whose met3 guides cover those pieces routed again, one round a session, at most four); `place`'s pin placement fixes every signal pin where release 1.1's LEF has it (`flow/pins.tcl`); `finish` sets the GDS dates to zero (`scripts/gds_dates.py`) |
+| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow`; `cts` starts with the spare cells (`flow/spare_cells.tcl`); `global-route` adds rounds of a second session (`flow/grt_repair.tcl`) that repair the nets with antenna diodes to 60% of the slew limit and every net to 80%, until the estimates plus a 17% extraction gap are inside the limits (at most five); `detail-route` ends with a slew repair on the extracted routed database (`flow/route_slew_repair.tcl`: drivers of data nets over 95% of the limit upsized, and while the latest register clock pin is after 3.48 ns at max RC up to four clock buffers on its path, every net routed again, at most four rounds), then, in sessions of their own on the stage's database (`flow/route_marker_stage.tcl`), a repair of the markers that the router's checker finds there (`flow/route_marker_repair.tcl`: the nets of each marker, from the second round with the nets whose guides cover it, routed again, at most three rounds; a notch that the router still draws gets a patch of the net's own metal; a single-net spacing marker inside one rectangle of its own net's wire is left to the sign-off's DRC) and of the nets over the antenna ratio (`flow/route_antenna_repair.tcl`: each net's met4 pieces closed on met4, the net and the nets whose met3 guides cover those pieces routed again, one round a session, at most four); where the route stage's `5_2_route.odb` exists, `detail-route` starts with those sessions and does not route again; `place`'s pin placement fixes every signal pin where release 1.1's LEF has it (`flow/pins.tcl`); `finish` sets the GDS dates to zero (`scripts/gds_dates.py`) |
 | `make flow` | every missing stage up to the GDS |
 | `make signoff` | `make flow`, then the whole `signoff run` beside `make own-checks`: `scan-shift`, `xcheck`, `trunk-report` and `trunk-report-bad`, `check-floorplan-final` (with the spare count) and `check-floorplan-spares-bad`, `clock-current` and `clock-current-bad`, `scan-enable-check-routed` and `scan-enable-check-routed-bad`, and for the three-tap level `lef-unchanged` and `lef-unchanged-bad`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make lef-unchanged`, `lef-unchanged-bad` | the built abstract against release 1.1's LEF, which must be equal but for the pins' antenna areas (counted in the log); a copy with `hsel` moved must fail |
@@ -401,23 +414,31 @@ Three-tap level since release 1.4:
   the current density (1.345 of the rms limit) and `lef-unchanged` (the
   obstruction's extent), as listed above (`runs/run23.rst`). The flow's
   answers to all three (runs 25 and 26) are committed. Run 26 did not
-  reach the finish, and run 27 stopped in the route marker stage, so none
-  is measured on a finished layout.
+  reach the finish, and runs 27 and 28 did not get past the route marker
+  stage, so none is measured on a finished layout.
+- The route marker repair leaves a single-net spacing marker that lies
+  inside its own net's wire to the sign-off's DRC (73b6fb4). Whether the
+  sign-off's DRC passes those places (30 in run 28, on staircases of
+  double-width tree wire) is not known: no layout with the double-width
+  rule has reached the sign-off.
 - The detail-route target goes on from the route stage's database
   `5_2_route.odb` where it exists, and a failed route marker round leaves
   that database in place. A build that goes on after a failed round with
   a changed script ends on a database that no clean build of one commit
   writes; a run record of such a build says so.
 - A clean build of the level takes longer than a session leaves for it on
-  the machine of run 27: its first detailed route alone took 8,329 s
-  (run 23: 2,473 s), of which iterations 6 to 8 ran on one thread for 67
-  minutes at 56 to 55 violations. The 78 markers that run 26's full route
-  left named `clk_dsp` tree nets in 92 of their 146 net entries, and each
-  of the 12 of run 27's partial route named one; the tree nets above the
-  leaves carry the double-width met1 and met2 rule since 4774d5e. Run 23's
-  rule kept the default widths, and its iterations 6 to 10 took about a
-  second each. Whether the rule causes the slow iterations, and whether a
-  narrower rule holds the current-density limit, was not tried.
+  the machines of runs 27 and 28: the first detailed route alone took
+  8,329 s and 8,913 s (run 23: 2,473 s), of which iterations 6 to 8 ran on
+  one thread for over an hour at 56 to 55 violations. In run 28, 51 of the
+  79 markers of iteration 5 lay in one 50 by 50 um bin around the tap,
+  where the guides of 78 of the 579 nets with the tree rule (double-width
+  met1 and met2 since 4774d5e) cross a 45 by 40 um box. The 78 markers that
+  run 26's full route left named `clk_dsp` tree nets in 92 of their 146 net
+  entries, and each of the 12 of the partial route of runs 27 and 28 named
+  one. Run 23's rule kept the default widths, and its iterations 6 to 10
+  took about a second each. Whether a narrower rule, or the rule kept off
+  the tap's surroundings, ends the crowding and holds the current-density
+  limit was not tried.
 - The current-density check's change of edge (whole edge instead of the
   20 to 80% transition) was made after run 23 failed it. Without it, run
   23's first trunk net reads 1.040 of the rms limit on its driver's 0.14 um
@@ -426,10 +447,16 @@ Three-tap level since release 1.4:
   on the estimates (`runs/run25.rst`). With it, that stub reads 0.805.
 - The clock repair in the route slew repair has chosen no change in a
   finished build yet; its trials ran once, in run 24's session.
-- The route slew repair's partial route has run once (run 27), for two
-  data drivers; the same kind of route failed for a tree buffer beside
-  the tap in run 24 (99 markers), and the repair would route such a
-  buffer's nets in the same way.
+- The route slew repair's partial route has run for one database (runs 27
+  and 28, the same two data drivers and 12 violations); the same kind of
+  route failed for a tree buffer beside the tap in run 24 (99 markers),
+  and the repair would route such a buffer's nets in the same way.
+- Each pin access of runs 27 and 28 counted 4 standard-cell pins without
+  an access point. The routes in the route marker stage's own session
+  stopped on two of them, both flop reset pins whose nets no repair had
+  touched, and the retry routed on (run 28); why the routes of a new
+  session stop on them while the route stage's own routes did not was not
+  traced.
 - The bound of a bridged access in the interface document (20 `hclk` plus
   20 `clk_dsp` cycles) is derived from the bridge's and the register
   file's stages. No project check measures it. A wait-state probe bound
