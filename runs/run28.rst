@@ -124,9 +124,10 @@ routing again (8e946eb).
 
 Its round 1 removed the wires of the short's two nets,
 ``clk_filter_gate_drive_8_clk`` and ``clk_packet_gate_drive_19_clk``, and
-of the trunk nets. Its route stopped again on
-``u_regs/channel_first[39]``'s reset pin and routed again after removing
-that net's wires. The build was stopped with the session before the round
+of the trunk nets. Its route stopped again on the same two reset pins in
+turn (``u_regs/channel_first[39]`` and ``u_framer/write_pointer_gray[3]``)
+and routed again after removing each one's net wires; its third attempt
+began at 11:58. The build was stopped with the session before the round
 ended, so its result, the finish, the sign-off and the own checks are not
 known. ``5_2_route.odb`` is still the route stage's database, and the
 next ``make signoff`` in that clone starts with the route marker rounds.
