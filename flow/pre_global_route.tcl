@@ -14,9 +14,12 @@ set_global_routing_layer_adjustment met4 0.15
 #
 # A drive to a local gate copy counts as a leaf net for the router, which may then run it on met2: in
 # run 23 clk_filter_gate_drive_1_clk had 514 um of 0.14 um met2 from its driver, whose pin then saw a
-# 0.076 ns edge behind the wire's resistance and 1.042 of the rms current limit. The rule doubles met1
-# and met2, which halves that resistance and the density along such runs. The router still tapers each
-# wire to the default width within three pitches of a pin.
+# 0.076 ns edge behind the wire's resistance and 1.042 of the rms current limit. The rule doubles
+# met2, which halves that resistance and the density along such runs; the router still tapers each
+# wire to the default width within three pitches of a pin. A 0.28 um wire fits met2's 0.46 um pitch
+# with 0.25 um to a default wire on the next track. On met1 (0.34 um pitch) it leaves 0.13 um to the
+# next track's wire, and on the track beside a row's 0.48 um rail 0.13 um to the rail, both under
+# the 0.14 um spacing, so met1 keeps the default width.
 proc tree_nets_above_leaves {} {
   set block [ord::get_db_block]
   set pending [list [$block findNet clk_dsp]]
@@ -55,7 +58,7 @@ proc tree_nets_above_leaves {} {
   return $found
 }
 if {[[ord::get_db_block] findNonDefaultRule clk_tree] eq "NULL"} {
-  create_ndr -name clk_tree -spacing {met1:met5 *1} -width {met1:met2 *2 met3:met5 *1}
+  create_ndr -name clk_tree -spacing {met1:met5 *1} -width {met1 *1 met2 *2 met3:met5 *1}
 }
 set tree_rules 0
 foreach net [tree_nets_above_leaves] {

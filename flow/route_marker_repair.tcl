@@ -8,13 +8,12 @@
 #
 # The first markers are those of the router's checker on the database as read
 # ($::route_markers_read); each round's are those of its own route (5_route_drc.rpt).
-# Three kinds of marker are told apart:
+# Two kinds of marker are told apart:
 # - A marker between two objects: the nets that it names lose their wires and the router runs again
 #   from their guides, with the stage's own arguments, at most ROUTE_MARKER_ROUNDS times; from the
 #   second round the nets whose guides cover a marker lose their wires too. On run 15's routed
 #   database the first round cleared the two markers at u_fft/F1.
-# - A Metal Spacing marker that names one net and nothing else, with part of its box outside that
-#   net's wire: a notch in that net's own metal. The
+# - A Metal Spacing marker that names one net and nothing else: a notch in that net's own metal. The
 #   router draws it again from the same access point: u_filterbank/C1/macro_dout0[0] leaves the via3
 #   on its pin's centre line, which lies off the met3 tracks, with a 0.52 um met3 jog to the next
 #   track, and the via's met3 pad and the wire above it leave a gap of 0.21 um (spacing 0.30). It
@@ -24,14 +23,6 @@
 #   box (a rectangle of the net's wire, as the router's own patches), which joins the two shapes.
 #   Nothing else moves, and the connectivity is unchanged. No patch is drawn where the router left
 #   no notch.
-# - A Metal Spacing marker that names one net and nothing else and whose box lies wholly inside one
-#   rectangle of that net's own wire on its layer: no gap in the net's metal. The router's checker
-#   reports such markers where a tree net with the double-width met1 and met2 rule steps between
-#   tracks: on run 28's route stage database, 30 of its 31 markers were of this kind, six of them
-#   along one staircase of 0.28 um met1 on clk_dsp_root_gate_drive_3_clk near the tap. Routing
-#   their nets again there (round 1 of run 28, 18 nets) ended with 309 markers, 336 of the 372 of
-#   its fifth iteration beside the tap. They are counted, neither routed nor patched, and left to
-#   the sign-off's DRC, as the li1 markers below are.
 # A report that cannot be read stops the flow. Markers other than notches still left after the last
 # round are printed and left to the sign-off's routing and DRC checks, which also judge the patches:
 # the flow does not check them again. ::route_marker_changed and ::route_marker_routed tell the
@@ -103,47 +94,6 @@ proc marker_net {name} {
   return $net
 }
 
-# a notch marker whose box lies inside one rectangle of its net's own wire on its layer
-proc inside_own_wire {marker} {
-  if {![notch $marker]} {
-    return 0
-  }
-  lassign $marker type layer nets box
-  lassign $box x1 y1 x2 y2
-  set wire [[marker_net [lindex $nets 0]] getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  set iterator [odb::dbWirePathItr]
-  $iterator begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer && [$shape xMin] <= $x1 &&
-          [$shape yMin] <= $y1 && [$shape xMax] >= $x2 && [$shape yMax] >= $y2} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-# the markers of a list without those inside their own net's wire, and a count of those
-set ::route_markers_inside 0
-proc without_inside {markers} {
-  set kept {}
-  foreach marker $markers {
-    if {[inside_own_wire $marker]} {
-      incr ::route_markers_inside
-    } else {
-      lappend kept $marker
-    }
-  }
-  return $kept
-}
-
 # The checker also marks li1 shapes inside the cells' pins (96 Metal Spacing and NS Metal markers on
 # run 16's database, which the sign-off's DRC passed). The router draws nothing below
 # MIN_ROUTING_LAYER, so those markers are counted and left to the sign-off's DRC.
@@ -162,11 +112,8 @@ foreach marker [route_markers $::route_markers_read] {
     lappend markers $marker
   }
 }
-set read_count [llength $markers]
-set markers [without_inside $markers]
-lappend marker_lines "route marker repair: $read_count markers in the stage's database (router's checker),\
-  $::route_markers_inside of them inside their own net's wire, and $below below $::env(MIN_ROUTING_LAYER) in cell\
-  pin shapes; both kinds are left to the sign-off's DRC"
+lappend marker_lines "route marker repair: [llength $markers] markers in the stage's database (router's checker),\
+  and $below below $::env(MIN_ROUTING_LAYER) in cell pin shapes, left to the sign-off's DRC"
 puts [lindex $marker_lines end]
 # the first round takes the nets of every marker, later rounds run while a marker other than a
 # notch is left
@@ -215,12 +162,8 @@ for {set round 1} {$round <= $::env(ROUTE_MARKER_ROUNDS)} {incr round} {
   set ::route_marker_changed 1
   set ::route_marker_routed 1
   route_session
-  set ::route_markers_inside 0
   set markers [route_markers $marker_report]
-  set round_count [llength $markers]
-  set markers [without_inside $markers]
-  lappend marker_lines "route marker repair: round $round, $round_count markers, $::route_markers_inside of them inside\
-    their own net's wire"
+  lappend marker_lines "route marker repair: round $round, [llength $markers] markers"
   puts [lindex $marker_lines end]
 }
 
