@@ -374,13 +374,13 @@ tree stage whose estimated latest sink is within 3.52 ns has, with run
 17's smallest gap (0.020 ns), a latest max-RC sink within 3.5 ns, and with
 its mean gap (0.158 ns) within 3.37 ns.
 
-Run 23 broke that rule on one padded node. ``clk_packet_gate_drive_27``,
-estimated at 3.478 ns, arrived 0.031 ns later at max RC (3.509 ns),
-while the 138 other nodes arrived 0.012 to 0.266 ns earlier than
-estimated. Pads therefore stop at 3.44 ns on the estimates
-(``LEAF_PAD_CEILING``): on run 23's placement the balance then kept 167 pads
-instead of 209, with the same latest sink (3.521 ns, unpadded) and the
-earliest register clock pin at 3.072 ns instead of 3.102 ns (runs, Run 25).
+Pads stop at 3.44 ns on the estimates (``LEAF_PAD_CEILING``), since a
+padded node can arrive later at max RC than estimated where every other
+node arrives earlier: in run 23 ``clk_packet_gate_drive_27``, estimated at
+3.478 ns, arrived at 3.509 ns, while the 138 other nodes arrived 0.012 to
+0.266 ns earlier. On run 23's placement the cap kept 167 pads instead of
+209, with the same latest sink (3.521 ns, unpadded) and the earliest
+register clock pin at 3.072 ns instead of 3.102 ns (runs, Run 25).
 The routed database is checked as well. The route slew repair's extraction
 session (``flow/route_slew_extract.tcl``, max-RC rules) also times the
 clocks propagated at the slow corner, and while the latest register clock
@@ -391,15 +391,7 @@ upsizes those cells in the same round as the slew drivers, legalises them
 alone, removes the wires of their nets and of the trunk nets and routes
 those in the stage's session beside the other nets' wires, as the stage's
 antenna rounds do after adding diodes, and the next round extracts again.
-Until commit 9f71253 the repair routed every net again, which in run 26
-took 65 minutes for two upsized data drivers and ended with 78 markers
-(runs, Run 26). A route of only the changed nets has failed twice before:
-on run 12's database without the trunk nets (160 violations, 46 of them
-shorts on the trunk nets), and on run 23's database with the trunk nets,
-in a session of its own, for an upsized tree buffer beside the tap (99
-markers, runs, Run 24). Runs 27 and 28 built with the partial route on the
-same routed database: two upsized data drivers, 9 nets routed again, 12
-violations left, each on a tree net (runs, Run 27 and Run 28).
+The route marker stage that follows judges what such a route leaves.
 
 Four-tap level
 --------------
@@ -649,24 +641,25 @@ default 0.14 um width carries at most 0.854 mA, while met3 and met4 allow
 default width within three pitches of a pin, so a driver's stub is 0.14 um
 wide whatever the rule, and a wider rule helps only along the net.
 
-Up to run 24 the check took the 20 to 80% transition itself as the
-edge, which overstated the rms current by 29%. Run 23 (the three-tap level
-at 1aca1f7) read 1.345 of the rms limit that way, and 1.042 with the edge
-corrected, on ``clk_filter_gate_drive_1_clk``. That drive to a local gate
-copy counts as a leaf net for the router, which ran 514 um of it on 0.14 um
-met2 from the driver, so its pin saw a 0.076 ns edge behind the wire's
-resistance (0.149 ns on ``clk_filter_gate_drive_13_clk``, a net of the
-same capacitance routed on met3 and met4). The tree rule of the nets above
-the leaves therefore doubles met1 and met2. ``clk_dsp_trunk_0`` (2,216 um of
-double-width met3 and met4, 0.404 pF) read 1.040 uncorrected and 0.805
-corrected; its driver stub is a 1.36 um met2 segment.
+The tree rule of the nets above the leaves doubles met2 (0.28 um), where
+a drive to a local gate copy, which the router takes for a leaf net, can
+run far from its driver: in run 23, with no wide rule, 514 um of
+``clk_filter_gate_drive_1_clk`` lay on 0.14 um met2 from the driver, whose
+pin then saw a 0.076 ns edge behind the wire's resistance and 1.042 of the
+rms limit (0.149 ns on ``clk_filter_gate_drive_13_clk``, a net of the same
+capacitance routed on met3 and met4). A 0.28 um wire fits met2's 0.46 um
+pitch with 0.25 um to a default wire on the next track. Met1 keeps the
+default width: on its 0.34 um pitch a 0.28 um wire leaves 0.13 um to the
+next track's wire, and on the track beside a row's 0.48 um rail 0.13 um to
+the rail, both under the 0.14 um spacing. ``clk_dsp_trunk_0`` (2,216 um of
+double-width met3 and met4, 0.404 pF) read 0.805 of the rms limit in run
+23; its driver stub is a 1.36 um met2 segment.
 
-On release 1.4 (run 20), with the uncorrected edge, the worst ratios are
-0.155 of the average limit on wires, 0.999 of the rms limit on wires and
-0.210 of the average limit on vias, all on ``clk_dsp_trunk_0``. The
-four-tap level's first trunk net is about 5% longer, so its trunk rule
-also doubles the width of met1 and met2 (``TRUNK_WIDE_LOW_LAYERS`` in
-``flow/taps4.mk``), which the taper leaves out at the stubs.
+The four-tap level's first trunk net is about 5% longer, so its trunk
+rule also doubles the width of met1 and met2 (``TRUNK_WIDE_LOW_LAYERS`` in
+``flow/taps4.mk``), which the taper leaves out at the stubs. Its met1
+stubs meet the same spacing to the rails as the tree's wires would; no
+four-tap build has reached the sign-off to show them.
 
 Splitting the first trunk net was tried on run 23's placement (runs, Run 25): four trunk
 inverters at most 1,100 um apart raised the latest sink of the balance

@@ -12,17 +12,22 @@
 # - A marker between two objects: the nets that it names lose their wires and the router runs again
 #   from their guides, with the stage's own arguments, at most ROUTE_MARKER_ROUNDS times; from the
 #   second round the nets whose guides cover a marker lose their wires too. On run 15's routed
-#   database the first round cleared the two markers at u_fft/F1.
+#   database the first round cleared the two markers at u_fft/F1. Rounds run only while such a
+#   marker is left.
 # - A Metal Spacing marker that names one net and nothing else: a notch in that net's own metal. The
 #   router draws it again from the same access point: u_filterbank/C1/macro_dout0[0] leaves the via3
 #   on its pin's centre line, which lies off the met3 tracks, with a 0.52 um met3 jog to the next
 #   track, and the via's met3 pad and the wire above it leave a gap of 0.21 um (spacing 0.30). It
 #   came back after three rounds with that net alone, after two with its neighbours too, after two
-#   with an obstruction on the gap, and after one route of 30 iterations. A notch that the router
-#   still draws after the last round is filled with a patch of the net's own metal on the marker's
-#   box (a rectangle of the net's wire, as the router's own patches), which joins the two shapes.
-#   Nothing else moves, and the connectivity is unchanged. No patch is drawn where the router left
-#   no notch.
+#   with an obstruction on the gap, and after one route of 30 iterations. Its net is therefore not
+#   routed again for it: each notch left after the rounds (or in the database, where no round runs)
+#   is filled with a patch of the net's own metal on the marker's box (a rectangle of the net's wire,
+#   as the router's own patches), which joins the two shapes. Nothing else moves, and the
+#   connectivity is unchanged. No patch is drawn where the router left no notch. Routing a notch's
+#   net again in this session also routes the trunk nets again whole (route_session), which beside
+#   the other nets' wires can leave spacing markers that were not there: in run 29 the database's
+#   eight notches (six on clk_dsp_trunk_1's met3 at the tap, two on met2) became 14 markers between
+#   the trunk and its neighbours, and stayed 14 after a round with 162 nets.
 # A report that cannot be read stops the flow. Markers other than notches still left after the last
 # round are printed and left to the sign-off's routing and DRC checks, which also judge the patches:
 # the flow does not check them again. ::route_marker_changed and ::route_marker_routed tell the
@@ -115,8 +120,7 @@ foreach marker [route_markers $::route_markers_read] {
 lappend marker_lines "route marker repair: [llength $markers] markers in the stage's database (router's checker),\
   and $below below $::env(MIN_ROUTING_LAYER) in cell pin shapes, left to the sign-off's DRC"
 puts [lindex $marker_lines end]
-# the first round takes the nets of every marker, later rounds run while a marker other than a
-# notch is left
+# rounds run while a marker other than a notch is left, on the nets of those markers
 for {set round 1} {$round <= $::env(ROUTE_MARKER_ROUNDS)} {incr round} {
   set others {}
   foreach marker $markers {
@@ -124,11 +128,11 @@ for {set round 1} {$round <= $::env(ROUTE_MARKER_ROUNDS)} {incr round} {
       lappend others $marker
     }
   }
-  if {![llength $markers] || ($round > 1 && ![llength $others])} {
+  if {![llength $others]} {
     break
   }
   set names {}
-  foreach marker $markers {
+  foreach marker $others {
     lassign $marker type layer nets
     lappend names {*}$nets
   }
