@@ -149,9 +149,14 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
                                                                               after a
                                                                               round of
                                                                               18 nets
+29     a0d7e2c,    GDS, whole         0 (+1.814   0         met     0         0 (8      645,917 um2,        met2 tree rule: route
+       d9ba897     sign-off (PASS);   sign-off)                               notches   113.58 mW           stage 40 min; 8 notches
+       (see        own checks pass                                            patched)                      patched, not routed;
+       record)                                                                                              3.418 ns, skew 0.560 ns
+                                                                                                            at max RC; current 0.826
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run28.rst``. The sign-off figures of run 10,
+itself is in brackets. Records: ``run0.rst`` to ``run29.rst``. The sign-off figures of run 10,
 for release 1.0 (the same as run 8's) and for the ECO of release 1.1, are
 recorded in ``signoff.csv``.

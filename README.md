@@ -90,72 +90,40 @@ routed database with its extraction and the propagated clocks (`make
 scan-enable-check-routed`, in the own checks; Honeyguide-RCH specification,
 Scan enable).
 
-These changes are in no released layout yet. Run 23 built the level at
-commit 1aca1f7 from a clean clone and the sign-off printed
-`SIGNOFF PASS honeyguide_rch: 28 passed`, but three own checks failed, so
-release 1.5 is open (`runs/run23.rst`):
+The layout flow differs from release 1.4's in these points:
 
-| Own check | Run 23 | Cause |
-|---|---|---|
-| Trunk report, insertion delay at slow, max RC | 3.509 ns against 3.5 ns (skew 0.506 ns, the rest met) | one packet node, padded on the placement estimates, arrives 0.031 ns later at max RC than estimated; a trial upsizing its `clkbuf_8` read 3.485 ns |
-| Clock current density | 12 segments over, worst 1.345 of the rms limit on a 0.14 um met1 segment of `clk_filter_gate_drive_1_clk` | the three-tap flow gives the tree nets no wide rule on met1 and met2 |
-| `lef-unchanged` | the li1 to met4 obstruction reaches y = 1,691.49 um (1,687.605 um in releases 1.2 to 1.4) | a wire runs higher in this layout; pins unchanged |
+- The balance pads stop at 3.44 ns on the placement estimates
+  (`LEAF_PAD_CEILING`).
+- The route slew repair's extraction also times the clocks, and while the
+  latest register clock pin is after 3.48 ns at max RC it upsizes up to
+  four buffers on that pin's path. It routes again only the nets of the
+  cells that it upsizes and the trunk nets, beside the other nets' wires.
+- The tree nets above the leaves take the `clk_tree` rule: met2 at double
+  width (0.28 um), met1 and the clock layers at the default width. A
+  0.28 um met1 wire would break met1's 0.14 um spacing to the next track
+  and to the rail beside its track (Honeyguide-RCH clock distribution,
+  Current density).
+- Routing obstructions keep every wire under y = 1,687.605 um, the top of
+  the abstract's obstructions that the node top holds, and the abstract
+  writer's session adds that line.
+- The current-density check takes the driver's whole edge (its 20 to 80%
+  transition / 0.6), and its bad copy narrows the tree's met1 and met2 to
+  a quarter.
+- The route marker stage patches each notch (a spacing marker within one
+  net) with the net's own metal and routes again only the nets of markers
+  between two objects; its routes retry after a stop on a pin without an
+  access point (DRT-1231). The detail-route target goes on from the route
+  stage's database `5_2_route.odb` where it exists.
 
-The other own checks passed: scan shift, the four-state check, the
-floorplan check with 693 spare cells, `scan-enable-check-routed` (setup
-+15.736 ns and hold +0.344 ns at slow, +18.447 ns and +0.071 ns at fast,
-worst slew 0.515 ns), and each bad copy.
+Release 1.5, this flow with the bridge fix, is not released yet. Its
+builds:
 
-Since run 23 the flow caps the balance pads at 3.44 ns on the placement
-estimates, and the route slew repair's extraction also times the clocks
-and upsizes buffers on the latest clock pin's path while it is after
-3.48 ns at max RC. The tree nets above the leaves take double-width met1
-and met2. Routing obstructions keep every wire under y = 1,687.605 um, the
-top of the abstract's obstructions that the node top holds, and the
-abstract writer's session adds that line. The current-density check takes
-the driver's whole edge (its 20 to 80% transition / 0.6) where it had
-taken the transition itself, which read run 23's worst net at 1.345
-instead of 1.042 of the rms limit. Its bad copy now narrows the tree's met1
-and met2 to a quarter (`runs/run25.rst`, Honeyguide-RCH clock
-distribution, Current density).
-
-Run 26 built these from a clean clone of 4774d5e but did not finish in
-the session (`runs/run26.rst`). On the same placement as run 23 its
-route stage read the latest register clock pin at 3.405 ns at max RC
-(run 23: 3.509 ns) before any clock change. The route slew repair then
-upsized two data drivers and routed every net again (65 minutes), and the
-router was running again after an antenna repair when the session ended.
-The abstract's line, the current density, the sign-off and the own checks
-were not reached.
-
-Since commit 9f71253 the route slew repair routes again only the nets of
-the cells that it upsizes and the trunk nets, beside the other nets'
-wires, as the stage's antenna rounds do after adding diodes. Run 27, a
-clean clone of 0f5a053 moved to 9f71253 and d4a8e0f during its first
-detailed route (those commits change only the repair's script before the
-point where the stage reads it), reached the same two upsized drivers as
-run 26. Its partial route took 2,031 s for 9 nets and ended with 12
-violations, each on a tree net, against run 26's full route (65 minutes, 78
-violations); the next extraction found no pin over 0.7125 ns (worst
-0.7076 ns) and the latest register clock pin at 3.406 ns at max RC
-(`runs/run27.rst`). The route marker stage's route that followed then
-stopped on a pin without an access point (DRT-1231) at an untouched reset
-pin, which that stage did not retry, and the detail-route target removed
-the route stage's database, so run 27 ended there.
-
-Run 28 (`runs/run28.rst`) built on from run 27's global route in a clean
-clone of 8e946eb, since no file that the stages before the route read had
-changed. Its route stage repeated run 27's counts at every step in 4
-hours 21 minutes. In the route marker stage the retry of a pin without an
-access point took twice and the route went on, but routing again the 18
-tree nets that the stage database's 31 markers name, most of them beside
-the tap, ended with 309 markers. Thirty of those 31 markers each lie
-inside one rectangle of their own net's double-width wire, where the wire
-steps between tracks, so they mark no gap in the metal. Since 73b6fb4 the
-route marker repair leaves such markers to the sign-off's DRC and routes
-only the others (here one met2 short between two tree nets). Since 8e946eb
-the detail-route target goes on from the route stage's database where it
-exists, and run 28 went on that way at 73b6fb4.
+| Run | Commit | Verdict | Cause of a miss, and the change since |
+|---|---|---|---|
+| 23 | 1aca1f7 | `SIGNOFF PASS`, 28 passed; three own checks failed: insertion 3.509 ns, current density 1.345 of the rms limit (1.042 with the whole edge), `lef-unchanged` (obstruction to y = 1,691.49 um) | one padded node 0.031 ns over its estimate: pad cap and clock repair; 514 um of 0.14 um met2 on a gate drive: met2 rule; a met1 detour above the abstract's line: obstructions (`runs/run23.rst`, `runs/run25.rst`) |
+| 26 to 28 | 4774d5e to 73b6fb4 | not finished in a session | the tree rule then doubled met1 as well: first detailed route 5,687 to 8,913 s, most markers beside the tap, and the marker stage's routes there ended with up to 309 markers (`runs/run26.rst` to `runs/run28.rst`) |
+| - | 063c552 | `SIGNOFF FAIL`, a clean build on two other machines: antenna (1 net), routing (1 open, 904 met1 spacing markers, the three named between VDD and tree nets, 1 met2 spacing marker and 7 more items), LVS (1 open, 3 shorts), DRC (m1.1 5, m1.2 582, m1.6 4 and 3 more items), parasitics (the open net), record (setup slack 1.6759 ns against release 1.4's 1.0916 ns, 2,862 excepted endpoints against 2,854) | double-width met1 on the track beside a rail (0.13 um to it) and stepping between tracks: met1 at the default width since a0d7e2c; the record still held release 1.4's figures |
+| 29 | a0d7e2c to the route stage, d9ba897 from the route marker stage | `SIGNOFF PASS`, 28 passed; every own check passed | its marker stage at a0d7e2c turned eight notches into 14 markers between the trunk and its neighbours by routing the notches' nets and the trunk again: notches patched since d9ba897 (`runs/run29.rst`) |
 
 ### Four-tap level
 
@@ -353,7 +321,7 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 | `LEVEL=honeyguide_rch_taps4` | on any target below: the four-tap level (`flow/taps4.mk`, `signoff/honeyguide_rch_taps4.toml`, `build/taps4`); the default is the three-tap level `honeyguide_rch` |
 | `make ci` | the test command: the model self-test at three and four taps, then for each level `signoff run --only lock,design,bench,coverage,mutants` beside `make ci-flow`, and for the three-tap level `make prove-mutants`, the blanker latency checks and the bridge access monitor with their bad copies; the logs are printed at the end |
 | `make ci-flow` | synthesis to global placement, the flow checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies) and their bad-input copies, the floorplan check and its bad-input copy, the `scan_en` shift check and its bad-input copy, `signoff run --early` on the placed database |
-| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow`; `cts` starts with the spare cells (`flow/spare_cells.tcl`); `global-route` adds rounds of a second session (`flow/grt_repair.tcl`) that repair the nets with antenna diodes to 60% of the slew limit and every net to 80%, until the estimates plus a 17% extraction gap are inside the limits (at most five); `detail-route` ends with a slew repair on the extracted routed database (`flow/route_slew_repair.tcl`: drivers of data nets over 95% of the limit upsized, and while the latest register clock pin is after 3.48 ns at max RC up to four clock buffers on its path, every net routed again, at most four rounds), then, in sessions of their own on the stage's database (`flow/route_marker_stage.tcl`), a repair of the markers that the router's checker finds there (`flow/route_marker_repair.tcl`: the nets of each marker, from the second round with the nets whose guides cover it, routed again, at most three rounds; a notch that the router still draws gets a patch of the net's own metal; a single-net spacing marker inside one rectangle of its own net's wire is left to the sign-off's DRC) and of the nets over the antenna ratio (`flow/route_antenna_repair.tcl`: each net's met4 pieces closed on met4, the net and the nets whose met3 guides cover those pieces routed again, one round a session, at most four); where the route stage's `5_2_route.odb` exists, `detail-route` starts with those sessions and does not route again; `place`'s pin placement fixes every signal pin where release 1.1's LEF has it (`flow/pins.tcl`); `finish` sets the GDS dates to zero (`scripts/gds_dates.py`) |
+| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `global-route`, `detail-route`, `finish` | one flow stage each, from the database that the stage before saved under `build/flow`; `cts` starts with the spare cells (`flow/spare_cells.tcl`); `global-route` adds rounds of a second session (`flow/grt_repair.tcl`) that repair the nets with antenna diodes to 60% of the slew limit and every net to 80%, until the estimates plus a 17% extraction gap are inside the limits (at most five); `detail-route` ends with a slew repair on the extracted routed database (`flow/route_slew_repair.tcl`: drivers of data nets over 95% of the limit upsized, and while the latest register clock pin is after 3.48 ns at max RC up to four clock buffers on its path, every net routed again, at most four rounds), then, in sessions of their own on the stage's database (`flow/route_marker_stage.tcl`), a repair of the markers that the router's checker finds there (`flow/route_marker_repair.tcl`: each notch, a spacing marker within one net, gets a patch of the net's own metal; the nets of each marker between two objects, from the second round with the nets whose guides cover it, routed again, at most three rounds) and of the nets over the antenna ratio (`flow/route_antenna_repair.tcl`: each net's met4 pieces closed on met4, the net and the nets whose met3 guides cover those pieces routed again, one round a session, at most four); where the route stage's `5_2_route.odb` exists, `detail-route` starts with those sessions and does not route again; `place`'s pin placement fixes every signal pin where release 1.1's LEF has it (`flow/pins.tcl`); `finish` sets the GDS dates to zero (`scripts/gds_dates.py`) |
 | `make flow` | every missing stage up to the GDS |
 | `make signoff` | `make flow`, then the whole `signoff run` beside `make own-checks`: `scan-shift`, `xcheck`, `trunk-report` and `trunk-report-bad`, `check-floorplan-final` (with the spare count) and `check-floorplan-spares-bad`, `clock-current` and `clock-current-bad`, `scan-enable-check-routed` and `scan-enable-check-routed-bad`, and for the three-tap level `lef-unchanged` and `lef-unchanged-bad`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make lef-unchanged`, `lef-unchanged-bad` | the built abstract against release 1.1's LEF, which must be equal but for the pins' antenna areas (counted in the log); a copy with `hsel` moved must fail |
@@ -409,53 +377,54 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 
 Three-tap level since release 1.4:
 
-- Release 1.5 (the bridge fix in a layout) is not built: run 23 passed the
-  sign-off but failed three own checks, the insertion delay (3.509 ns),
-  the current density (1.345 of the rms limit) and `lef-unchanged` (the
-  obstruction's extent), as listed above (`runs/run23.rst`). The flow's
-  answers to all three (runs 25 and 26) are committed. Run 26 did not
-  reach the finish, and runs 27 and 28 did not get past the route marker
-  stage, so none is measured on a finished layout.
-- The route marker repair leaves a single-net spacing marker that lies
-  inside its own net's wire to the sign-off's DRC (73b6fb4). Whether the
-  sign-off's DRC passes those places (30 in run 28, on staircases of
-  double-width tree wire) is not known: no layout with the double-width
-  rule has reached the sign-off.
+- Release 1.5 (the bridge fix in a layout) is not released: run 29 passed the sign-off and every own
+  check on a route stage of a0d7e2c and a route marker stage of d9ba897
+  (`runs/run29.rst`); `make handoff`, the release run and a GDS repeat
+  were not run on it.
+- The route marker stage's checker, in a session of its own, finds markers
+  that the route stage's own count did not: in run 29 the slew repair's
+  partial route ended at 0 violations, and the stage's database then held
+  eight notches (six on `clk_dsp_trunk_1`'s met3 beside the tap). Why the
+  two counts differ was not traced. The stage patches notches with the
+  net's own metal; the sign-off's DRC and routing checks judged run 29's
+  eight patches, and the flow does not check them again.
+- The route marker stage routes the trunk nets again whole before each of
+  its routes. Beside the other nets' wires that route left 14 markers
+  between the trunk and its neighbours in run 29 at a0d7e2c, twice; a
+  marker between two objects in a later build would take that route.
 - The detail-route target goes on from the route stage's database
   `5_2_route.odb` where it exists, and a failed route marker round leaves
   that database in place. A build that goes on after a failed round with
   a changed script ends on a database that no clean build of one commit
-  writes; a run record of such a build says so.
-- A clean build of the level takes longer than a session leaves for it on
-  the machines of runs 27 and 28: the first detailed route alone took
-  8,329 s and 8,913 s (run 23: 2,473 s), of which iterations 6 to 8 ran on
-  one thread for over an hour at 56 to 55 violations. In run 28, 51 of the
-  79 markers of iteration 5 lay in one 50 by 50 um bin around the tap,
-  where the guides of 78 of the 579 nets with the tree rule (double-width
-  met1 and met2 since 4774d5e) cross a 45 by 40 um box. The 78 markers that
-  run 26's full route left named `clk_dsp` tree nets in 92 of their 146 net
-  entries, and each of the 12 of the partial route of runs 27 and 28 named
-  one. Run 23's rule kept the default widths, and its iterations 6 to 10
-  took about a second each. Whether a narrower rule, or the rule kept off
-  the tap's surroundings, ends the crowding and holds the current-density
-  limit was not tried.
-- The current-density check's change of edge (whole edge instead of the
-  20 to 80% transition) was made after run 23 failed it. Without it, run
-  23's first trunk net reads 1.040 of the rms limit on its driver's 0.14 um
-  met2 stub, which the router draws at the default width whatever the
-  rule (its taper near pins), and a split trunk costs 0.15 ns of insertion
-  on the estimates (`runs/run25.rst`). With it, that stub reads 0.805.
+  writes; a run record of such a build says so (run 29).
+- The open net `clk_filter_gate_drive_3_clk` (with its met4 antenna fault)
+  and the three LVS shorts of the clean build of 063c552 were not traced:
+  that build's database is not on this machine, and runs 29 and 30 build
+  another route, with the tree's met1 at the default width.
+- The clock current density of run 29 peaks at 0.826 of the rms limit on
+  `clk_filter_gate_drive_3_clk`'s met1, at the default width, which the
+  rule no longer widens; the check's edge (the driver's whole edge
+  instead of the 20 to 80% transition) was changed after run 23 failed
+  it. Without that change, run 23's first trunk net reads 1.040 of the rms
+  limit on its driver's 0.14 um met2 stub, which the router draws at the
+  default width whatever the rule (its taper near pins), and a split trunk
+  costs 0.15 ns of insertion on the estimates (`runs/run25.rst`).
+- The `clk_dsp` skew at max RC is 0.560 ns in run 29 against 0.6 ns, the
+  least margin of the clock targets; the tree is balanced on placement
+  estimates.
 - The clock repair in the route slew repair has chosen no change in a
-  finished build yet; its trials ran once, in run 24's session.
-- The route slew repair's partial route has run for one database (runs 27
-  and 28, the same two data drivers and 12 violations); the same kind of
-  route failed for a tree buffer beside the tap in run 24 (99 markers),
-  and the repair would route such a buffer's nets in the same way.
-- Each pin access of runs 27 and 28 counted 4 standard-cell pins without
-  an access point. The routes in the route marker stage's own session
-  stopped on two of them, both flop reset pins whose nets no repair had
-  touched, and the retry routed on (run 28); why the routes of a new
-  session stop on them while the route stage's own routes did not was not
+  finished build yet (run 29's latest clock pin, 3.419 ns at max RC, was
+  before its 3.48 ns threshold); its trials ran once, in run 24's session.
+- The route slew repair's partial route has run for the same two data
+  drivers in runs 27, 28 and 29; the same kind of route failed for a tree
+  buffer beside the tap in run 24 (99 markers), and the repair would route
+  such a buffer's nets in the same way.
+- Each pin access of runs 27 to 29 counted 4 standard-cell pins without
+  an access point. Routes in the route marker stage's own session stopped
+  on flop reset pins whose nets no repair had touched
+  (`u_regs/channel_first[39]` and `u_framer/write_pointer_gray[3]` in run
+  28, the second in run 29), and the retry routed on; why a new session's
+  route stops on them while the route stage's own routes do not was not
   traced.
 - The bound of a bridged access in the interface document (20 `hclk` plus
   20 `clk_dsp` cycles) is derived from the bridge's and the register
@@ -483,6 +452,11 @@ Four-tap level:
   does, so a node library holds one of the two (`doc/handoff.rst`).
 - The trunk keeps two inverters with 17 um of the 2,200 um segment rule
   to spare (run 22: 2,182.9 um of route).
+- Its trunk rule doubles met1 too (`TRUNK_WIDE_LOW_LAYERS`), for the
+  inverters' stubs. A 0.28 um met1 wire on the track beside a rail leaves
+  0.13 um to it, under met1's 0.14 um spacing, the fault that the
+  three-tap tree rule had; whether the router leaves the trunk's stubs
+  there is not known, since no four-tap build has reached the sign-off.
 
 Release 1.4:
 
