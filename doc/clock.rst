@@ -654,6 +654,8 @@ next track's wire, and on the track beside a row's 0.48 um rail 0.13 um to
 the rail, both under the 0.14 um spacing. ``clk_dsp_trunk_0`` (2,216 um of
 double-width met3 and met4, 0.404 pF) read 0.805 of the rms limit in run
 23; its driver stub is a 1.36 um met2 segment.
+On run 29's routed database, with this rule, the worst ratio is 0.826 of
+the rms limit, on a met1 segment of ``clk_filter_gate_drive_3_clk``.
 
 The four-tap level's first trunk net is about 5% longer, so its trunk
 rule also doubles the width of met1 and met2 (``TRUNK_WIDE_LOW_LAYERS`` in

@@ -89,8 +89,9 @@ read the same eight markers, routed nothing and patched each:
 So the layout of run 29 is the route stage of a0d7e2c with the marker
 stage of d9ba897. No file that the route stage and the stages before it
 read differs between the two commits (``git diff --stat a0d7e2c d9ba897``:
-``flow/route_marker_repair.tcl`` and the clock document), so a clean build
-of d9ba897 should write the same route stage database; run 30 builds one.
+``flow/route_marker_repair.tcl`` and the clock document), and run 30, a clean
+build of d9ba897, wrote the same route stage database, final database and
+GDS byte for byte (``runs/run30.rst``).
 The finish, the sign-off and the own checks took 30 minutes (00:34 to
 01:04). The sign-off printed
 
@@ -139,6 +140,15 @@ Spare cells                                 693                     693
 Abstract                                    release 1.2's but for   obstruction to
                                             59 antenna lines        1,691.49 um
 ==========================================  ======================  ======================
+
+A second ``signoff run signoff/honeyguide_rch.toml`` on the same build,
+without ``--record`` (01:14 to 01:38), compared the figures with those that
+the first run had written to ``runs/signoff.csv`` and printed
+
+::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS honeyguide_rch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 The skew at max RC (0.560 ns) is the closest figure to its target; the
 earliest register clock pin is not traced here. ``make handoff``, the

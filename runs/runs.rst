@@ -154,9 +154,13 @@ Run    Commit      Stage reached      WNS (ns)    TNS (ns)  Hold    Overflow  DR
        (see        own checks pass                                            patched)                      patched, not routed;
        record)                                                                                              3.418 ns, skew 0.560 ns
                                                                                                             at max RC; current 0.826
+30     d9ba897     GDS, whole         0 (+1.814   0         met     0         0 (8      645,917 um2,        clean build of one
+                   sign-off (PASS);   sign-off)                               notches   113.58 mW           commit: run 29's layout
+                   own checks pass                                            patched)                      and GDS byte for byte,
+                                                                                                            in 124 min
 =====  ==========  =================  ==========  ========  ======  ========  ========  ==================  ========================
 
 WNS is the worst negative slack (0 when every path meets); the worst slack
-itself is in brackets. Records: ``run0.rst`` to ``run29.rst``. The sign-off figures of run 10,
-for release 1.0 (the same as run 8's) and for the ECO of release 1.1, are
-recorded in ``signoff.csv``.
+itself is in brackets. Records: ``run0.rst`` to ``run30.rst``. ``signoff.csv`` holds
+the sign-off figures of run 30 (``honeyguide_rch``) and of run 10's ECO for
+release 1.1 (``honeyguide_rch_eco``).

@@ -124,6 +124,18 @@ builds:
 | 26 to 28 | 4774d5e to 73b6fb4 | not finished in a session | the tree rule then doubled met1 as well: first detailed route 5,687 to 8,913 s, most markers beside the tap, and the marker stage's routes there ended with up to 309 markers (`runs/run26.rst` to `runs/run28.rst`) |
 | - | 063c552 | `SIGNOFF FAIL`, a clean build on two other machines: antenna (1 net), routing (1 open, 904 met1 spacing markers, the three named between VDD and tree nets, 1 met2 spacing marker and 7 more items), LVS (1 open, 3 shorts), DRC (m1.1 5, m1.2 582, m1.6 4 and 3 more items), parasitics (the open net), record (setup slack 1.6759 ns against release 1.4's 1.0916 ns, 2,862 excepted endpoints against 2,854) | double-width met1 on the track beside a rail (0.13 um to it) and stepping between tracks: met1 at the default width since a0d7e2c; the record still held release 1.4's figures |
 | 29 | a0d7e2c to the route stage, d9ba897 from the route marker stage | `SIGNOFF PASS`, 28 passed; every own check passed | its marker stage at a0d7e2c turned eight notches into 14 markers between the trunk and its neighbours by routing the notches' nets and the trunk again: notches patched since d9ba897 (`runs/run29.rst`) |
+| 30 | d9ba897 | `SIGNOFF PASS`, 28 passed; every own check passed | a clean build of one commit: run 29's layout and GDS (da222975...) byte for byte, and the same recorded figures (`runs/run30.rst`) |
+
+Run 30's figures: `clk_dsp` insertion 3.418 ns and skew 0.560 ns at the
+slow corner with max RC (typical 1.877 and 0.276 ns, fast 1.259 and
+0.195 ns), 224 local gate copies, none off its region, clock current
+density at 0.826 of the rms limit, setup +1.814 ns and hold +0.040 ns
+over every mode and corner, 113.58 mW, 645,917 um2 of cells, 693 spare
+cells, and an abstract equal to release 1.2's but for 59 antenna lines.
+`runs/signoff.csv` holds its recorded figures, with which the record
+check of a sign-off without `--record` compares: `signoff run
+signoff/honeyguide_rch.toml` on run 29's build printed `SIGNOFF PASS
+honeyguide_rch: 29 passed`, the record check included. The clean build took 124 minutes on eight threads.
 
 ### Four-tap level
 
@@ -377,10 +389,10 @@ and reset checks), KLayout, the sky130A PDK with its SRAM macros
 
 Three-tap level since release 1.4:
 
-- Release 1.5 (the bridge fix in a layout) is not released: run 29 passed the sign-off and every own
-  check on a route stage of a0d7e2c and a route marker stage of d9ba897
-  (`runs/run29.rst`); `make handoff`, the release run and a GDS repeat
-  were not run on it.
+- Release 1.5 (the bridge fix in a layout) is not released: run 30, a
+  clean build of d9ba897, passed the sign-off and every own check and
+  wrote run 29's GDS, but `make handoff`, the release run and its release
+  notes were not made (`runs/run30.rst`).
 - The route marker stage's checker, in a session of its own, finds markers
   that the route stage's own count did not: in run 29 the slew repair's
   partial route ended at 0 violations, and the stage's database then held
