@@ -122,7 +122,7 @@ builds:
 |---|---|---|---|
 | 23 | 1aca1f7 | `SIGNOFF PASS`, 28 passed; three own checks failed: insertion 3.509 ns, current density 1.345 of the rms limit (1.042 with the whole edge), `lef-unchanged` (obstruction to y = 1,691.49 um) | one padded node 0.031 ns over its estimate: pad cap and clock repair; 514 um of 0.14 um met2 on a gate drive: met2 rule; a met1 detour above the abstract's line: obstructions (`runs/run23.rst`, `runs/run25.rst`) |
 | 26 to 28 | 4774d5e to 73b6fb4 | not finished in a session | the tree rule then doubled met1 as well: first detailed route 5,687 to 8,913 s, most markers beside the tap, and the marker stage's routes there ended with up to 309 markers (`runs/run26.rst` to `runs/run28.rst`) |
-| - | 063c552 | `SIGNOFF FAIL`, a clean build on two other machines: antenna (1 net), routing (1 open, 904 met1 spacing markers, the three named between VDD and tree nets, 1 met2 spacing marker and 7 more items), LVS (1 open, 3 shorts), DRC (m1.1 5, m1.2 582, m1.6 4 and 3 more items), parasitics (the open net), record (setup slack 1.6759 ns against release 1.4's 1.0916 ns, 2,862 excepted endpoints against 2,854) | double-width met1 on the track beside a rail (0.13 um to it) and stepping between tracks: met1 at the default width since a0d7e2c; the record still held release 1.4's figures |
+| - | 063c552 | `SIGNOFF FAIL`, a clean build on two other machines: antenna (1 net), routing (1 open, 904 met1 spacing markers, the three named between VDD and tree nets, 1 met2 spacing marker and 7 more items), LVS (1 open, 3 shorts), DRC (m1.1 5, m1.2 582, m1.6 4 and 3 more items), parasitics (the open net), record (setup slack 1.6759 ns against release 1.4's 1.0916 ns, 2,862 excepted endpoints against 2,854) | double-width met1: the three named spacing markers lie 0.305 um from a rail's centre, the middle of the 0.13 um gap that a 0.28 um wire on the track beside the rail leaves, and the m1.1 and m1.6 faults lie where run 28's router checker marked a double-width met1 staircase; met1 at the default width since a0d7e2c. The open, its antenna fault and the shorts were not traced (open items). The record still held release 1.4's figures |
 | 29 | a0d7e2c to the route stage, d9ba897 from the route marker stage | `SIGNOFF PASS`, 28 passed; every own check passed | its marker stage at a0d7e2c turned eight notches into 14 markers between the trunk and its neighbours by routing the notches' nets and the trunk again: notches patched since d9ba897 (`runs/run29.rst`) |
 | 30 | d9ba897 | `SIGNOFF PASS`, 28 passed; every own check passed | a clean build of one commit: run 29's layout and GDS (da222975...) byte for byte, and the same recorded figures (`runs/run30.rst`) |
 
@@ -135,7 +135,8 @@ cells, and an abstract equal to release 1.2's but for 59 antenna lines.
 `runs/signoff.csv` holds its recorded figures, with which the record
 check of a sign-off without `--record` compares: `signoff run
 signoff/honeyguide_rch.toml` on run 29's build printed `SIGNOFF PASS
-honeyguide_rch: 29 passed`, the record check included. The clean build took 124 minutes on eight threads.
+honeyguide_rch: 29 passed`, the record check included. The clean build
+took 124 minutes on eight threads.
 
 ### Four-tap level
 
